@@ -1,0 +1,37 @@
+# clutter_partition placement
+
+source flow/clutter_partition/config.tcl
+source flow/common/kit.tcl
+
+read_db $::env(STAGE_IN)
+read_sdc flow/clutter_partition/clutter_partition.sdc
+source flow/common/rc.tcl
+set build $::env(BUILD_DIR)
+
+# Global placement
+global_placement -timing_driven -density $place_density
+source flow/common/utilization.tcl
+
+# Scan chains by location
+source flow/common/scan_stitch.tcl
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# Placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build/reports/2_place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/reports/2_place_hold.rpt
+report_failing_paths -format tsv -file $build/reports/2_place_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/2_place_limits.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

@@ -1,0 +1,32 @@
+# Cell choices for synthesis and layout
+
+set tie_high_cell {sg13g2_tiehi L_HI}
+set tie_low_cell {sg13g2_tielo L_LO}
+
+# Not for logic: pads, the hold cell, latches, tri-states and the gate
+# without a test enable
+set dont_use_cells {
+  sg13g2_IOPad*
+  sg13g2_sighold
+  sg13g2_lgcp_1
+  sg13g2_sdfbbp_1
+  sg13g2_dlhq_1
+  sg13g2_dlhr_1
+  sg13g2_dlhrq_1
+  sg13g2_dllr_1
+  sg13g2_dllrq_1
+  sg13g2_ebufn_*
+  sg13g2_einvn_*
+}
+
+# Synthesis maps to plain flops, and the floorplan swaps each for its scan twin.
+set synthesis_dont_use_cells [concat $dont_use_cells {sg13g2_sdfrbp_* sg13g2_sdfrbpq_*}]
+
+set scan_flop_map {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

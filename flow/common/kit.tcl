@@ -1,0 +1,39 @@
+# IHP SG13G2 views, corners and wire estimates for every layout step
+
+source flow/common/cells.tcl
+
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set build $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+# Physical views
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach macro $macros {
+  read_lef $pdk/sg13g2_sram/lef/$macro.lef
+}
+foreach block $blocks {
+  read_lef [file dirname $build]/$block/$block.lef
+}
+
+# Timing corners
+# A session that writes a timing view loads its own corner alone.
+if {[info exists ::env(CORNER)]} {
+  set corners [list $::env(CORNER)]
+} else {
+  set corners {slow fast typ}
+}
+set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
+set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+define_corners {*}$corners
+foreach corner $corners {
+  read_liberty -corner $corner $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+  foreach macro $macros {
+    read_liberty -corner $corner $pdk/sg13g2_sram/lib/${macro}_[dict get $sram_corner $corner].lib
+  }
+  foreach block $blocks {
+    read_liberty -corner $corner [file dirname $build]/$block/${block}_$corner.lib
+  }
+}
+
+set_dont_use [concat $dont_use_cells sg13g2_slgcp_1]
