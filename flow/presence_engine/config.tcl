@@ -1,0 +1,39 @@
+# presence_engine settings
+
+set macros {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist}
+set blocks {clutter_partition}
+
+# Floorplan
+# The outline is worked out in floorplan.tcl from the partition's LEF, the
+# SRAMs and the synthesized cell area. Sizes snap to 0.48 um sites in x and
+# 3.78 um rows in y.
+set target_utilization 0.62
+set presence_map_master RM_IHPSG13_1P_256x64_c2_bm_bist
+set zone_table_master RM_IHPSG13_1P_256x16_c2_bm_bist
+set sram_halo 10.08
+set sram_pin_channel 41.58
+
+# Channel widths come from the signals each one carries, at no more than 70%
+# of the tracks on its two layers.
+set channel_fill 0.70
+set west_bus_signals 149
+set partition_bus_signals 125
+
+# Tf holds the P2 and P3 stations in a strip of rows beside the buses going
+# north, and reaches above P2's pins by the same margin.
+set station_strip 63.84
+set station_margin 60.48
+
+# Pins
+set north_pin_pitch 1.92
+set west_pin_layers {Metal3 Metal5}
+set north_pin_layers {Metal2 Metal4}
+
+# Power grid
+set top_strap_width 10.0
+set top_strap_pitch 40.0
+set row_strap_width 6.0
+set row_strap_pitch 40.0
+
+# Placement
+set place_density 0.70
