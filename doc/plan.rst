@@ -86,12 +86,12 @@ sample shifts the window by one (the oldest leaves) and then one update runs:
    exact, unsigned. ``e`` is added to the cell's frame power ``P``, an
    unsigned 42-bit sum that starts at zero with the group.
 5. Step. With ``m = cfg_step`` (0 to 15),
-   ``d_i = floor( conj(p) * r_i * 2^9 / 2^(m + k) )`` for each part, the
+   ``d_i = floor( conj(p) * r_i * 2^8 / 2^(m + k) )`` for each part, the
    product exact, and ``v_i = sat_20(u_i + d_i)`` (17 fraction bits).
    Because ``|conj(p) r_i|`` scales with ``E``, the step is the same fraction
    of a turn for a strong and a weak cell, and a window that matches the basis
    poorly cannot throw it off the static return.
-6. Norm. ``N = sum_i (Re(v_i)^2 + Im(v_i)^2)``, exact (42-bit unsigned, 34
+6. Norm. ``N = sum_i (Re(v_i)^2 + Im(v_i)^2)``, exact (43-bit unsigned, 34
    fraction bits).
 7. Inverse square root. If ``N < 2^20`` the basis is reset to the unit basis
    (below). Otherwise ``b = floor(log2 N)``, ``a = b - (b mod 2)`` (even),

@@ -256,7 +256,7 @@ package lane_model;
     power = power >>> 8;
 
     // step
-    shift = int'(step) + k - 9;
+    shift = int'(step) + k - 8;
     for (int index = 0; index < 8; index++) begin
       vi[index] = saturate(ui[index] + floor_shift(pi * ri[index] + pq * rq[index], shift), 20);
       vq[index] = saturate(uq[index] + floor_shift(pi * rq[index] - pq * ri[index], shift), 20);

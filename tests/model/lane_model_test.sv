@@ -64,9 +64,9 @@ module lane_model_test;
     check("p.I", longint'($signed(trace.projection_i)), 4525);
     check("p.Q", longint'($signed(trace.projection_q)), 0);
     check("e", longint'(power), 0);
-    check("N", longint'(trace.norm), 64'd17185838408);
+    check("N", longint'(trace.norm), 64'd17182872200);
     check("a", longint'(trace.norm_exponent), 34);
-    check("y", longint'(trace.rsqrt), 65503);
+    check("y", longint'(trace.rsqrt), 65509);
     for (int index = 0; index < 8; index++) begin
       check($sformatf("u%0d.I", index), longint'($signed(next[36*index +: 18])), 46325);
       check($sformatf("u%0d.Q", index), longint'($signed(next[36*index+18 +: 18])), 0);
@@ -92,7 +92,7 @@ module lane_model_test;
     end
     // The floors turn the phase of the basis slowly, which leaves its span alone.
     stored = basis_store(basis);
-    check("stored u0, rotated", longint'(stored[23:0]), longint'({-12'sd12, 12'sd724}));
+    check("stored u0, rotated", longint'(stored[23:0]), longint'({-12'sd7, 12'sd724}));
     check("stored span, rotated", longint'(stored == {8{stored[23:0]}}), 1);
 
     // zero window leaves the basis alone apart from renormalization
