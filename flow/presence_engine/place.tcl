@@ -1,0 +1,73 @@
+# presence_engine placement
+
+source flow/presence_engine/config.tcl
+source flow/common/kit.tcl
+
+read_db $::env(STAGE_IN)
+read_sdc flow/presence_engine/presence_engine.sdc
+source flow/common/rc.tcl
+set build $::env(BUILD_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Pins
+# Every top pin was placed with the floorplan and stays where it is.
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "FIRM"} {
+      error "pin [$bterm getName] is not fixed"
+    }
+  }
+}
+
+# Utilization of the top's own area
+# The own area is the L less the partitions, channels included. Cells and
+# the two SRAMs count as they go into global placement, fill does not.
+set points [[$block getDieAreaPolygon] getPoints]
+set twice_area 0.0
+foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
+  set twice_area [expr {$twice_area + double([lindex $point 0]) * [lindex $next 1] - double([lindex $next 0]) * [lindex $point 1]}]
+}
+set own_area [expr {abs($twice_area) / 2 / $dbu / $dbu}]
+set cell_area 0.0
+set sram_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$master getName] eq "clutter_partition"} {
+    set own_area [expr {$own_area - $area}]
+  } elseif {[$master isBlock]} {
+    set sram_area [expr {$sram_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+puts [format "utilization: %.1f%% (cells %.0f um2, SRAMs %.0f um2, own area %.0f um2)" \
+  [expr {100 * ($cell_area + $sram_area) / $own_area}] $cell_area $sram_area $own_area]
+
+# Global placement
+global_placement -timing_driven -density $place_density
+
+# Scan chains by location
+source flow/presence_engine/scan_chains.tcl
+
+# Repair and legalization
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+check_placement
+
+# Placed timing
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build/reports/2_place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/reports/2_place_hold.rpt
+report_failing_paths -format tsv -file $build/reports/2_place_failing.tsv
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/2_place_limits.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
