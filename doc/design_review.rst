@@ -1,0 +1,223 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had only the
+requirements and the plan and who worked concrete cases through it. Each row
+below gives the failing case, its severity, the fix that the specification now
+carries (or the reason for none), the test or run that covers it, and its
+state. "Open" means the covering test or run does not exist yet or has not
+passed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - 1
+     - Credit counters that reset to four let 16 beats in while the
+       partitions are still in reset or writing their SRAMs, and a beat that
+       lands in a register held in reset is lost with its credit. Counters
+       that reset to zero deadlock, because credits only return for beats
+       taken.
+     - high
+     - Counters reset to zero. Each partition pulses ``link_credit`` four
+       times when its SRAM initialization ends, and ``cube_ready`` stays low
+       until all four links hold credit.
+     - Top bench, run ``test=reset_credit``: a beat is offered in every cycle
+       from reset release and none is taken before the last partition is
+       ready.
+     - open
+   * - 2
+     - The top reaches the vertical arm only through the 50 um foot of Cv.
+       About 390 signals need 150 to 170% of its vertical tracks.
+     - high
+     - Top region Tf at the foot of the vertical arm holds the stations of
+       P2 and P3 and the zone stream register. Cv carries only the buses of
+       P3 (55%) and Ch the west-edge bus (61%).
+     - Bus plan with track counts per channel, and a global route of the top
+       with no overflow in Tf, Ch and Cv.
+     - open
+   * - 3
+     - A fixed step on a 12-bit basis stops the tracker in weak cells. A cell
+       30 dB below the strongest, 0.5 rad off, moves less than half an LSB per
+       update and never converges.
+     - high
+     - The step is normalized by the window energy, and the lane keeps six
+       guard bits on each basis element, rounded to 12 bits at write-back.
+     - Model check over 40 dB of clutter power, and the top bench's
+       convergence run against the model.
+     - open
+   * - 4
+     - The power history is written every frame and never read, so two SRAMs
+       per partition serve nothing.
+     - medium
+     - The result word carries the 8-frame mean and the frame power. The map
+       and the zone sums use the mean.
+     - Top bench over nine or more frames, including the wrap of the history.
+     - open
+   * - 5
+     - With ``zone_ready`` low across a frame end, the next frame's results
+       are added into sums still waiting to be sent.
+     - medium
+     - Two banks of zone sums. With no free bank, ``cube_ready`` is held low
+       at the next frame's first beat.
+     - Top bench holds ``zone_ready`` low across two frame ends.
+     - open
+   * - 6
+     - Without a phase reference between ``clk`` and ``axi_clk``, a one-cycle
+       pulse can fall between ``axi_clk`` edges and a request seen for two
+       ``clk`` cycles acts twice. An asynchronous clear can be caught half
+       done by the other domain.
+     - medium
+     - A toggle register on ``axi_clk`` marks the shared edge. Signals to
+       ``axi_clk`` are held two ``clk`` cycles, each request acts once,
+       crossing registers clear synchronously, and each domain's reset state
+       reaches the other through a synchronizer.
+     - Top bench: write-1-to-clear racing a status set, each reset alone in
+       every cycle of an AXI4-Lite transfer, an access in the first cycle
+       after each reset.
+     - open
+   * - 7
+     - After a core reset in mid-stream the zone stream cannot be realigned,
+       because its words carry no zone index or frame marker.
+     - medium
+     - Each zone word carries its zone index and a 2-bit frame count. A core
+       reset cuts the stream and the next frame starts at zone 0.
+     - Top bench: core reset after word 8, then the next frame's words.
+     - open
+   * - 8
+     - In shift mode a shifted zero in the reset synchronizers clears every
+       top flip-flop and the chains lose their load.
+     - medium
+     - The reset wrapper passes the reset port straight through in
+       ``test_mode``, held at 1 by case analysis in the shift constraints.
+     - Scan shift simulation through every chain of both levels.
+     - open
+   * - 9
+     - At 1.30 mm2 the partition cannot hold the lane registers at 62%
+       utilization with its SRAMs.
+     - medium
+     - The outline is set from the first synthesis, with utilization defined
+       as cells and macros over the core at global placement.
+     - First synthesis cell count in the run records, and the floorplan
+       check's utilization figure for each level.
+     - open
+   * - 10
+     - The two top SRAMs do not fit side by side in T, and an SRAM along T's
+       south edge blocks the links of P0 and P1 if the partition pins sit at
+       the south end.
+     - medium
+     - Partition pins at the north end of the east edge (P2 and P3 mirrored
+       about the x axis). Presence map along T's south edge, zone table above
+       it, both with pins facing north.
+     - Top floorplan picture and a placement run without SRAM pin-access
+       faults or overflow.
+     - open
+   * - 11
+     - 147 pins at the 50 um mouth of Ch exceed the pin placer's default
+       spacing.
+     - medium
+     - Pins one track apart on Metal3 and Metal5, and no rows or straps in
+       Ch.
+     - Pin placement items of the floorplan check.
+     - open
+   * - 12
+     - The SRAM read path has about 0.6 ns, and ``A_DOUT`` (64 fF limit)
+       cannot reach a register in the lane area.
+     - medium
+     - A 64-bit read register at each SRAM's pin edge, loaded through a
+       clock gate.
+     - Slow-corner timing after routing, and the electrical check on the
+       ``A_DOUT`` nets.
+     - open
+   * - 13
+     - Every zone code is a seat, so a cell outside the seats adds to some
+       seat's sum.
+     - medium
+     - None in hardware, because the zone table is the customer's. A zone
+       enable register keeps a zone for such cells out of ``zone_irq``.
+     - Top bench: a disabled zone streams its sum but never raises
+       ``zone_irq``.
+     - open
+   * - 14
+     - At three lanes the frame takes 180,224 cycles, 3% over the formula of
+       the requirements, since the last of 22 rounds holds one group.
+     - medium
+     - The specification states the frame time for each lane count. The
+       released lane count follows the first synthesis.
+     - Throughput figure of the bench's workload run at the released lane
+       count.
+     - open
+   * - 15
+     - No fault found in the frame arithmetic, beat and credit rates, the
+       32-cycle loop spacing, basis SRAM traffic, SRAM hold, one-station wire
+       runs or the IR split.
+     - none
+     - none
+     - none
+     - closed
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - 16
+     - A step scaled by the leading one of ``abs(p)`` gives most weight to the
+       windows that match the basis least. A seat return of 100 with a limb
+       sweeping through one window (w = 70, 50, 30, 10, -10, -30, -50, -67)
+       turns a flat basis by 65 degrees, and the next seat-only window passes
+       82% of the seat's power as motion.
+     - high
+     - The step is normalized by the window energy ``E`` instead, so a step
+       never exceeds ``2^(1-m)`` of the basis.
+     - Model check of this window, and the lane unit test against the model.
+     - open
+   * - 17
+     - Results carry no cell number, and with two lanes a pause of the cube
+       stream before a round's last beats lets lane 0 finish both its slots
+       before lane 1, so a top that counts in beat order swaps two cells.
+     - high
+     - Each partition sends its results in beat order (round, slot, lane)
+       and holds a result that is ready early.
+     - Partition and top benches with pauses between the last beats of a
+       round.
+     - open
+   * - 18
+     - A core reset in the middle of a frame leaves the rest of that frame's
+       beats without a defined treatment. A distributor that starts from its
+       reset state sends them to the wrong partitions.
+     - medium
+     - After a core reset the cube port accepts and discards beats until one
+       has ``cube_first``.
+     - Top bench with a front end that carries on with its frame through the
+       reset.
+     - open
+   * - 19
+     - The presence map's width keeps the top well below 62% utilization. The
+       top's own area in the first-cut L is about 1.12 mm2 against about
+       0.56 mm2 of cells and SRAMs, and T cannot be narrower than the
+       784 um presence map.
+     - medium
+     - The partition outline and the L are derived from the first synthesis
+       of both levels, with lower and wider partitions considered, so that
+       the bottom arm loses height rather than T losing width.
+     - First synthesis of both levels and the floorplan check's utilization
+       figure for the top.
+     - open
