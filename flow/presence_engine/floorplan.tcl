@@ -8,6 +8,9 @@ link_design presence_engine
 read_sdc flow/presence_engine/presence_engine.sdc
 source flow/common/rc.tcl
 
+# Scan flops go in first, so that the area below counts them.
+source flow/common/scan_swap.tcl
+
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -188,15 +191,18 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # Pins
 # The cube stream, clock, reset and test pins share T's north edge east of
 # Tf, facing the notch. AXI4-Lite and the zone stream leave at the mouth of
-# Ch, one track apart on each of its two layers.
+# Ch, one track apart on each of its two layers. The north edge is an inner
+# edge of the L, so its pins are placed exactly, 0.72 um long to meet the
+# least area of Metal2 and Metal4.
 set north_pins [concat {test_mode scan_en} [port_names scan_in[*]] {rst_n clk cube_valid cube_first} \
   [port_names cube_data[*]] cube_ready [port_names scan_out[*]]]
 set north_span [expr {([llength $north_pins] - 1) * $north_pin_pitch}]
+set pin_size {0.2 0.72}
 set x [snap_up [expr {$x_t + $tf_width + ($t_width - $tf_width - $north_span) / 2}] $site]
 set index 0
 foreach pin $north_pins {
   place_pin -pin_name $pin -layer [lindex $north_pin_layers [expr {$index % 2}]] \
-    -location [list $x $partition_height] -force_to_die_boundary
+    -location [list $x [expr {$partition_height - [lindex $pin_size 1] / 2}]] -pin_size $pin_size
   set x [expr {$x + $north_pin_pitch}]
   incr index
 }
@@ -214,9 +220,6 @@ foreach pin $west_pins {
   }
   incr index
 }
-
-# Scan flops go in before the grid.
-source flow/common/scan_swap.tcl
 
 # Power grid
 source flow/presence_engine/pdn.tcl

@@ -1,0 +1,544 @@
+#!/usr/bin/env python3
+"""Holds a placed level to its floorplan and scan targets.
+
+usage: check_floorplan.py LEVEL DEF LEF [LEF ...] [--before-scan]
+"""
+
+import math
+import re
+import sys
+from pathlib import Path
+
+TARGET_UTILIZATION = 62.0
+UTILIZATION_TOLERANCE = 4.0
+CHAIN_SPREAD = 0.10
+
+TOP = "presence_engine"
+PARTITION = "clutter_partition"
+PARTITION_ORIENTATIONS = {
+    "u_partition_0": "FN",
+    "u_partition_1": "N",
+    "u_partition_2": "FS",
+    "u_partition_3": "FS",
+}
+TOP_PARTITION_CHAINS = 2
+LAYER_LIMIT = {TOP: "TopMetal1", PARTITION: "Metal5"}
+UNROTATED = {"N", "S", "FN", "FS"}
+NORTH_PORTS = re.compile(r"(cube_.*|clk|rst_n|test_mode|scan_en|scan_in\[\d+\]|scan_out\[\d+\])$")
+WEST_PORTS = re.compile(r"(s_axi_.*|zone_.*|axi_clk|axi_rst_n)$")
+WEST_LAYERS = {"Metal3", "Metal5"}
+LOCKUP_MASTER = "sg13g2_dllrq_1"
+CLOCK_GATE_MASTER = "sg13g2_slgcp_1"
+PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)")
+
+
+class Unreadable(Exception):
+    pass
+
+
+# LEF
+
+def read_lef(paths):
+    layers, macros = [], {}
+    for path in paths:
+        text = Path(path).read_text()
+        for match in re.finditer(r"^\s*LAYER\s+(\S+)\s*\n\s*TYPE\s+ROUTING", text, re.M):
+            if match.group(1) not in layers:
+                layers.append(match.group(1))
+        for match in re.finditer(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1\s*$", text, re.M | re.S):
+            name, body = match.groups()
+            size = re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body)
+            kind = re.search(r"CLASS\s+([^;]+);", body)
+            if not size or not kind:
+                raise Unreadable(f"{path}: macro {name} has no SIZE or CLASS")
+            pins = {}
+            for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
+                pin_name, pin_body = pin.groups()
+                direction = re.search(r"DIRECTION\s+(\S+)", pin_body)
+                use = re.search(r"USE\s+(\S+)", pin_body)
+                rects = []
+                layer = None
+                for line in pin_body.splitlines():
+                    line = line.strip()
+                    if line.startswith("LAYER"):
+                        layer = line.split()[1]
+                    elif line.startswith("RECT") and layer:
+                        rects.append((layer, *map(float, line.split()[1:5])))
+                pins[pin_name] = {
+                    "direction": direction.group(1) if direction else "INPUT",
+                    "use": use.group(1) if use else "SIGNAL",
+                    "rects": rects,
+                }
+            macros[name] = {
+                "size": (float(size.group(1)), float(size.group(2))),
+                "class": kind.group(1).split(),
+                "pins": pins,
+            }
+    if not layers or not macros:
+        raise Unreadable("the LEF files hold no routing layers or no macros")
+    return layers, macros
+
+
+# DEF
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def section(text, name):
+    match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
+    return match.group(1) if match else None
+
+
+def read_def(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
+    die = re.search(r"^DIEAREA\s+(.*?);", text, re.M | re.S)
+    components = section(text, "COMPONENTS")
+    pins = section(text, "PINS")
+    nets = section(text, "NETS")
+    if not units or not die or components is None or pins is None:
+        raise Unreadable(f"{path}: no UNITS, DIEAREA, COMPONENTS or PINS")
+    scale = float(units.group(1))
+    points = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    if len(points) == 2:
+        (x0, y0), (x1, y1) = points
+        points = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+
+    rows = []
+    for match in re.finditer(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
+        x, y, count_x, count_y, step_x, step_y = map(int, match.groups())
+        rows.append((x / scale, y / scale, (x + count_x * step_x) / scale, y / scale))
+
+    instances = {}
+    for entry in components.split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        name, master = unescape(words[1]), words[2]
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        instances[name] = {
+            "master": master,
+            "placed": bool(place),
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    ports = {}
+    for entry in pins.split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        name = unescape(words[1])
+        layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        use = re.search(r"\+\s+USE\s+(\S+)", entry)
+        direction = re.search(r"\+\s+DIRECTION\s+(\S+)", entry)
+        ports[name] = {
+            "direction": direction.group(1) if direction else "INPUT",
+            "layer": layer.group(1) if layer else None,
+            "x": int(place.group(2)) / scale if place else None,
+            "y": int(place.group(3)) / scale if place else None,
+            "use": use.group(1) if use else "SIGNAL",
+        }
+
+    connections, routed_layers = {}, set()
+    if nets is not None:
+        for entry in re.split(r"^\s*-\s+", nets, flags=re.M)[1:]:
+            name = unescape(entry.split()[0])
+            head = entry.split("+")[0]
+            connections[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+            routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
+    return points, rows, instances, ports, connections, routed_layers
+
+
+# Geometry
+
+def polygon_area(points):
+    twice = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]))
+    return abs(twice) / 2
+
+
+def placed_box(instance, macro):
+    width, height = macro["size"]
+    if instance["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (instance["x"], instance["y"], instance["x"] + width, instance["y"] + height)
+
+
+def overlap(a, b, margin=0.0):
+    return a[0] < b[2] + margin and b[0] < a[2] + margin and a[1] < b[3] + margin and b[1] < a[3] + margin
+
+
+def read_settings(level):
+    path = Path("flow") / level / "config.tcl"
+    if not path.exists():
+        raise Unreadable(f"{path} is missing")
+    settings = {}
+    for name, value in re.findall(r"^set\s+(\w+)\s+(\{[^}]*\}|\S+)", path.read_text(), re.M):
+        settings[name] = value.strip("{}").split()
+    routing = []
+    for script in sorted((Path("flow") / level).glob("*.tcl")):
+        routing += re.findall(r"set_routing_layers\s+-signal\s+(\S+)-(\S+)", script.read_text())
+    return settings, routing
+
+
+# Checks
+
+class Report:
+    def __init__(self):
+        self.misses = 0
+
+    def item(self, name, figure, good):
+        verdict = "ok" if good else "MISS"
+        if not good:
+            self.misses += 1
+        print(f"{verdict:4}  {name}: {figure}")
+
+
+def utilization(report, level, points, rows, instances, macros, settings):
+    cell_area = macro_area = partition_area = 0.0
+    for instance in instances.values():
+        macro = macros.get(instance["master"])
+        if macro is None:
+            raise Unreadable(f"no LEF for {instance['master']}")
+        width, height = macro["size"]
+        if macro["class"][0] == "BLOCK":
+            if instance["master"] == PARTITION:
+                partition_area += width * height
+            else:
+                macro_area += width * height
+        elif "SPACER" not in macro["class"]:
+            cell_area += width * height
+    if level == TOP:
+        area = polygon_area(points) - partition_area
+        where = "own area (L less partitions)"
+    else:
+        core = settings.get("core_area")
+        if core and len(core) == 4:
+            x0, y0, x1, y1 = map(float, core)
+        elif rows:
+            x0, y0 = min(r[0] for r in rows), min(r[1] for r in rows)
+            x1, y1 = max(r[2] for r in rows), max(r[3] for r in rows) + 3.78
+        else:
+            raise Unreadable("no core area in the settings and no rows in the DEF")
+        area = (x1 - x0) * (y1 - y0)
+        where = "core"
+    percent = 100 * (cell_area + macro_area) / area
+    target = float(settings.get("target_utilization", [TARGET_UTILIZATION / 100])[0]) * 100
+    report.item(
+        "utilization",
+        f"{percent:.1f}% (cells {cell_area:.0f} um2, SRAMs {macro_area:.0f} um2, {where} {area:.0f} um2; "
+        f"target {target:.0f} +/- {UTILIZATION_TOLERANCE:.0f})",
+        abs(percent - target) <= UTILIZATION_TOLERANCE,
+    )
+
+
+def top_regions(points, boxes):
+    p0, p1, p2, p3 = (boxes[f"u_partition_{i}"] for i in range(4))
+    top = max(y for _, y in points)
+    x_top_east = max(x for x, y in points if y == top)
+    inner = [y for x, y in points if x == x_top_east and y < top]
+    if not inner:
+        raise Unreadable("the die is not the L: no inner corner below the vertical arm's east edge")
+    channel_h = (0.0, p1[3], p1[2], p2[1])
+    channel_v = (p3[2], max(inner), x_top_east, top)
+    return channel_h, channel_v
+
+
+def keepouts(report, level, points, rows, instances, macros, settings, boxes):
+    halo = [float(v) for v in settings.get("sram_halo", ["0"])]
+    halo_x, halo_y = halo[0], halo[-1]
+    cells = []
+    for name, instance in instances.items():
+        macro = macros[instance["master"]]
+        if macro["class"][0] != "BLOCK" and "SPACER" not in macro["class"] and instance["placed"]:
+            cells.append((name, placed_box(instance, macro)))
+    srams = [box for name, box in boxes.items() if instances[name]["master"] != PARTITION]
+
+    in_halo = []
+    for name, box in cells:
+        for sram in srams:
+            grown = (sram[0] - halo_x, sram[1] - halo_y, sram[2] + halo_x, sram[3] + halo_y)
+            if overlap(box, grown, -1e-3):
+                in_halo.append(name)
+    report.item(f"cells within {halo_x:g} x {halo_y:g} um of an SRAM", f"{len(in_halo)} {in_halo[:3]}", not in_halo)
+
+    if level == TOP:
+        for label, channel in zip(("Ch", "Cv"), top_regions(points, boxes)):
+            inside = [name for name, box in cells if overlap(box, channel, -1e-3)]
+            row_count = sum(1 for row in rows if overlap((row[0], row[1], row[2], row[1] + 3.78), channel, -1e-3))
+            report.item(
+                f"channel {label} {channel[0]:.2f},{channel[1]:.2f} to {channel[2]:.2f},{channel[3]:.2f}",
+                f"width {min(channel[2] - channel[0], channel[3] - channel[1]):.2f} um, {len(inside)} cells, {row_count} rows",
+                not inside and row_count == 0 and min(channel[2] - channel[0], channel[3] - channel[1]) <= 50.0,
+            )
+    if not any(instance["placed"] for name, instance in instances.items() if name not in boxes):
+        report.item("placed cells", "none placed, so cells in keep-outs are not judged", False)
+
+
+def orientations(report, level, instances, macros):
+    boxes = {}
+    for name, instance in sorted(instances.items()):
+        macro = macros[instance["master"]]
+        if macro["class"][0] != "BLOCK":
+            continue
+        if not instance["placed"]:
+            report.item(f"{name} placed", "unplaced", False)
+            continue
+        boxes[name] = placed_box(instance, macro)
+        if instance["master"] == PARTITION:
+            expected = PARTITION_ORIENTATIONS.get(name)
+            report.item(f"{name} orientation", f"{instance['orient']} (planned {expected})", instance["orient"] == expected)
+        else:
+            report.item(f"{name} orientation", f"{instance['orient']} (never turned)", instance["orient"] in UNROTATED)
+    if level == TOP and sorted(n for n in boxes if instances[n]["master"] == PARTITION) != sorted(PARTITION_ORIENTATIONS):
+        report.item("partitions", f"found {sorted(boxes)}", False)
+        raise Unreadable("the four partition instances are not all there")
+    return boxes
+
+
+def partition_pin_side(report, macro, label):
+    width, height = macro["size"]
+    misses = []
+    for name, pin in macro["pins"].items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["rects"]:
+            misses.append(name)
+            continue
+        east = all(abs(r[3] - width) < 1e-3 for r in pin["rects"])
+        north = all(r[2] >= height / 2 for r in pin["rects"])
+        if not (east and north):
+            misses.append(name)
+    report.item(f"{label} pins at the north end of the east edge", f"{len(misses)} elsewhere {misses[:3]}", not misses)
+
+
+def top_pin_sides(report, points, ports, boxes, layers):
+    p1, p2 = boxes["u_partition_1"], boxes["u_partition_2"]
+    p0 = boxes["u_partition_0"]
+    north, west = [], []
+    for name, port in ports.items():
+        if port["use"] in ("POWER", "GROUND"):
+            continue
+        if port["x"] is None:
+            report.item(f"pin {name}", "unplaced", False)
+            continue
+        if NORTH_PORTS.match(name):
+            on_edge = abs(port["y"] - p1[3]) < 1.0 and p1[2] < port["x"] < p0[0]
+            north.append((name, on_edge))
+        elif WEST_PORTS.match(name):
+            on_edge = port["x"] < 1.0 and p1[3] < port["y"] < p2[1] and port["layer"] in WEST_LAYERS
+            west.append((name, on_edge, port["layer"], port["y"]))
+        else:
+            report.item(f"pin {name}", "on no planned edge", False)
+    wrong = [n for n, good in north if not good]
+    report.item("cube, clock, reset and test pins on T's north edge", f"{len(north) - len(wrong)} of {len(north)} {wrong[:3]}", north and not wrong)
+    wrong = [w[0] for w in west if not w[1]]
+    report.item("AXI4-Lite and zone pins at the mouth of Ch on Metal3 and Metal5", f"{len(west) - len(wrong)} of {len(west)} {wrong[:3]}", west and not wrong)
+    closest = math.inf
+    for layer in WEST_LAYERS:
+        heights = sorted(w[3] for w in west if w[2] == layer)
+        closest = min([closest] + [b - a for a, b in zip(heights, heights[1:])])
+    pitch = 0.42
+    report.item("closest west pins on one layer", f"{closest:.2f} um (one track is {pitch} um)", closest >= pitch - 1e-3)
+
+
+def partition_level_pin_side(report, points, ports, settings):
+    east = max(x for x, _ in points)
+    span = [float(v) for v in settings.get("pin_edge_span", [])]
+    height = max(y for _, y in points)
+    low = span[0] if span else height / 2
+    wrong = []
+    for name, port in ports.items():
+        if port["use"] in ("POWER", "GROUND"):
+            continue
+        if port["x"] is None or abs(port["x"] - east) > 1.0 or port["y"] < low:
+            wrong.append(name)
+    report.item("pins at the north end of the east edge", f"{len(ports) - len(wrong)} of {len(ports)} {wrong[:3]}", not wrong)
+
+
+def routing_layers(report, level, layers, ports, routed, routing):
+    limit = LAYER_LIMIT[level]
+    allowed = set(layers[: layers.index(limit) + 1])
+    above = sorted({p["layer"] for p in ports.values() if p["use"] not in ("POWER", "GROUND") and p["layer"]} - allowed)
+    report.item(f"signal pins up to {limit}", f"above it: {above or 'none'}", not above)
+    wired = sorted(routed - allowed)
+    report.item(f"signal wires up to {limit}", f"{len(routed)} layers used, above it: {wired or 'none'}", not wired)
+    if not routing:
+        report.item("router layer setting", "no set_routing_layers -signal in the level's scripts", False)
+    for low, high in routing:
+        good = high in layers and layers.index(high) <= layers.index(limit)
+        report.item("router layer setting", f"{low} to {high}", good)
+
+
+# Scan chains
+
+def scan_chains(report, level, instances, macros, ports, connections):
+    pin_net = {}
+    for net, pins in connections.items():
+        for owner, pin in pins:
+            pin_net[(owner, pin)] = net
+
+    def driver(net):
+        found = []
+        for owner, pin in connections.get(net, []):
+            if owner == "PIN":
+                if ports[pin]["direction"] == "INPUT":
+                    found.append((owner, pin))
+            elif macros[instances[owner]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                found.append((owner, pin))
+        return found[0] if len(found) == 1 else None
+
+    def source(owner, pin):
+        """The chain element that feeds this input, walking back through buffers."""
+        for _ in range(16):
+            net = pin_net.get((owner, pin))
+            if net is None:
+                return None
+            drive = driver(net)
+            if drive is None:
+                return None
+            owner, pin = drive
+            if owner != "PIN" and PASS_THROUGH.match(instances[owner]["master"]):
+                inputs = [p for p, d in macros[instances[owner]["master"]]["pins"].items() if d["direction"] == "INPUT"]
+                pin = inputs[0]
+                continue
+            return owner, pin
+        return None
+
+    def clock_of(owner, pin):
+        for _ in range(32):
+            net = pin_net.get((owner, pin))
+            if net is None:
+                return None
+            drive = driver(net)
+            if drive is None:
+                return None
+            owner, pin = drive
+            if owner == "PIN":
+                return pin
+            master = instances[owner]["master"]
+            if PASS_THROUGH.match(master):
+                pin = [p for p, d in macros[master]["pins"].items() if d["direction"] == "INPUT"][0]
+            elif master == CLOCK_GATE_MASTER:
+                pin = "CLK"
+            else:
+                return None
+        return None
+
+    flops = sorted(n for n, i in instances.items() if "SCD" in macros[i["master"]]["pins"])
+    following = {}
+    for flop in flops:
+        feed = source(flop, "SCD")
+        if feed:
+            following[feed] = (flop, "SCD")
+    for name, instance in instances.items():
+        if instance["master"] == LOCKUP_MASTER:
+            feed = source(name, "D")
+            if feed:
+                following[feed] = (name, "D")
+        if instance["master"] == PARTITION:
+            for pin in macros[PARTITION]["pins"]:
+                if pin.startswith("scan_in"):
+                    feed = source(name, pin)
+                    if feed:
+                        following[feed] = (name, pin)
+    for port in ports:
+        if port.startswith("scan_out"):
+            feed = source("PIN", port)
+            if feed:
+                following[feed] = ("PIN", port)
+
+    if not following:
+        report.item("scan chains", "not stitched", False)
+        return
+
+    inputs = sorted((p for p in ports if p.startswith("scan_in")), key=lambda p: int(re.findall(r"\d+", p)[-1]))
+    seen, lengths = set(), []
+    for index, port in enumerate(inputs):
+        step = following.get(("PIN", port))
+        flop_count, latches, passes, clocks, bad = 0, 0, [], [], []
+        while step is not None and step[0] != "PIN":
+            owner, pin = step
+            master = instances[owner]["master"]
+            if owner in seen and master != PARTITION:
+                bad.append(f"{owner} twice")
+                break
+            seen.add(owner)
+            if master == PARTITION:
+                chain = pin[pin.index("[") + 1:-1]
+                passes.append(f"{owner}.{chain}")
+                step = following.get((owner, f"scan_out[{chain}]"))
+                continue
+            if master == LOCKUP_MASTER:
+                latches += 1
+                clocks.append(("latch", clock_of(owner, "GATE_N")))
+                step = following.get((owner, "Q"))
+                continue
+            flop_count += 1
+            clock = clock_of(owner, "CLK")
+            if clocks and clocks[-1][0] == "flop" and clocks[-1][1] != clock:
+                bad.append(f"{owner} changes clock without a lockup latch")
+            clocks.append(("flop", clock))
+            step = following.get((owner, "Q")) or following.get((owner, "Q_N"))
+        end = step[1] if step else None
+        lengths.append(flop_count)
+        expected_end = f"scan_out[{index}]"
+        if level == TOP:
+            partition = index // 2
+            first = TOP_PARTITION_CHAINS * (index % 2)
+            expected = [f"u_partition_{partition}.{first + i}" for i in range(TOP_PARTITION_CHAINS)]
+            good = passes == expected and end == expected_end and not bad
+            figure = f"{flop_count} top flops, {latches} lockup latch, then {', '.join(passes) or 'no partition'}, out at {end}"
+        else:
+            good = not passes and end == expected_end and not bad
+            figure = f"{flop_count} flops, out at {end}"
+        report.item(f"chain {port}", figure + (f"; {bad[0]}" if bad else ""), good)
+    missing = [f for f in flops if f not in seen]
+    report.item("scan chains", f"{len(inputs)} chains, {len(flops) - len(missing)} of {len(flops)} scan flops on them", not missing and len(inputs) > 0)
+    if lengths and max(lengths) > 0:
+        mean = sum(lengths) / len(lengths)
+        spread = (max(lengths) - min(lengths)) / mean
+        report.item("chain length spread", f"{min(lengths)} to {max(lengths)} flops ({100 * spread:.0f}% of the mean)", spread <= CHAIN_SPREAD or max(lengths) - min(lengths) <= 2)
+
+
+def main(argv):
+    before_scan = "--before-scan" in argv
+    argv = [a for a in argv if a != "--before-scan"]
+    if len(argv) < 3 or argv[0] not in LAYER_LIMIT:
+        print(__doc__.strip())
+        return 2
+    level, def_path, lef_paths = argv[0], argv[1], argv[2:]
+    report = Report()
+    try:
+        layers, macros = read_lef(lef_paths)
+        settings, routing = read_settings(level)
+        points, rows, instances, ports, connections, routed = read_def(def_path)
+        for name, instance in instances.items():
+            if instance["master"] not in macros:
+                raise Unreadable(f"no LEF for {instance['master']} ({name})")
+        print(f"{level}: {def_path}")
+        utilization(report, level, points, rows, instances, macros, settings)
+        boxes = orientations(report, level, instances, macros)
+        keepouts(report, level, points, rows, instances, macros, settings, boxes)
+        if level == TOP:
+            partition_pin_side(report, macros[PARTITION], PARTITION)
+            top_pin_sides(report, points, ports, boxes, layers)
+        else:
+            partition_level_pin_side(report, points, ports, settings)
+        routing_layers(report, level, layers, ports, routed, routing)
+        if before_scan:
+            print("note  scan chains: not judged, since the DEF is from before stitching")
+        else:
+            scan_chains(report, level, instances, macros, ports, connections)
+    except (Unreadable, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"MISS  unreadable: {error}")
+        return 1
+    print(f"{report.misses} misses")
+    return 1 if report.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
