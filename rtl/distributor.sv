@@ -67,8 +67,6 @@ module distributor
   assign start = take & ~in_frame & enable_q & cube_first;
   assign deal = take & (in_frame | (enable_q & cube_first));
   assign deal_link = in_frame ? beat_index[1:0] : 2'd0;
-  assign frame_start = start;
-  assign frame_error = take & in_frame & cube_first;
 
   // A frame is 512 C beats
   assign last_index = {7'(cfg_chirps - 8'd1), 9'h1ff};
@@ -97,16 +95,37 @@ module distributor
   // Banks of zone sums
   assign frames_open_next = frames_open + {1'b0, start} - {1'b0, stream_done};
 
-  // cube_ready for the next cycle
+  // cube_ready for the next cycle. The three cases are worked out from
+  // registers alone, so cube_valid and cube_first only pick one of them.
+  // A beat dealt to one link never uses the credit of the next link due.
+  logic [3:0] credit_after_return;
+  logic       bank_free;
+  logic       wait_ready;
+  logic       ready_idle;
+  logic       ready_dealt;
+  logic       ready_started;
+
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      credit_after_return[p] = (credit_count[p] != 3'd0) | credit_return_q[p];
+    end
+  end
+
+  assign bank_free = (frames_open != 2'd2) | stream_done;
+  assign wait_ready = ~enable | (credit_after_return[0] & bank_free);
+  assign ready_idle = in_frame ? credit_after_return[beat_index[1:0]] : wait_ready;
+  assign ready_dealt = last_beat ? wait_ready : credit_after_return[beat_index[1:0] + 2'd1];
+  assign ready_started = credit_after_return[1];
+
   always_comb begin
     if (!links_ready || !memories_ready) begin
       ready_next = 1'b0;
-    end else if (in_frame_next) begin
-      ready_next = credit_next[beat_index_next[1:0]] != 3'd0;
-    end else if (enable) begin
-      ready_next = (credit_next[0] != 3'd0) && (frames_open_next != 2'd2);
+    end else if (take && in_frame) begin
+      ready_next = ready_dealt;
+    end else if (start) begin
+      ready_next = ready_started;
     end else begin
-      ready_next = 1'b1;
+      ready_next = ready_idle;
     end
   end
 
@@ -121,10 +140,14 @@ module distributor
       frames_open <= 2'd0;
       frames_accumulating <= 2'd0;
       credit_return_q <= 4'b0000;
+      frame_start <= 1'b0;
+      frame_error <= 1'b0;
       for (int p = 0; p < 4; p++) begin
         credit_count[p] <= 3'd0;
       end
     end else begin
+      frame_start <= start;
+      frame_error <= take & in_frame & cube_first;
       enable_q <= enable;
       in_frame <= in_frame_next;
       beat_index <= beat_index_next;

@@ -322,7 +322,9 @@ module presence_engine
   logic [15:0]                  map_mean;
   logic                         stream_bank;
   logic [3:0]                   stream_zone;
-  logic                         stream_clear;
+  logic                         clear_valid;
+  logic                         clear_bank;
+  logic [3:0]                   clear_zone;
   logic [25:0]                  stream_sum;
   logic                         table_request;
   logic                         table_done;
@@ -356,8 +358,10 @@ module presence_engine
     .table_ready       (table_ready),
     .stream_bank       (stream_bank),
     .stream_zone       (stream_zone),
-    .stream_clear      (stream_clear),
     .stream_sum        (stream_sum),
+    .clear_valid       (clear_valid),
+    .clear_bank        (clear_bank),
+    .clear_zone        (clear_zone),
     .results_done      (results_done),
     .results_done_bank (results_done_bank)
   );
@@ -396,8 +400,10 @@ module presence_engine
     .results_done_bank (results_done_bank),
     .stream_bank       (stream_bank),
     .stream_zone       (stream_zone),
-    .stream_clear      (stream_clear),
     .stream_sum        (stream_sum),
+    .clear_valid       (clear_valid),
+    .clear_bank        (clear_bank),
+    .clear_zone        (clear_zone),
     .zone_valid        (zone_valid),
     .zone_data         (zone_data),
     .zone_ready        (zone_ready),

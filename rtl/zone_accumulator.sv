@@ -35,8 +35,10 @@ module zone_accumulator
   // Zone sums to the stream
   input  logic             stream_bank,
   input  logic [3:0]       stream_zone,
-  input  logic             stream_clear,
   output logic [25:0]      stream_sum,
+  input  logic             clear_valid,
+  input  logic             clear_bank,
+  input  logic [3:0]       clear_zone,
   output logic             results_done,
   output logic             results_done_bank
 );
@@ -239,74 +241,114 @@ module zone_accumulator
   assign table_done = bus_stage[3];
   assign table_read_data = table_word;
 
-  // Add stage
+  // Read and add stages. A sum is read in the cycle before its add, so when
+  // the add under way is for the same zone, its result is taken instead of
+  // the stale sum. A bank's sums are not cleared after they are sent.
+  // Instead every sum has a fresh bit, and a fresh sum reads as zero.
+  logic        read_valid;
+  logic [3:0]  read_zone;
+  logic [15:0] read_mean;
+  logic        read_bank;
+  logic [1:0]  read_link;
+  logic        read_last;
   logic        add_valid;
   logic [3:0]  add_zone;
   logic [15:0] add_mean;
   logic        add_bank;
   logic [1:0]  add_link;
   logic        add_last;
+  logic [25:0] add_base;
+  logic [9:0]  add_high_plus_one;
+  logic [9:0]  add_high_plus_two;
+  logic [16:0] add_low;
   logic [25:0] add_result;
+  logic [9:0]  forward_plus_one;
+  logic [25:0] read_sum;
   logic [1:0][15:0][25:0] sums;
+  logic [1:0][15:0] fresh;
   logic [1:0][3:0] links_done;
   logic [3:0]  links_done_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      read_valid <= 1'b0;
       add_valid <= 1'b0;
     end else begin
-      add_valid <= engine_valid[3];
+      read_valid <= engine_valid[3];
+      add_valid <= read_valid;
     end
   end
 
+  assign read_sum = fresh[read_bank][read_zone] ? 26'd0 : sums[read_bank][read_zone];
+
   always_ff @(posedge clk) begin
-    add_zone <= table_word[4 * engine_slot[3] +: 4];
-    add_mean <= engine_mean[3];
-    add_bank <= engine_bank[3];
-    add_link <= engine_link[3];
-    add_last <= engine_last[3];
+    read_zone <= table_word[4 * engine_slot[3] +: 4];
+    read_mean <= engine_mean[3];
+    read_bank <= engine_bank[3];
+    read_link <= engine_link[3];
+    read_last <= engine_last[3];
+    add_zone <= read_zone;
+    add_mean <= read_mean;
+    add_bank <= read_bank;
+    add_link <= read_link;
+    add_last <= read_last;
+    if (add_valid && add_bank == read_bank && add_zone == read_zone) begin
+      add_base <= add_result;
+      add_high_plus_one <= forward_plus_one;
+    end else begin
+      add_base <= read_sum;
+      add_high_plus_one <= read_sum[25:16] + 10'd1;
+    end
   end
 
-  assign add_result = sums[add_bank][add_zone] + 26'(add_mean);
+  // The add is split at the mean's width, and the upper bits are picked
+  // from precomputed values by the carry, so that the path from add_base
+  // back to itself stays within one 16-bit adder and two multiplexers.
+  assign add_low = {1'b0, add_base[15:0]} + {1'b0, add_mean};
+  assign add_high_plus_two = add_high_plus_one + 10'd1;
+  assign add_result = {add_low[16] ? add_high_plus_one : add_base[25:16], add_low[15:0]};
+  assign forward_plus_one = add_low[16] ? add_high_plus_two : add_high_plus_one;
 
-  // One gated register for each sum. The stream clears the other bank only,
-  // so a clear and an add never meet on one bank.
+  // The stream marks a sum fresh once its word is loaded, and only in a bank
+  // that takes no more results, so a mark and an add never meet.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= '1;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        for (int z = 0; z < ZONES; z++) begin
+          if (clear_valid && clear_bank == 1'(b) && clear_zone == 4'(z)) begin
+            fresh[b][z] <= 1'b1;
+          end else if (add_valid && add_bank == 1'(b) && add_zone == 4'(z)) begin
+            fresh[b][z] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // One gated register for each sum
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic        clearing;
-    logic [25:0] next_sum;
-
-    assign clearing = stream_clear && stream_bank == 1'(b);
-    assign next_sum = clearing ? 26'd0 : add_result;
-
     for (genvar z = 0; z < ZONES; z++) begin : g_zone
-      logic load;
-      logic sum_clk;
-
-      assign load = (add_valid && add_bank == 1'(b) && add_zone == 4'(z))
-                    || (clearing && stream_zone == 4'(z));
+      logic        sum_clk;
+      logic [25:0] sum_q;
 
       clock_gate u_sum_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (add_valid && add_bank == 1'(b) && add_zone == 4'(z)),
         .test_enable (scan_en),
         .gated_clk   (sum_clk)
       );
 
-      logic [25:0] sum_q;
-
-      always_ff @(posedge sum_clk or negedge rst_n) begin
-        if (!rst_n) begin
-          sum_q <= 26'd0;
-        end else begin
-          sum_q <= next_sum;
-        end
+      always_ff @(posedge sum_clk) begin
+        sum_q <= add_result;
       end
 
       assign sums[b][z] = sum_q;
     end
   end
 
-  assign stream_sum = sums[stream_bank][stream_zone];
+  assign stream_sum = fresh[stream_bank][stream_zone] ? 26'd0 : sums[stream_bank][stream_zone];
 
   // A bank is complete when the last result of every link has been added
   assign links_done_next = links_done[add_bank] | (4'b0001 << add_link);

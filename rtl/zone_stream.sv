@@ -1,5 +1,5 @@
 // The zone stream sends the 16 sums of each complete bank to the safety MCU
-// and clears every sum as its word is loaded. Banks are used in turn from
+// and clears every sum once its word is loaded. Banks are used in turn from
 // reset, so the stream, the accumulator and the frame starts agree on the
 // bank of each frame without passing it along. The frame count is kept on
 // the bus reset so that it runs on across a core reset.
@@ -16,8 +16,10 @@ module zone_stream (
   // Zone sums
   output logic        stream_bank,
   output logic [3:0]  stream_zone,
-  output logic        stream_clear,
   input  logic [25:0] stream_sum,
+  output logic        clear_valid,
+  output logic        clear_bank,
+  output logic [3:0]  clear_zone,
 
   // Stream port
   output logic        zone_valid,
@@ -65,7 +67,6 @@ module zone_stream (
   // Words
   assign word_taken = zone_valid & zone_ready;
   assign load = bank_full[stream_bank] & ~all_loaded & (~zone_valid | zone_ready);
-  assign stream_clear = load;
   assign zone_over = zone_enable[stream_zone] && stream_sum > zone_threshold;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -80,9 +81,11 @@ module zone_stream (
       zone_data <= 32'd0;
       stream_done <= 1'b0;
       zone_event <= 1'b0;
+      clear_valid <= 1'b0;
     end else begin
       stream_done <= 1'b0;
       zone_event <= 1'b0;
+      clear_valid <= load;
 
       if (results_done) begin
         bank_full[results_done_bank] <= 1'b1;
@@ -110,6 +113,13 @@ module zone_stream (
         zone_event <= occupied;
       end
     end
+  end
+
+  // A sum is cleared in the cycle after its word is loaded, which keeps
+  // zone_ready off the data inputs of the sums.
+  always_ff @(posedge clk) begin
+    clear_bank <= stream_bank;
+    clear_zone <= stream_zone;
   end
 
   assign zone_pending = |bank_full;
