@@ -57,7 +57,7 @@ level_inc = $(if $(call design_json,$(1)),$(call design_key,$(1),$(call design_j
 
 block_views = $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).lef $(foreach c,slow fast typ,$(FLOW_BUILD)/$(b)/$(b)_$(c).lib))
 
-flow_common = $(sort $(wildcard flow/common/*.tcl)) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc))
+flow_common = $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc))
 
 define level_rules
 
