@@ -1,0 +1,24 @@
+# Abstract of a hardened level for the level above: LEF, and Liberty for the
+# one corner of this session
+
+set level $::env(LEVEL)
+set corner $::env(CORNER)
+source flow/$level/config.tcl
+source flow/common/kit.tcl
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built [expr {![string match *2_place* [file tail $::env(STAGE_IN)]]}]
+read_sdc flow/$level/$level.sdc
+source flow/common/rc.tcl
+
+if {[string match *_final* [file tail $::env(STAGE_IN)]] || [string match *_route* [file tail $::env(STAGE_IN)]]} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -corner $corner -library_name ${level}_$corner $build/${level}_$corner.lib
+
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $build/$level.lef
+}
