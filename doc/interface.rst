@@ -361,10 +361,12 @@ together. They reach the core one after the other, and when both are waiting
 the write goes first, so a read taken in the same cycle as a write returns the
 written value.
 
-The slave answers SLVERR only when the core cannot serve an access (see
-Resets). Every other access ends with OKAY, unused addresses included. In
-functional use a register access completes in a few ``axi_clk`` cycles, and a
-window access can wait longer for the engine, as described above.
+The slave answers SLVERR, with read data 0, only when the core cannot serve
+an access (see Resets). Every other access ends with OKAY, unused addresses
+included. A register access raises ``s_axi_bvalid`` or ``s_axi_rvalid`` three
+``axi_clk`` cycles after the later of its address and data handshakes. A
+window access takes two cycles more and can wait for the engine, as described
+above.
 
 The registers, the windows and the engine all run on ``clk``. An access is
 passed to ``clk`` at a shared edge, acted on exactly once, and its response
@@ -442,9 +444,11 @@ them from the frame that was cut.
 While the core is in reset or clearing its memories, the AXI4-Lite slave takes
 no new address or write data. An access that had already been taken completes
 with SLVERR, and its write may or may not have taken effect before the reset,
-which cleared it in any case. The first access after a core reset is taken
-once ``STATUS.INIT_DONE`` could read 1, about 270 ``clk`` cycles after
-``rst_n`` rises, and it sees the reset values and the cleared memories.
+which cleared it in any case. The slave takes addresses again once the core
+has cleared its two memories, about 267 ``clk`` cycles after ``rst_n`` rises.
+The first access sees the reset values and the cleared memories, and
+``STATUS.INIT_DONE`` can still read 0 then, until every partition has
+returned its credits.
 
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~
@@ -454,8 +458,8 @@ low, and a response that had not been taken is dropped. The core keeps
 running, and its registers, memories and streams are not touched, apart from
 ``STATUS.FRAME_COUNT``, which restarts at 0. A write that had been taken but
 not answered may or may not take effect. A read has no side effect. The slave
-takes its first address a few ``axi_clk`` cycles after ``axi_rst_n`` rises,
-and that access sees the core's registers as they are.
+takes its first address about six ``axi_clk`` cycles after ``axi_rst_n``
+rises, and that access sees the core's registers as they are.
 
 Test
 ----
