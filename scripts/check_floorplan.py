@@ -236,13 +236,15 @@ def utilization(report, level, points, rows, instances, macros, settings):
 
 
 def top_regions(points, boxes):
-    p0, p1, p2, p3 = (boxes[f"u_partition_{i}"] for i in range(4))
+    p2, p3 = boxes["u_partition_2"], boxes["u_partition_3"]
+    east = max(x for x, _ in points)
     top = max(y for _, y in points)
+    arm_top = max(y for x, y in points if x == east)
     x_top_east = max(x for x, y in points if y == top)
     inner = [y for x, y in points if x == x_top_east and y < top]
-    if not inner:
-        raise Unreadable("the die is not the L: no inner corner below the vertical arm's east edge")
-    channel_h = (0.0, p1[3], p1[2], p2[1])
+    if not inner or arm_top >= top:
+        raise Unreadable("the die is not the L")
+    channel_h = (0.0, arm_top, p2[2], p2[1])
     channel_v = (p3[2], max(inner), x_top_east, top)
     return channel_h, channel_v
 
@@ -267,6 +269,9 @@ def keepouts(report, level, points, rows, instances, macros, settings, boxes):
 
     if level == TOP:
         for label, channel in zip(("Ch", "Cv"), top_regions(points, boxes)):
+            if channel[2] <= channel[0] or channel[3] <= channel[1]:
+                report.item(f"channel {label}", f"no room between the partitions: {channel}", False)
+                continue
             inside = [name for name, box in cells if overlap(box, channel, -1e-3)]
             row_count = sum(1 for row in rows if overlap((row[0], row[1], row[2], row[1] + 3.78), channel, -1e-3))
             report.item(
