@@ -1,10 +1,9 @@
 // The zone accumulator takes the four result links in a fixed rotation, one
 // link per cycle, and each input register holds its word until that turn.
 // The cell of a result is known by counting, since every partition sends its
-// results in one fixed order. Its zone is read from the zone table, and four
+// results in one fixed order. Its zone is read from the zone table, and five
 // cycles after the turn its 8-frame mean is added to that zone's sum in the
-// frame's bank, as one read-modify-write per cycle so that back-to-back
-// results for one zone need no forwarding.
+// frame's bank, at a rate of one result per cycle for any mix of zones.
 module zone_accumulator
   import presence_pkg::*;
 (
