@@ -2,16 +2,21 @@
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/model
 VERILATOR ?= verilator
-VFLAGS := --binary -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME --threads 1 -O2
+MODEL := $(ROOT)/model/lane_model.sv $(ROOT)/model/engine_model.sv
+VFLAGS := --binary -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-WIDTHEXPAND --threads 1 -O2 -CFLAGS -O2
 
-TESTS := lane_model_test
+TESTS := lane_model_test engine_model_test
 
-.PHONY: all $(TESTS)
+.PHONY: all lint $(TESTS)
 
-all: $(TESTS)
+all: lint $(TESTS)
 
-lane_model_test:
+# The packages themselves are kept clean of width warnings
+lint:
+	$(VERILATOR) --lint-only -Wall $(MODEL)
+
+$(TESTS):
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module $@ -Mdir $(BUILD)/$@ \
-	  $(ROOT)/model/lane_model.sv $@.sv
+	  $(MODEL) $@.sv
 	$(BUILD)/$@/V$@
