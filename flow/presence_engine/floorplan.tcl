@@ -122,10 +122,11 @@ initialize_floorplan -die_area $die_area -core_area $die_area -site CoreSite
 source flow/common/tracks.tcl
 set_routing_layers -signal Metal2-TopMetal1
 
-# Each row is clipped to T and Tf.
+# Each row is clipped to T and Tf, less one row along the die's edges, so
+# that no rail hangs over the outline.
 set top_regions [list \
-  [list $x_t 0 $x_p0 $partition_height] \
-  [list $x_t $partition_height $x_tf $y_tf]]
+  [list $x_t $row $x_p0 [expr {$partition_height - $row}]] \
+  [list $x_t [expr {$partition_height - $row}] $x_tf [expr {$y_tf - $row}]]]
 set site_width [expr {round($site * $dbu)}]
 foreach row_piece [$block getRows] {
   set box [$row_piece getBBox]

@@ -49,7 +49,10 @@ puts [format "utilization: %.1f%% (cells %.0f um2, SRAMs %.0f um2, own area %.0f
 global_placement -timing_driven -density $place_density
 
 # Scan chains by location
+# The lockup latches and their tie cells are new, so they join the supplies
+# here.
 source flow/presence_engine/scan_chains.tcl
+global_connect
 
 # Repair and legalization
 estimate_parasitics -placement
