@@ -233,7 +233,7 @@ Bits    Field               Access Reset   Meaning
 ======= =================== ====== ======= ==================================
 0       ``INIT_DONE``       RO     0       the zone table and presence map are
                                            cleared and every partition has
-                                           returned its first four credits
+                                           returned its first credit
 1       ``RUNNING``         RO     0       ``ENABLE`` is 1, or a frame is open,
                                            or a frame's results are still
                                            arriving
