@@ -14,10 +14,13 @@ set sram_halo 10.08
 set sram_pin_channel 41.58
 
 # Channel widths come from the signals each one carries, at no more than 70%
-# of the tracks on its two layers.
+# of the tracks on its two layers. The counts are the netlist's: the west-edge
+# pins, one partition's signal pins less clk, and P2's and P3's together,
+# which share 20 nets.
 set channel_fill 0.70
 set west_bus_signals 149
-set partition_bus_signals 125
+set partition_bus_signals 126
+set vertical_arm_signals 233
 
 # Tf holds the P2 and P3 stations in a strip of rows beside the buses going
 # north, and reaches above P2's pins by the same margin.
