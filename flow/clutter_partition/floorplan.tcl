@@ -25,18 +25,22 @@ set srams [lsort -command {apply {{a b} {string compare [$a getName] [$b getName
 if {[llength $srams] != [llength $sram_places]} {
   error "found [llength $srams] SRAMs for [llength $sram_places] places"
 }
+set dbu [$block getDbUnitsPerMicron]
 foreach inst $srams place $sram_places {
   lassign $place x y orientation
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setOrient $orientation
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus FIRM
-  puts "[$inst getName] at $x $y $orientation"
+  set box [$inst getBBox]
+  puts [format "%s at %.2f %.2f to %.2f %.2f, %s" [$inst getName] \
+    [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] $orientation]
 }
 
 # Halos and pin bands
 # Rows are cut back from every SRAM, and the band in front of each pin edge
 # is kept half empty so the router reaches all of its Metal2 pins.
 cut_rows -halo_width_x [lindex $sram_halo 0] -halo_width_y [lindex $sram_halo 1]
-set dbu [$block getDbUnitsPerMicron]
 foreach inst $srams {
   set box [$inst getBBox]
   set left [expr {[$box xMin] / double($dbu)}]

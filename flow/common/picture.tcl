@@ -14,4 +14,9 @@ foreach block $blocks {
 }
 read_def $::env(IMAGE_IN)
 
-save_image -width 800 $::env(IMAGE_OUT)
+# Rails and straps hide the cells at this size.
+save_image -width 480 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/Fill\ cell false} \
+  $::env(IMAGE_OUT)
