@@ -1,0 +1,68 @@
+{
+  "top": "clutter_partition",
+  "files": [
+    "rtl/presence_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/lane_datapath.sv",
+    "rtl/lane_isqrt.sv",
+    "rtl/lane_multiplier.sv",
+    "rtl/lane_normalizer.sv",
+    "rtl/lane_projector.sv",
+    "rtl/partition_beat_buffer.sv",
+    "rtl/partition_beat_router.sv",
+    "rtl/partition_memory_sequencer.sv",
+    "rtl/clutter_lane.sv",
+    "rtl/clutter_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 6.667,
+      "target_ns": 6.667
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "clutter_partition_tb",
+    "files": [
+      "model/lane_model.sv",
+      "model/engine_model.sv",
+      "tb/clutter_partition_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=frame",
+      "+test=pause",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/engine_model.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "tools/flow.mk",
+    "sdc": [
+      "flow/clutter_partition/clutter_partition.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
