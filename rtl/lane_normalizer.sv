@@ -1,5 +1,5 @@
 // Back half of the lane update: residual power, norm and renormalization.
-// Four multipliers square the residual and the moved basis as each element
+// Four carry-save multipliers square the residual and the moved basis as each element
 // pair arrives, in cycles 10 to 17, and scale the moved basis by the inverse
 // square root in cycles 22 to 25. The renormalized pairs wait in a staging
 // register so that the outputs change only with done, in cycle 27.
@@ -18,8 +18,6 @@ module lane_normalizer (
 );
 
   localparam int WIDTH = 20;
-  localparam int HIGH_WIDTH = 30;
-  localparam int LOW_WIDTH = 30;
   localparam int SUM_WIDTH = 43;
   localparam logic [17:0] UNIT_PART = 18'd46341;
 
@@ -69,44 +67,51 @@ module lane_normalizer (
   end
 
   // Multipliers
-  logic [79:0] moved_selected;
-  logic signed [HIGH_WIDTH-1:0] high_q [4];
-  logic signed [LOW_WIDTH-1:0]  low_q [4];
+  logic [79:0]          moved_selected;
+  logic [SUM_WIDTH-1:0] sum_q [4];
+  logic [SUM_WIDTH-1:0] carry_q [4];
+  logic [SUM_WIDTH-1:0] product [4];
 
   assign moved_selected = moved[80*moved_pair +: 80];
 
   for (genvar index = 0; index < 4; index++) begin : g_multiplier
-    logic signed [WIDTH-1:0] x;
-    logic signed [WIDTH-1:0] y;
+    logic [0:0][WIDTH-1:0] x;
+    logic [0:0][WIDTH-1:0] y;
 
     always_comb begin
       x = '0;
       y = '0;
       if (square_residual) begin
-        x = residual_q[20*index +: 20];
-        y = residual_q[20*index +: 20];
+        x[0] = residual_q[20*index +: 20];
+        y[0] = residual_q[20*index +: 20];
       end
       if (square_moved) begin
-        x = moved_selected[20*index +: 20];
-        y = moved_selected[20*index +: 20];
+        x[0] = moved_selected[20*index +: 20];
+        y[0] = moved_selected[20*index +: 20];
       end
       if (renormalize) begin
-        x = WIDTH'(rsqrt);
-        y = moved_selected[20*index +: 20];
+        x[0] = WIDTH'(rsqrt);
+        y[0] = moved_selected[20*index +: 20];
       end
     end
 
     lane_multiplier #(
       .X_WIDTH   (WIDTH),
       .Y_WIDTH   (WIDTH),
-      .LOW_WIDTH (10)
+      .PRODUCTS  (1),
+      .SUM_WIDTH (SUM_WIDTH)
     ) u_multiplier (
-      .clk    (clk),
-      .x      (x),
-      .y      (y),
-      .high_q (high_q[index]),
-      .low_q  (low_q[index])
+      .clk        (clk),
+      .x          (x),
+      .y          (y),
+      .negate     (1'b0),
+      .extra      ('0),
+      .accumulate (1'b0),
+      .sum_q      (sum_q[index]),
+      .carry_q    (carry_q[index])
     );
+
+    assign product[index] = sum_q[index] + carry_q[index];
   end
 
   // Sums of squares
@@ -126,11 +131,7 @@ module lane_normalizer (
     end
   end
 
-  assign square_sum = (SUM_WIDTH'(high_q[0]) <<< 10) + SUM_WIDTH'(low_q[0])
-                    + (SUM_WIDTH'(high_q[1]) <<< 10) + SUM_WIDTH'(low_q[1])
-                    + (SUM_WIDTH'(high_q[2]) <<< 10) + SUM_WIDTH'(low_q[2])
-                    + (SUM_WIDTH'(high_q[3]) <<< 10) + SUM_WIDTH'(low_q[3])
-                    + previous;
+  assign square_sum = product[0] + product[1] + product[2] + product[3] + previous;
 
   clock_gate u_power_gate (
     .clk         (clk),
@@ -158,11 +159,9 @@ module lane_normalizer (
   logic [71:0] renormalized;
 
   for (genvar index = 0; index < 4; index++) begin : g_scale
-    logic signed [36:0] product;
     logic signed [27:0] shifted;
 
-    assign product = (37'(high_q[index]) <<< 10) + 37'(low_q[index]);
-    assign shifted = 28'(product >>> rsqrt_shift);
+    assign shifted = 28'($signed(product[index][36:0]) >>> rsqrt_shift);
 
     always_comb begin
       if (unit) begin

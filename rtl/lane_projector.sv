@@ -1,9 +1,10 @@
 // Front half of the lane update: window energy, projection, residual and step.
-// Eight multipliers, each cut in two register stages, take one of these jobs
-// per cycle: the projection in cycles 1 to 4, the energy in 5 and 6, then the
-// residual and the step of each element pair interleaved in cycles 7 to 14. We
-// keep every use of the multipliers inside 16 cycles of one update, so that
-// two updates never meet on them whatever the spacing of the starts.
+// Four units, each the sum of two products in carry-save form, take one of
+// these jobs per cycle: the projection in cycles 1 to 4 and the energy in 5
+// and 6, both accumulated in the units, then the residual and the step of
+// each element pair interleaved in cycles 7 to 14. Every use of the units
+// lies inside 16 cycles of one update, so two updates never meet on them
+// whatever the spacing of the starts.
 module lane_projector (
   input  logic          clk,
   input  logic          scan_en,
@@ -17,26 +18,20 @@ module lane_projector (
 
   localparam int X_WIDTH = 21;
   localparam int Y_WIDTH = 20;
-  localparam int HIGH_WIDTH = 31;
-  localparam int LOW_WIDTH = 31;
   localparam int SUM_WIDTH = 42;
-  localparam int ACCUMULATOR_WIDTH = 33;
 
   // Schedule
   logic       issue_project;
   logic       issue_energy;
   logic       issue_residual;
   logic       issue_step;
+  logic       issue_accumulate;
   logic [1:0] issue_pair;
   logic       energy_half;
-  logic       combine_project;
-  logic       combine_accumulate;
-  logic       combine_first;
-  logic       combine_residual;
-  logic       combine_step;
-  logic [1:0] combine_pair;
   logic       projection_done;
   logic       energy_done;
+  logic       combine_residual;
+  logic       combine_step;
   logic       scale_valid;
   logic [1:0] scale_pair;
 
@@ -44,26 +39,21 @@ module lane_projector (
   assign issue_energy = |phase[6:5];
   assign issue_residual = phase[7] | phase[8] | phase[11] | phase[12];
   assign issue_step = phase[9] | phase[10] | phase[13] | phase[14];
+  assign issue_accumulate = |phase[4:2] | phase[6];
   assign issue_pair[0] = phase[2] | phase[4] | phase[8] | phase[12];
   assign issue_pair[1] = phase[3] | phase[4] | phase[11] | phase[12];
   assign energy_half = phase[6];
 
-  assign combine_project = |phase[5:2];
-  assign combine_accumulate = |phase[7:2];
-  assign combine_first = phase[2] | phase[6];
+  assign projection_done = phase[5];
+  assign energy_done = phase[7];
   assign combine_residual = phase[8] | phase[9] | phase[12] | phase[13];
   assign combine_step = phase[10] | phase[11] | phase[14] | phase[15];
-  assign combine_pair[0] = phase[9] | phase[13];
-  assign combine_pair[1] = phase[12] | phase[13];
-
-  assign projection_done = phase[6];
-  assign energy_done = phase[8];
 
   assign scale_valid = phase[11] | phase[12] | phase[15] | phase[16];
   assign scale_pair[0] = phase[12] | phase[16];
   assign scale_pair[1] = phase[15] | phase[16];
 
-  // Element pair for the first stage
+  // Element pair for the multipliers
   logic [71:0] basis_pair;
   logic [47:0] window_pair;
   logic [95:0] window_half;
@@ -72,151 +62,104 @@ module lane_projector (
   assign window_pair = window[48*issue_pair +: 48];
   assign window_half = energy_half ? window[191:96] : window[95:0];
 
-  // Projection registers
   logic signed [20:0] projection_i_q;
   logic signed [20:0] projection_q_q;
-  logic signed [20:0] negated_i_q;
-  logic signed [20:0] negated_q_q;
 
-  // Multipliers
-  logic signed [HIGH_WIDTH-1:0] high_q [8];
-  logic signed [LOW_WIDTH-1:0]  low_q [8];
+  // Pair products, one real or imaginary part of one element each
+  logic [SUM_WIDTH-1:0] sum_q [4];
+  logic [SUM_WIDTH-1:0] carry_q [4];
+  logic [SUM_WIDTH-1:0] pair_total [4];
 
-  for (genvar index = 0; index < 8; index++) begin : g_multiplier
-    localparam int ELEMENT = index / 4;
-    localparam int IMAGINARY = (index / 2) % 2;
-    localparam int SECOND = index % 2;
-    localparam int PART = SECOND ^ IMAGINARY;
+  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
+    localparam int ELEMENT = pair / 2;
+    localparam int PART = pair % 2;
 
-    logic signed [X_WIDTH-1:0] x;
-    logic signed [Y_WIDTH-1:0] y;
-    logic signed [17:0]        basis_x;
-    logic signed [17:0]        basis_y;
-    logic signed [11:0]        window_y;
-    logic signed [11:0]        energy_part;
-    logic signed [19:0]        residual_y;
-    logic signed [20:0]        projection_x;
+    logic [1:0][X_WIDTH-1:0] x;
+    logic [1:0][Y_WIDTH-1:0] y;
+    logic [1:0]              negate;
+    logic [SUM_WIDTH-1:0]    extra;
+    logic signed [17:0]      basis_i;
+    logic signed [17:0]      basis_q;
+    logic signed [11:0]      window_i;
+    logic signed [11:0]      window_q;
+    logic signed [11:0]      energy_i;
+    logic signed [11:0]      energy_q;
+    logic signed [19:0]      residual_i;
+    logic signed [19:0]      residual_q_part;
 
-    assign basis_x = basis_pair[36*ELEMENT+18*SECOND +: 18];
-    assign basis_y = basis_pair[36*ELEMENT+18*PART +: 18];
-    assign window_y = window_pair[24*ELEMENT+12*PART +: 12];
-    assign energy_part = window_half[24*(index/2)+12*SECOND +: 12];
-    assign residual_y = residual_q[40*ELEMENT+20*PART +: 20];
+    assign basis_i = basis_pair[36*ELEMENT +: 18];
+    assign basis_q = basis_pair[36*ELEMENT+18 +: 18];
+    assign window_i = window_pair[24*ELEMENT +: 12];
+    assign window_q = window_pair[24*ELEMENT+12 +: 12];
+    assign energy_i = window_half[24*pair +: 12];
+    assign energy_q = window_half[24*pair+12 +: 12];
+    assign residual_i = residual_q[40*ELEMENT +: 20];
+    assign residual_q_part = residual_q[40*ELEMENT+20 +: 20];
 
-    // The residual negates p so that the sum can take the window directly
-    if (SECOND == 0) begin : g_real_p
-      assign projection_x = issue_residual ? negated_i_q : projection_i_q;
-    end else if (IMAGINARY == 1) begin : g_negated_q
-      assign projection_x = negated_q_q;
-    end else begin : g_plain_q
-      assign projection_x = projection_q_q;
-    end
-
+    // Real parts add both products, imaginary parts subtract the second
     always_comb begin
       x = '0;
       y = '0;
+      negate = '0;
+      extra = '0;
       if (issue_project) begin
-        x = X_WIDTH'(basis_x);
-        y = Y_WIDTH'(window_y);
+        x[0] = X_WIDTH'(basis_i);
+        x[1] = X_WIDTH'(basis_q);
+        y[0] = Y_WIDTH'((PART == 1) ? window_q : window_i);
+        y[1] = Y_WIDTH'((PART == 1) ? window_i : window_q);
+        negate[1] = (PART == 1);
       end
       if (issue_energy) begin
-        x = X_WIDTH'(energy_part);
-        y = Y_WIDTH'(energy_part);
+        x[0] = X_WIDTH'(energy_i);
+        x[1] = X_WIDTH'(energy_q);
+        y[0] = Y_WIDTH'(energy_i);
+        y[1] = Y_WIDTH'(energy_q);
       end
+      // The residual takes -(p * u) + 16 w * 2^17 + 2^17 - 1, whose floor by 2^17 rounds p * u down
       if (issue_residual) begin
-        x = projection_x;
-        y = Y_WIDTH'(basis_y);
+        x[0] = projection_i_q;
+        x[1] = projection_q_q;
+        y[0] = Y_WIDTH'((PART == 1) ? basis_q : basis_i);
+        y[1] = Y_WIDTH'((PART == 1) ? basis_i : basis_q);
+        negate[0] = 1'b1;
+        negate[1] = (PART == 1);
+        extra = {{(SUM_WIDTH-33){window_pair[24*ELEMENT+12*PART+11]}}, window_pair[24*ELEMENT+12*PART +: 12], 4'd0, 17'h1ffff};
       end
       if (issue_step) begin
-        x = projection_x;
-        y = residual_y;
+        x[0] = projection_i_q;
+        x[1] = projection_q_q;
+        y[0] = (PART == 1) ? residual_q_part : residual_i;
+        y[1] = (PART == 1) ? residual_i : residual_q_part;
+        negate[1] = (PART == 1);
       end
     end
 
     lane_multiplier #(
       .X_WIDTH   (X_WIDTH),
       .Y_WIDTH   (Y_WIDTH),
-      .LOW_WIDTH (10)
+      .PRODUCTS  (2),
+      .SUM_WIDTH (SUM_WIDTH)
     ) u_multiplier (
-      .clk    (clk),
-      .x      (x),
-      .y      (y),
-      .high_q (high_q[index]),
-      .low_q  (low_q[index])
+      .clk        (clk),
+      .x          (x),
+      .y          (y),
+      .negate     (negate),
+      .extra      (extra),
+      .accumulate (issue_accumulate),
+      .sum_q      (sum_q[pair]),
+      .carry_q    (carry_q[pair])
     );
+
+    assign pair_total[pair] = sum_q[pair] + carry_q[pair];
   end
 
-  // Pair sums
-  logic [47:0] combine_window;
-  logic        accumulator_enable;
-  logic        accumulator_clock;
-  logic signed [ACCUMULATOR_WIDTH-1:0] accumulator_q [4];
-  logic signed [SUM_WIDTH-1:0] pair_sum [4];
+  // Projection p
+  logic [33:0] sum_i;
+  logic [33:0] sum_q_total;
+  logic        projection_clock;
 
-  assign combine_window = window[48*combine_pair +: 48];
-
-  for (genvar pair = 0; pair < 4; pair++) begin : g_pair
-    localparam int ELEMENT = pair / 2;
-    localparam int PART = pair % 2;
-
-    logic                        negate;
-    logic signed [HIGH_WIDTH-1:0] odd_high;
-    logic signed [LOW_WIDTH-1:0]  odd_low;
-    logic signed [11:0]           window_part;
-    logic signed [SUM_WIDTH-1:0]  extra;
-
-    // Imaginary projection subtracts the second product: -(h*2^10 + l) = ~h*2^10 + ~l + 2^10 + 1
-    assign negate = combine_project & (PART == 1);
-    assign odd_high = high_q[2*pair+1] ^ {HIGH_WIDTH{negate}};
-    assign odd_low = low_q[2*pair+1] ^ {LOW_WIDTH{negate}};
-    assign window_part = combine_window[24*ELEMENT+12*PART +: 12];
-
-    // Residual rounds p*u down through -(p*u) + 2^17 - 1
-    always_comb begin
-      extra = '0;
-      if (combine_accumulate & ~combine_first) begin
-        extra = SUM_WIDTH'(accumulator_q[pair]);
-      end
-      if (combine_residual) begin
-        extra = (SUM_WIDTH'(window_part) <<< 21) + SUM_WIDTH'(131071);
-      end
-    end
-
-    assign pair_sum[pair] = (SUM_WIDTH'(high_q[2*pair]) <<< 10)
-                          + SUM_WIDTH'(low_q[2*pair])
-                          + (SUM_WIDTH'(odd_high) <<< 10)
-                          + SUM_WIDTH'(odd_low)
-                          + extra
-                          + (negate ? SUM_WIDTH'(1025) : SUM_WIDTH'(0));
-  end
-
-  // Projection and energy accumulators
-  assign accumulator_enable = combine_accumulate;
-
-  clock_gate u_accumulator_gate (
-    .clk         (clk),
-    .enable      (accumulator_enable),
-    .test_enable (scan_en),
-    .gated_clk   (accumulator_clock)
-  );
-
-  always_ff @(posedge accumulator_clock) begin
-    for (int pair = 0; pair < 4; pair++) begin
-      accumulator_q[pair] <= pair_sum[pair][ACCUMULATOR_WIDTH-1:0];
-    end
-  end
-
-  // Projection p and -p
-  logic signed [33:0] sum_i;
-  logic signed [33:0] sum_q;
-  logic signed [20:0] projection_i;
-  logic signed [20:0] projection_q;
-  logic               projection_clock;
-
-  assign sum_i = 34'(accumulator_q[0]) + 34'(accumulator_q[2]);
-  assign sum_q = 34'(accumulator_q[1]) + 34'(accumulator_q[3]);
-  assign projection_i = 21'(sum_i >>> 13);
-  assign projection_q = 21'(sum_q >>> 13);
+  assign sum_i = pair_total[0][33:0] + pair_total[2][33:0];
+  assign sum_q_total = pair_total[1][33:0] + pair_total[3][33:0];
 
   clock_gate u_projection_gate (
     .clk         (clk),
@@ -226,10 +169,8 @@ module lane_projector (
   );
 
   always_ff @(posedge projection_clock) begin
-    projection_i_q <= projection_i;
-    projection_q_q <= projection_q;
-    negated_i_q <= -projection_i;
-    negated_q_q <= -projection_q;
+    projection_i_q <= sum_i[33:13];
+    projection_q_q <= sum_q_total[33:13];
   end
 
   // Energy exponent and step shift
@@ -238,7 +179,7 @@ module lane_projector (
   logic [5:0]  shift_q;
   logic        shift_clock;
 
-  assign energy = 27'(accumulator_q[0]) + 27'(accumulator_q[1]) + 27'(accumulator_q[2]) + 27'(accumulator_q[3]);
+  assign energy = pair_total[0][26:0] + pair_total[1][26:0] + pair_total[2][26:0] + pair_total[3][26:0];
 
   always_comb begin
     exponent = '0;
@@ -265,7 +206,7 @@ module lane_projector (
   for (genvar pair = 0; pair < 4; pair++) begin : g_residual
     logic signed [24:0] rounded;
 
-    assign rounded = 25'(pair_sum[pair] >>> 17);
+    assign rounded = 25'($signed(pair_total[pair]) >>> 17);
 
     always_comb begin
       if (rounded > 25'sd524287) begin
@@ -302,7 +243,7 @@ module lane_projector (
 
   always_ff @(posedge step_clock) begin
     for (int pair = 0; pair < 4; pair++) begin
-      step_q[pair] <= pair_sum[pair];
+      step_q[pair] <= pair_total[pair];
     end
   end
 

@@ -259,6 +259,12 @@ module lane_datapath_test;
       if ($urandom_range(7, 0) == 0) begin
         stimuli[$].step = 4'd0;
       end
+      // Large aligned window and basis with a small step setting move the basis past 2^19
+      if ($urandom_range(7, 0) == 0) begin
+        stimuli[$].window = constant_window(-2048 + int'($urandom_range(64, 0)), -2048 + int'($urandom_range(64, 0)));
+        stimuli[$].basis = constant_basis(-131072 + int'($urandom_range(8192, 0)), -131072 + int'($urandom_range(8192, 0)));
+        stimuli[$].step = 4'($urandom_range(1, 0));
+      end
       if ($urandom_range(9, 0) == 0) begin
         stimuli[$].gap = SPACING - 1 + int'($urandom_range(24, 1));
       end
