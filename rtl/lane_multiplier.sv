@@ -1,8 +1,8 @@
-// Sum of PRODUCTS signed products, each negated on request, an extra row and
-// optionally the previous result, reduced to carry-save form and registered.
-// We recode each y in radix 4, invert the sign bit of every partial product
-// and add the constant that this removes, and compress all rows with full
-// adders, so that the carry chain is left to the reader of the two rows.
+// Sum of PRODUCTS signed products, each negated on request, reduced to
+// carry-save form and registered. We recode each y in radix 4, invert the sign
+// bit of every partial product and add the constant that this removes, and
+// compress all rows with full adders, so that the carry chain is left to the
+// reader of the two registered rows.
 module lane_multiplier #(
   parameter int X_WIDTH = 21,
   parameter int Y_WIDTH = 20,
@@ -13,15 +13,13 @@ module lane_multiplier #(
   input  logic [PRODUCTS-1:0][X_WIDTH-1:0]     x,
   input  logic [PRODUCTS-1:0][Y_WIDTH-1:0]     y,
   input  logic [PRODUCTS-1:0]                  negate,
-  input  logic [SUM_WIDTH-1:0]                 extra,
-  input  logic                                 accumulate,
   output logic [SUM_WIDTH-1:0]                 sum_q,
   output logic [SUM_WIDTH-1:0]                 carry_q
 );
 
   localparam int DIGITS = Y_WIDTH / 2;
   localparam int ROW_WIDTH = X_WIDTH + 1;
-  localparam int ROWS = PRODUCTS * (DIGITS + 1) + 4;
+  localparam int ROWS = PRODUCTS * (DIGITS + 1) + 1;
 
   // Rows after each level of 3:2 compression
   localparam int LEVELS = 12;
@@ -83,12 +81,7 @@ module lane_multiplier #(
       end
     end
 
-    rows[0][ROWS-4] = sign_constant();
-    rows[0][ROWS-3] = extra;
-    if (accumulate) begin
-      rows[0][ROWS-2] = sum_q;
-      rows[0][ROWS-1] = carry_q;
-    end
+    rows[0][ROWS-1] = sign_constant();
 
     // Carry-save reduction
     for (int level = 0; level < LEVELS; level++) begin

@@ -105,8 +105,6 @@ module lane_normalizer (
       .x          (x),
       .y          (y),
       .negate     (1'b0),
-      .extra      ('0),
-      .accumulate (1'b0),
       .sum_q      (sum_q[index]),
       .carry_q    (carry_q[index])
     );

@@ -1,10 +1,9 @@
 // Front half of the lane update: window energy, projection, residual and step.
 // Four units, each the sum of two products in carry-save form, take one of
 // these jobs per cycle: the projection in cycles 1 to 4 and the energy in 5
-// and 6, both accumulated in the units, then the residual and the step of
-// each element pair interleaved in cycles 7 to 14. Every use of the units
-// lies inside 16 cycles of one update, so two updates never meet on them
-// whatever the spacing of the starts.
+// and 6, then the residual and the step of each element pair interleaved in
+// cycles 7 to 14. Every use of the units lies inside 16 cycles of one update,
+// so two updates never meet on them whatever the spacing of the starts.
 module lane_projector (
   input  logic          clk,
   input  logic          scan_en,
@@ -25,13 +24,15 @@ module lane_projector (
   logic       issue_energy;
   logic       issue_residual;
   logic       issue_step;
-  logic       issue_accumulate;
   logic [1:0] issue_pair;
   logic       energy_half;
-  logic       projection_done;
-  logic       energy_done;
+  logic       combine_accumulate;
+  logic       combine_first;
   logic       combine_residual;
   logic       combine_step;
+  logic [1:0] combine_pair;
+  logic       projection_done;
+  logic       energy_done;
   logic       scale_valid;
   logic [1:0] scale_pair;
 
@@ -39,15 +40,19 @@ module lane_projector (
   assign issue_energy = |phase[6:5];
   assign issue_residual = phase[7] | phase[8] | phase[11] | phase[12];
   assign issue_step = phase[9] | phase[10] | phase[13] | phase[14];
-  assign issue_accumulate = |phase[4:2] | phase[6];
   assign issue_pair[0] = phase[2] | phase[4] | phase[8] | phase[12];
   assign issue_pair[1] = phase[3] | phase[4] | phase[11] | phase[12];
   assign energy_half = phase[6];
 
-  assign projection_done = phase[5];
-  assign energy_done = phase[7];
+  assign combine_accumulate = |phase[7:2];
+  assign combine_first = phase[2] | phase[6];
   assign combine_residual = phase[8] | phase[9] | phase[12] | phase[13];
   assign combine_step = phase[10] | phase[11] | phase[14] | phase[15];
+  assign combine_pair[0] = phase[9] | phase[13];
+  assign combine_pair[1] = phase[12] | phase[13];
+
+  assign projection_done = phase[6];
+  assign energy_done = phase[8];
 
   assign scale_valid = phase[11] | phase[12] | phase[15] | phase[16];
   assign scale_pair[0] = phase[12] | phase[16];
@@ -77,7 +82,6 @@ module lane_projector (
     logic [1:0][X_WIDTH-1:0] x;
     logic [1:0][Y_WIDTH-1:0] y;
     logic [1:0]              negate;
-    logic [SUM_WIDTH-1:0]    extra;
     logic signed [17:0]      basis_i;
     logic signed [17:0]      basis_q;
     logic signed [11:0]      window_i;
@@ -101,7 +105,6 @@ module lane_projector (
       x = '0;
       y = '0;
       negate = '0;
-      extra = '0;
       if (issue_project) begin
         x[0] = X_WIDTH'(basis_i);
         x[1] = X_WIDTH'(basis_q);
@@ -115,7 +118,6 @@ module lane_projector (
         y[0] = Y_WIDTH'(energy_i);
         y[1] = Y_WIDTH'(energy_q);
       end
-      // The residual takes -(p * u) + 16 w * 2^17 + 2^17 - 1, whose floor by 2^17 rounds p * u down
       if (issue_residual) begin
         x[0] = projection_i_q;
         x[1] = projection_q_q;
@@ -123,7 +125,6 @@ module lane_projector (
         y[1] = Y_WIDTH'((PART == 1) ? basis_i : basis_q);
         negate[0] = 1'b1;
         negate[1] = (PART == 1);
-        extra = {{(SUM_WIDTH-33){window_pair[24*ELEMENT+12*PART+11]}}, window_pair[24*ELEMENT+12*PART +: 12], 4'd0, 17'h1ffff};
       end
       if (issue_step) begin
         x[0] = projection_i_q;
@@ -144,13 +145,49 @@ module lane_projector (
       .x          (x),
       .y          (y),
       .negate     (negate),
-      .extra      (extra),
-      .accumulate (issue_accumulate),
       .sum_q      (sum_q[pair]),
       .carry_q    (carry_q[pair])
     );
+  end
 
-    assign pair_total[pair] = sum_q[pair] + carry_q[pair];
+  // Pair sums, with the accumulator or the window term
+  logic [47:0] combine_window;
+  logic [32:0] accumulator_q [4];
+  logic        accumulator_clock;
+
+  assign combine_window = window[48*combine_pair +: 48];
+
+  for (genvar pair = 0; pair < 4; pair++) begin : g_total
+    localparam int ELEMENT = pair / 2;
+    localparam int PART = pair % 2;
+
+    logic [SUM_WIDTH-1:0] extra;
+
+    // The residual takes -(p * u) + 16 w * 2^17 + 2^17 - 1, whose floor by 2^17 rounds p * u down
+    always_comb begin
+      extra = '0;
+      if (combine_accumulate & ~combine_first) begin
+        extra = {{(SUM_WIDTH-33){accumulator_q[pair][32]}}, accumulator_q[pair]};
+      end
+      if (combine_residual) begin
+        extra = {{(SUM_WIDTH-33){combine_window[24*ELEMENT+12*PART+11]}}, combine_window[24*ELEMENT+12*PART +: 12], 4'd0, 17'h1ffff};
+      end
+    end
+
+    assign pair_total[pair] = sum_q[pair] + carry_q[pair] + extra;
+  end
+
+  clock_gate u_accumulator_gate (
+    .clk         (clk),
+    .enable      (combine_accumulate),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_clock)
+  );
+
+  always_ff @(posedge accumulator_clock) begin
+    for (int pair = 0; pair < 4; pair++) begin
+      accumulator_q[pair] <= pair_total[pair][32:0];
+    end
   end
 
   // Projection p
@@ -158,8 +195,8 @@ module lane_projector (
   logic [33:0] sum_q_total;
   logic        projection_clock;
 
-  assign sum_i = pair_total[0][33:0] + pair_total[2][33:0];
-  assign sum_q_total = pair_total[1][33:0] + pair_total[3][33:0];
+  assign sum_i = {accumulator_q[0][32], accumulator_q[0]} + {accumulator_q[2][32], accumulator_q[2]};
+  assign sum_q_total = {accumulator_q[1][32], accumulator_q[1]} + {accumulator_q[3][32], accumulator_q[3]};
 
   clock_gate u_projection_gate (
     .clk         (clk),
@@ -179,7 +216,7 @@ module lane_projector (
   logic [5:0]  shift_q;
   logic        shift_clock;
 
-  assign energy = pair_total[0][26:0] + pair_total[1][26:0] + pair_total[2][26:0] + pair_total[3][26:0];
+  assign energy = accumulator_q[0][26:0] + accumulator_q[1][26:0] + accumulator_q[2][26:0] + accumulator_q[3][26:0];
 
   always_comb begin
     exponent = '0;
