@@ -67,8 +67,8 @@ module lane_projector (
   assign window_pair = window[48*issue_pair +: 48];
   assign window_half = energy_half ? window[191:96] : window[95:0];
 
-  logic signed [20:0] projection_i_q;
-  logic signed [20:0] projection_q_q;
+  logic signed [20:0] projection_real_q;
+  logic signed [20:0] projection_imaginary_q;
 
   // Pair products, one real or imaginary part of one element each
   logic [SUM_WIDTH-1:0] sum_q [4];
@@ -88,8 +88,8 @@ module lane_projector (
     logic signed [11:0]      window_q;
     logic signed [11:0]      energy_i;
     logic signed [11:0]      energy_q;
-    logic signed [19:0]      residual_i;
-    logic signed [19:0]      residual_q_part;
+    logic signed [19:0]      element_residual_i;
+    logic signed [19:0]      element_residual_q;
 
     assign basis_i = basis_pair[36*ELEMENT +: 18];
     assign basis_q = basis_pair[36*ELEMENT+18 +: 18];
@@ -97,10 +97,10 @@ module lane_projector (
     assign window_q = window_pair[24*ELEMENT+12 +: 12];
     assign energy_i = window_half[24*pair +: 12];
     assign energy_q = window_half[24*pair+12 +: 12];
-    assign residual_i = residual_q[40*ELEMENT +: 20];
-    assign residual_q_part = residual_q[40*ELEMENT+20 +: 20];
+    assign element_residual_i = residual_q[40*ELEMENT +: 20];
+    assign element_residual_q = residual_q[40*ELEMENT+20 +: 20];
 
-    // Real parts add both products, imaginary parts subtract the second
+    // Imaginary parts negate the second product, and the residual negates p
     always_comb begin
       x = '0;
       y = '0;
@@ -119,18 +119,18 @@ module lane_projector (
         y[1] = Y_WIDTH'(energy_q);
       end
       if (issue_residual) begin
-        x[0] = projection_i_q;
-        x[1] = projection_q_q;
+        x[0] = projection_real_q;
+        x[1] = projection_imaginary_q;
         y[0] = Y_WIDTH'((PART == 1) ? basis_q : basis_i);
         y[1] = Y_WIDTH'((PART == 1) ? basis_i : basis_q);
         negate[0] = 1'b1;
         negate[1] = (PART == 1);
       end
       if (issue_step) begin
-        x[0] = projection_i_q;
-        x[1] = projection_q_q;
-        y[0] = (PART == 1) ? residual_q_part : residual_i;
-        y[1] = (PART == 1) ? residual_i : residual_q_part;
+        x[0] = projection_real_q;
+        x[1] = projection_imaginary_q;
+        y[0] = (PART == 1) ? element_residual_q : element_residual_i;
+        y[1] = (PART == 1) ? element_residual_i : element_residual_q;
         negate[1] = (PART == 1);
       end
     end
@@ -191,12 +191,12 @@ module lane_projector (
   end
 
   // Projection p
-  logic [33:0] sum_i;
-  logic [33:0] sum_q_total;
+  logic [33:0] sum_real;
+  logic [33:0] sum_imaginary;
   logic        projection_clock;
 
-  assign sum_i = {accumulator_q[0][32], accumulator_q[0]} + {accumulator_q[2][32], accumulator_q[2]};
-  assign sum_q_total = {accumulator_q[1][32], accumulator_q[1]} + {accumulator_q[3][32], accumulator_q[3]};
+  assign sum_real = {accumulator_q[0][32], accumulator_q[0]} + {accumulator_q[2][32], accumulator_q[2]};
+  assign sum_imaginary = {accumulator_q[1][32], accumulator_q[1]} + {accumulator_q[3][32], accumulator_q[3]};
 
   clock_gate u_projection_gate (
     .clk         (clk),
@@ -206,8 +206,8 @@ module lane_projector (
   );
 
   always_ff @(posedge projection_clock) begin
-    projection_i_q <= sum_i[33:13];
-    projection_q_q <= sum_q_total[33:13];
+    projection_real_q <= sum_real[33:13];
+    projection_imaginary_q <= sum_imaginary[33:13];
   end
 
   // Energy exponent and step shift
