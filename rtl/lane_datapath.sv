@@ -19,15 +19,14 @@ module lane_datapath (
 
   localparam int LATENCY = 27;
 
-  // Update tracking
+  // Update tracking, bit t set t cycles after a start
   logic [LATENCY:1] phase_q;
+  logic [LATENCY:1] phase_next;
+
+  assign phase_next = rst_n ? {phase_q[LATENCY-1:1], start} : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      phase_q <= '0;
-    end else begin
-      phase_q <= {phase_q[LATENCY-1:1], start};
-    end
+    phase_q <= phase_next;
   end
 
   assign done = phase_q[LATENCY];
@@ -52,18 +51,25 @@ module lane_datapath (
   end
 
   // Energy, projection, residual and step
+  logic [191:0] window_current;
+  logic [287:0] basis_current;
   logic [79:0]  residual;
   logic [319:0] moved;
 
+  assign window_current = start ? window : window_q;
+  assign basis_current = start ? basis : basis_q;
+
   lane_projector u_projector (
-    .clk        (clk),
-    .scan_en    (scan_en),
-    .phase      (phase_q[16:1]),
-    .window     (window_q),
-    .basis      (basis_q),
-    .step       (step_q),
-    .residual_q (residual),
-    .moved_q    (moved)
+    .clk            (clk),
+    .scan_en        (scan_en),
+    .phase_next     (phase_next[16:1]),
+    .window         (window_q),
+    .basis          (basis_q),
+    .window_current (window_current),
+    .basis_current  (basis_current),
+    .step           (step_q),
+    .residual_q     (residual),
+    .moved_q        (moved)
   );
 
   // Residual power, norm and renormalization
@@ -75,7 +81,7 @@ module lane_datapath (
   lane_normalizer u_normalizer (
     .clk              (clk),
     .scan_en          (scan_en),
-    .phase            (phase_q[26:9]),
+    .phase_next       (phase_next[26:9]),
     .residual         (residual),
     .moved            (moved),
     .rsqrt            (rsqrt),

@@ -6,7 +6,7 @@
 module lane_normalizer (
   input  logic          clk,
   input  logic          scan_en,
-  input  logic [26:9]   phase,
+  input  logic [26:9]   phase_next,
   input  logic [79:0]   residual,
   input  logic [319:0]  moved,
   input  logic [15:0]   rsqrt,
@@ -21,35 +21,36 @@ module lane_normalizer (
   localparam int SUM_WIDTH = 43;
   localparam logic [17:0] UNIT_PART = 18'd46341;
 
-  // Schedule
-  logic       hold_residual;
-  logic       square_residual;
-  logic       square_moved;
-  logic       renormalize;
-  logic [1:0] moved_pair;
-  logic       power_accumulate;
-  logic       power_first;
-  logic       norm_accumulate;
-  logic       norm_first;
-  logic       stage_valid;
-  logic [1:0] stage_pair;
-  logic       output_load;
+  // Schedule, decoded a cycle ahead from the next state of the start history
+  logic       hold_residual_q;
+  logic       square_residual_q;
+  logic       square_moved_q;
+  logic       renormalize_q;
+  logic [1:0] moved_pair_q;
+  logic       power_accumulate_q;
+  logic       power_first_q;
+  logic       norm_accumulate_q;
+  logic       norm_first_q;
+  logic       stage_valid_q;
+  logic [1:0] stage_pair_q;
+  logic       output_load_q;
 
-  assign hold_residual = phase[9] | phase[10] | phase[13] | phase[14];
-  assign square_residual = phase[10] | phase[11] | phase[14] | phase[15];
-  assign square_moved = phase[12] | phase[13] | phase[16] | phase[17];
-  assign renormalize = |phase[25:22];
-  assign moved_pair[0] = phase[13] | phase[17] | phase[23] | phase[25];
-  assign moved_pair[1] = phase[16] | phase[17] | phase[24] | phase[25];
-
-  assign power_accumulate = phase[11] | phase[12] | phase[15] | phase[16];
-  assign power_first = phase[11];
-  assign norm_accumulate = phase[13] | phase[14] | phase[17] | phase[18];
-  assign norm_first = phase[13];
-  assign stage_valid = |phase[25:23];
-  assign stage_pair[0] = phase[24];
-  assign stage_pair[1] = phase[25];
-  assign output_load = phase[26];
+  always_ff @(posedge clk) begin
+    hold_residual_q <= phase_next[9] | phase_next[10] | phase_next[13] | phase_next[14];
+    square_residual_q <= phase_next[10] | phase_next[11] | phase_next[14] | phase_next[15];
+    square_moved_q <= phase_next[12] | phase_next[13] | phase_next[16] | phase_next[17];
+    renormalize_q <= |phase_next[25:22];
+    moved_pair_q[0] <= phase_next[13] | phase_next[17] | phase_next[23] | phase_next[25];
+    moved_pair_q[1] <= phase_next[16] | phase_next[17] | phase_next[24] | phase_next[25];
+    power_accumulate_q <= phase_next[11] | phase_next[12] | phase_next[15] | phase_next[16];
+    power_first_q <= phase_next[11];
+    norm_accumulate_q <= phase_next[13] | phase_next[14] | phase_next[17] | phase_next[18];
+    norm_first_q <= phase_next[13];
+    stage_valid_q <= |phase_next[25:23];
+    stage_pair_q[0] <= phase_next[24];
+    stage_pair_q[1] <= phase_next[25];
+    output_load_q <= phase_next[26];
+  end
 
   // Residual held one cycle, so that every square falls inside cycles 10 to 25
   logic [79:0] residual_q;
@@ -57,7 +58,7 @@ module lane_normalizer (
 
   clock_gate u_residual_gate (
     .clk         (clk),
-    .enable      (hold_residual),
+    .enable      (hold_residual_q),
     .test_enable (scan_en),
     .gated_clk   (residual_clock)
   );
@@ -72,28 +73,17 @@ module lane_normalizer (
   logic [SUM_WIDTH-1:0] carry_q [4];
   logic [SUM_WIDTH-1:0] product [4];
 
-  assign moved_selected = moved[80*moved_pair +: 80];
+  assign moved_selected = moved[80*moved_pair_q +: 80];
 
   for (genvar index = 0; index < 4; index++) begin : g_multiplier
     logic [0:0][WIDTH-1:0] x;
     logic [0:0][WIDTH-1:0] y;
 
-    always_comb begin
-      x = '0;
-      y = '0;
-      if (square_residual) begin
-        x[0] = residual_q[20*index +: 20];
-        y[0] = residual_q[20*index +: 20];
-      end
-      if (square_moved) begin
-        x[0] = moved_selected[20*index +: 20];
-        y[0] = moved_selected[20*index +: 20];
-      end
-      if (renormalize) begin
-        x[0] = WIDTH'(rsqrt);
-        y[0] = moved_selected[20*index +: 20];
-      end
-    end
+    assign x[0] = ({WIDTH{square_residual_q}} & residual_q[20*index +: 20])
+                | ({WIDTH{square_moved_q}} & moved_selected[20*index +: 20])
+                | ({WIDTH{renormalize_q}} & WIDTH'(rsqrt));
+    assign y[0] = ({WIDTH{square_residual_q}} & residual_q[20*index +: 20])
+                | ({WIDTH{square_moved_q | renormalize_q}} & moved_selected[20*index +: 20]);
 
     lane_multiplier #(
       .X_WIDTH   (WIDTH),
@@ -121,10 +111,10 @@ module lane_normalizer (
 
   always_comb begin
     previous = '0;
-    if (power_accumulate & ~power_first) begin
+    if (power_accumulate_q & ~power_first_q) begin
       previous = power_sum_q;
     end
-    if (norm_accumulate & ~norm_first) begin
+    if (norm_accumulate_q & ~norm_first_q) begin
       previous = norm_q;
     end
   end
@@ -133,7 +123,7 @@ module lane_normalizer (
 
   clock_gate u_power_gate (
     .clk         (clk),
-    .enable      (power_accumulate),
+    .enable      (power_accumulate_q),
     .test_enable (scan_en),
     .gated_clk   (power_clock)
   );
@@ -144,7 +134,7 @@ module lane_normalizer (
 
   clock_gate u_norm_gate (
     .clk         (clk),
-    .enable      (norm_accumulate),
+    .enable      (norm_accumulate_q),
     .test_enable (scan_en),
     .gated_clk   (norm_clock)
   );
@@ -180,7 +170,7 @@ module lane_normalizer (
     logic        stage_clock;
     logic [71:0] pair_q;
 
-    assign enable = stage_valid & (stage_pair == 2'(target));
+    assign enable = stage_valid_q & (stage_pair_q == 2'(target));
 
     clock_gate u_stage_gate (
       .clk         (clk),
@@ -198,7 +188,7 @@ module lane_normalizer (
 
   clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_load_q),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );

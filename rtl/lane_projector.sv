@@ -7,9 +7,11 @@
 module lane_projector (
   input  logic          clk,
   input  logic          scan_en,
-  input  logic [16:1]   phase,
+  input  logic [16:1]   phase_next,
   input  logic [191:0]  window,
   input  logic [287:0]  basis,
+  input  logic [191:0]  window_current,
+  input  logic [287:0]  basis_current,
   input  logic [3:0]    step,
   output logic [79:0]   residual_q,
   output logic [319:0]  moved_q
@@ -19,53 +21,64 @@ module lane_projector (
   localparam int Y_WIDTH = 20;
   localparam int SUM_WIDTH = 42;
 
-  // Schedule
-  logic       issue_project;
-  logic       issue_energy;
-  logic       issue_residual;
-  logic       issue_step;
-  logic [1:0] issue_pair;
-  logic       energy_half;
-  logic       combine_accumulate;
-  logic       combine_first;
-  logic       combine_residual;
-  logic       combine_step;
-  logic [1:0] combine_pair;
-  logic       projection_done;
-  logic       energy_done;
-  logic       scale_valid;
-  logic [1:0] scale_pair;
+  // Schedule, decoded a cycle ahead from the next state of the start history
+  logic       issue_project_q;
+  logic       issue_energy_q;
+  logic       issue_residual_q;
+  logic       issue_step_q;
+  logic       issue_product_q;
+  logic       combine_accumulate_q;
+  logic       combine_first_q;
+  logic       combine_residual_q;
+  logic       combine_step_q;
+  logic [1:0] combine_pair_q;
+  logic       projection_done_q;
+  logic       energy_done_q;
+  logic       scale_valid_q;
+  logic [1:0] scale_pair_q;
 
-  assign issue_project = |phase[4:1];
-  assign issue_energy = |phase[6:5];
-  assign issue_residual = phase[7] | phase[8] | phase[11] | phase[12];
-  assign issue_step = phase[9] | phase[10] | phase[13] | phase[14];
-  assign issue_pair[0] = phase[2] | phase[4] | phase[8] | phase[12];
-  assign issue_pair[1] = phase[3] | phase[4] | phase[11] | phase[12];
-  assign energy_half = phase[6];
+  always_ff @(posedge clk) begin
+    issue_project_q <= |phase_next[4:1];
+    issue_energy_q <= |phase_next[6:5];
+    issue_residual_q <= phase_next[7] | phase_next[8] | phase_next[11] | phase_next[12];
+    issue_step_q <= phase_next[9] | phase_next[10] | phase_next[13] | phase_next[14];
+    issue_product_q <= |phase_next[14:7];
+    combine_accumulate_q <= |phase_next[7:2];
+    combine_first_q <= phase_next[2] | phase_next[6];
+    combine_residual_q <= phase_next[8] | phase_next[9] | phase_next[12] | phase_next[13];
+    combine_step_q <= phase_next[10] | phase_next[11] | phase_next[14] | phase_next[15];
+    combine_pair_q[0] <= phase_next[9] | phase_next[13];
+    combine_pair_q[1] <= phase_next[12] | phase_next[13];
+    projection_done_q <= phase_next[6];
+    energy_done_q <= phase_next[8];
+    scale_valid_q <= phase_next[11] | phase_next[12] | phase_next[15] | phase_next[16];
+    scale_pair_q[0] <= phase_next[12] | phase_next[16];
+    scale_pair_q[1] <= phase_next[15] | phase_next[16];
+  end
 
-  assign combine_accumulate = |phase[7:2];
-  assign combine_first = phase[2] | phase[6];
-  assign combine_residual = phase[8] | phase[9] | phase[12] | phase[13];
-  assign combine_step = phase[10] | phase[11] | phase[14] | phase[15];
-  assign combine_pair[0] = phase[9] | phase[13];
-  assign combine_pair[1] = phase[12] | phase[13];
-
-  assign projection_done = phase[6];
-  assign energy_done = phase[8];
-
-  assign scale_valid = phase[11] | phase[12] | phase[15] | phase[16];
-  assign scale_pair[0] = phase[12] | phase[16];
-  assign scale_pair[1] = phase[15] | phase[16];
-
-  // Element pair for the multipliers
-  logic [71:0] basis_pair;
+  // Elements of the next slot, selected a cycle ahead so that the multipliers start from registers
+  logic [1:0]  next_pair;
+  logic [71:0] basis_pair_q;
+  logic [95:0] window_slot_q;
   logic [47:0] window_pair;
   logic [95:0] window_half;
 
-  assign basis_pair = basis[72*issue_pair +: 72];
-  assign window_pair = window[48*issue_pair +: 48];
-  assign window_half = energy_half ? window[191:96] : window[95:0];
+  assign next_pair[0] = phase_next[2] | phase_next[4] | phase_next[8] | phase_next[12];
+  assign next_pair[1] = phase_next[3] | phase_next[4] | phase_next[11] | phase_next[12];
+
+  always_ff @(posedge clk) begin
+    basis_pair_q <= basis_current[72*next_pair +: 72];
+    if (phase_next[5]) begin
+      window_slot_q <= window_current[95:0];
+    end else if (phase_next[6]) begin
+      window_slot_q <= window_current[191:96];
+    end else begin
+      window_slot_q <= {48'd0, window_current[48*next_pair +: 48]};
+    end
+  end
+
+  assign window_pair = window_slot_q[47:0];
+  assign window_half = window_slot_q;
 
   logic signed [20:0] projection_real_q;
   logic signed [20:0] projection_imaginary_q;
@@ -91,8 +104,8 @@ module lane_projector (
     logic signed [19:0]      element_residual_i;
     logic signed [19:0]      element_residual_q;
 
-    assign basis_i = basis_pair[36*ELEMENT +: 18];
-    assign basis_q = basis_pair[36*ELEMENT+18 +: 18];
+    assign basis_i = basis_pair_q[36*ELEMENT +: 18];
+    assign basis_q = basis_pair_q[36*ELEMENT+18 +: 18];
     assign window_i = window_pair[24*ELEMENT +: 12];
     assign window_q = window_pair[24*ELEMENT+12 +: 12];
     assign energy_i = window_half[24*pair +: 12];
@@ -101,39 +114,22 @@ module lane_projector (
     assign element_residual_q = residual_q[40*ELEMENT+20 +: 20];
 
     // Imaginary parts negate the second product, and the residual negates p
-    always_comb begin
-      x = '0;
-      y = '0;
-      negate = '0;
-      if (issue_project) begin
-        x[0] = X_WIDTH'(basis_i);
-        x[1] = X_WIDTH'(basis_q);
-        y[0] = Y_WIDTH'((PART == 1) ? window_q : window_i);
-        y[1] = Y_WIDTH'((PART == 1) ? window_i : window_q);
-        negate[1] = (PART == 1);
-      end
-      if (issue_energy) begin
-        x[0] = X_WIDTH'(energy_i);
-        x[1] = X_WIDTH'(energy_q);
-        y[0] = Y_WIDTH'(energy_i);
-        y[1] = Y_WIDTH'(energy_q);
-      end
-      if (issue_residual) begin
-        x[0] = projection_real_q;
-        x[1] = projection_imaginary_q;
-        y[0] = Y_WIDTH'((PART == 1) ? basis_q : basis_i);
-        y[1] = Y_WIDTH'((PART == 1) ? basis_i : basis_q);
-        negate[0] = 1'b1;
-        negate[1] = (PART == 1);
-      end
-      if (issue_step) begin
-        x[0] = projection_real_q;
-        x[1] = projection_imaginary_q;
-        y[0] = (PART == 1) ? element_residual_q : element_residual_i;
-        y[1] = (PART == 1) ? element_residual_i : element_residual_q;
-        negate[1] = (PART == 1);
-      end
-    end
+    assign x[0] = ({X_WIDTH{issue_project_q}} & X_WIDTH'(basis_i))
+                | ({X_WIDTH{issue_energy_q}} & X_WIDTH'(energy_i))
+                | ({X_WIDTH{issue_product_q}} & projection_real_q);
+    assign x[1] = ({X_WIDTH{issue_project_q}} & X_WIDTH'(basis_q))
+                | ({X_WIDTH{issue_energy_q}} & X_WIDTH'(energy_q))
+                | ({X_WIDTH{issue_product_q}} & projection_imaginary_q);
+    assign y[0] = ({Y_WIDTH{issue_project_q}} & Y_WIDTH'((PART == 1) ? window_q : window_i))
+                | ({Y_WIDTH{issue_energy_q}} & Y_WIDTH'(energy_i))
+                | ({Y_WIDTH{issue_residual_q}} & Y_WIDTH'((PART == 1) ? basis_q : basis_i))
+                | ({Y_WIDTH{issue_step_q}} & ((PART == 1) ? element_residual_q : element_residual_i));
+    assign y[1] = ({Y_WIDTH{issue_project_q}} & Y_WIDTH'((PART == 1) ? window_i : window_q))
+                | ({Y_WIDTH{issue_energy_q}} & Y_WIDTH'(energy_q))
+                | ({Y_WIDTH{issue_residual_q}} & Y_WIDTH'((PART == 1) ? basis_i : basis_q))
+                | ({Y_WIDTH{issue_step_q}} & ((PART == 1) ? element_residual_i : element_residual_q));
+    assign negate[0] = issue_residual_q;
+    assign negate[1] = (PART == 1) & ~issue_energy_q;
 
     lane_multiplier #(
       .X_WIDTH   (X_WIDTH),
@@ -155,7 +151,7 @@ module lane_projector (
   logic [32:0] accumulator_q [4];
   logic        accumulator_clock;
 
-  assign combine_window = window[48*combine_pair +: 48];
+  assign combine_window = window[48*combine_pair_q +: 48];
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_total
     localparam int ELEMENT = pair / 2;
@@ -166,10 +162,10 @@ module lane_projector (
     // The residual takes -(p * u) + 16 w * 2^17 + 2^17 - 1, whose floor by 2^17 rounds p * u down
     always_comb begin
       extra = '0;
-      if (combine_accumulate & ~combine_first) begin
+      if (combine_accumulate_q & ~combine_first_q) begin
         extra = {{(SUM_WIDTH-33){accumulator_q[pair][32]}}, accumulator_q[pair]};
       end
-      if (combine_residual) begin
+      if (combine_residual_q) begin
         extra = {{(SUM_WIDTH-33){combine_window[24*ELEMENT+12*PART+11]}}, combine_window[24*ELEMENT+12*PART +: 12], 4'd0, 17'h1ffff};
       end
     end
@@ -179,7 +175,7 @@ module lane_projector (
 
   clock_gate u_accumulator_gate (
     .clk         (clk),
-    .enable      (combine_accumulate),
+    .enable      (combine_accumulate_q),
     .test_enable (scan_en),
     .gated_clk   (accumulator_clock)
   );
@@ -200,7 +196,7 @@ module lane_projector (
 
   clock_gate u_projection_gate (
     .clk         (clk),
-    .enable      (projection_done),
+    .enable      (projection_done_q),
     .test_enable (scan_en),
     .gated_clk   (projection_clock)
   );
@@ -227,7 +223,7 @@ module lane_projector (
 
   clock_gate u_shift_gate (
     .clk         (clk),
-    .enable      (energy_done),
+    .enable      (energy_done_q),
     .test_enable (scan_en),
     .gated_clk   (shift_clock)
   );
@@ -258,7 +254,7 @@ module lane_projector (
 
   clock_gate u_residual_gate (
     .clk         (clk),
-    .enable      (combine_residual),
+    .enable      (combine_residual_q),
     .test_enable (scan_en),
     .gated_clk   (residual_clock)
   );
@@ -273,7 +269,7 @@ module lane_projector (
 
   clock_gate u_step_gate (
     .clk         (clk),
-    .enable      (combine_step),
+    .enable      (combine_step_q),
     .test_enable (scan_en),
     .gated_clk   (step_clock)
   );
@@ -288,7 +284,7 @@ module lane_projector (
   logic [71:0] scale_basis;
   logic [79:0] moved;
 
-  assign scale_basis = basis[72*scale_pair +: 72];
+  assign scale_basis = basis[72*scale_pair_q +: 72];
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_scale
     localparam int ELEMENT = pair / 2;
@@ -331,7 +327,7 @@ module lane_projector (
     logic        moved_clock;
     logic [79:0] pair_q;
 
-    assign enable = scale_valid & (scale_pair == 2'(target));
+    assign enable = scale_valid_q & (scale_pair_q == 2'(target));
 
     clock_gate u_moved_gate (
       .clk         (clk),
