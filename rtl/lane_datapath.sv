@@ -51,13 +51,8 @@ module lane_datapath (
   end
 
   // Energy, projection, residual and step
-  logic [191:0] window_current;
-  logic [287:0] basis_current;
   logic [79:0]  residual;
   logic [319:0] moved;
-
-  assign window_current = start ? window : window_q;
-  assign basis_current = start ? basis : basis_q;
 
   lane_projector u_projector (
     .clk            (clk),
@@ -65,8 +60,9 @@ module lane_datapath (
     .phase_next     (phase_next[16:1]),
     .window         (window_q),
     .basis          (basis_q),
-    .window_current (window_current),
-    .basis_current  (basis_current),
+    .start          (start),
+    .window_first   (window[47:0]),
+    .basis_first    (basis[71:0]),
     .step           (step_q),
     .residual_q     (residual),
     .moved_q        (moved)

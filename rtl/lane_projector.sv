@@ -10,8 +10,9 @@ module lane_projector (
   input  logic [16:1]   phase_next,
   input  logic [191:0]  window,
   input  logic [287:0]  basis,
-  input  logic [191:0]  window_current,
-  input  logic [287:0]  basis_current,
+  input  logic          start,
+  input  logic [47:0]   window_first,
+  input  logic [71:0]   basis_first,
   input  logic [3:0]    step,
   output logic [79:0]   residual_q,
   output logic [319:0]  moved_q
@@ -59,6 +60,7 @@ module lane_projector (
   // Elements of the next slot, selected a cycle ahead so that the multipliers start from registers
   logic [1:0]  next_pair;
   logic [71:0] basis_pair_q;
+  logic [95:0] window_slot;
   logic [95:0] window_slot_q;
   logic [47:0] window_pair;
   logic [95:0] window_half;
@@ -66,14 +68,20 @@ module lane_projector (
   assign next_pair[0] = phase_next[2] | phase_next[4] | phase_next[8] | phase_next[12];
   assign next_pair[1] = phase_next[3] | phase_next[4] | phase_next[11] | phase_next[12];
 
+  always_comb begin
+    window_slot = {48'd0, window[48*next_pair +: 48]};
+    if (phase_next[5]) window_slot = window[95:0];
+    if (phase_next[6]) window_slot = window[191:96];
+  end
+
+  // The first pair comes from the ports, in the cycle of the start
   always_ff @(posedge clk) begin
-    basis_pair_q <= basis_current[72*next_pair +: 72];
-    if (phase_next[5]) begin
-      window_slot_q <= window_current[95:0];
-    end else if (phase_next[6]) begin
-      window_slot_q <= window_current[191:96];
+    if (start) begin
+      basis_pair_q <= basis_first;
+      window_slot_q <= {48'd0, window_first};
     end else begin
-      window_slot_q <= {48'd0, window_current[48*next_pair +: 48]};
+      basis_pair_q <= basis[72*next_pair +: 72];
+      window_slot_q <= window_slot;
     end
   end
 
