@@ -1,8 +1,8 @@
 // Back half of the lane update: residual power, norm and renormalization.
-// Four carry-save multipliers square the residual and the moved basis as each element
-// pair arrives, in cycles 10 to 17, and scale the moved basis by the inverse
-// square root in cycles 22 to 25. The renormalized pairs wait in a staging
-// register so that the outputs change only with done, in cycle 27.
+// Four carry-save multipliers square the residual and the moved basis as
+// each element pair arrives, in cycles 10 to 17, and scale the moved basis by
+// the inverse square root in cycles 22 to 25. The renormalized pairs wait in
+// a staging register so that the outputs change only with done, in cycle 27.
 module lane_normalizer (
   input  logic          clk,
   input  logic          scan_en,
