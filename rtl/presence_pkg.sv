@@ -1,8 +1,9 @@
 // Presence engine sizes shared by both levels
 package presence_pkg;
 
-  // Lanes per partition, set from the first synthesis
-  localparam int LANES = 2;
+  // Lanes per partition: one lane of the datapath synthesizes to about 37,000
+  // cells, so two would double the planned partition
+  localparam int LANES = 1;
 
   localparam int PARTITIONS = 4;
   localparam int CELLS_PER_PARTITION = 256;
