@@ -1,0 +1,11 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner for
+setup and the fast corner for hold, in ns. Overflow is the global router's,
+DRC the detailed router's violation count, and area the core area in mm2.
+
+.. csv-table::
+   :header: "Run", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area", "Record"
+
+   "001", "clutter_partition", "synthesis (1, 2, 3 lanes)", "", "", "", "", "", "", "001-clutter_partition-first-synthesis"
