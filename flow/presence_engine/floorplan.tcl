@@ -194,16 +194,19 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # Tf, facing the notch. AXI4-Lite and the zone stream leave at the mouth of
 # Ch, one track apart on each of its two layers. The north edge is an inner
 # edge of the L, so its pins are placed exactly, 0.72 um long to meet the
-# least area of Metal2 and Metal4.
+# least area of Metal2 and Metal4. They stop 0.24 um short of the edge,
+# because the router takes the notch for an obstruction and holds the pins
+# to its spacing from it.
 set north_pins [concat {test_mode scan_en} [port_names scan_in[*]] {rst_n clk cube_valid cube_first} \
   [port_names cube_data[*]] cube_ready [port_names scan_out[*]]]
 set north_span [expr {([llength $north_pins] - 1) * $north_pin_pitch}]
 set pin_size {0.2 0.72}
+set pin_inset 0.24
 set x [snap_up [expr {$x_t + $tf_width + ($t_width - $tf_width - $north_span) / 2}] $site]
 set index 0
 foreach pin $north_pins {
   place_pin -pin_name $pin -layer [lindex $north_pin_layers [expr {$index % 2}]] \
-    -location [list $x [expr {$partition_height - [lindex $pin_size 1] / 2}]] -pin_size $pin_size
+    -location [list $x [expr {$partition_height - $pin_inset - [lindex $pin_size 1] / 2}]] -pin_size $pin_size
   set x [expr {$x + $north_pin_pitch}]
   incr index
 }

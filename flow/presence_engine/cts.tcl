@@ -1,0 +1,41 @@
+# presence_engine clock trees and timing repair
+
+source flow/presence_engine/config.tcl
+source flow/common/kit.tcl
+
+read_db $::env(STAGE_IN)
+read_sdc flow/presence_engine/presence_engine.sdc
+source flow/common/rc.tcl
+set build $::env(BUILD_DIR)
+
+# Clock trees
+# clk reaches the four partitions, the SRAMs and the top's registers, and
+# axi_clk only the bus side. Leaves take at most eight sinks, the fanout
+# limit of the library.
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+detailed_placement
+
+# Port delays follow the tree once it stands.
+set ::clock_tree_built 1
+read_sdc flow/presence_engine/presence_engine.sdc
+
+# Timing repair
+# SRAM data and mask inputs need a little more hold than the estimate shows.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/3_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/reports/3_cts_hold.rpt
+report_clock_skew > $build/reports/3_cts_skew.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def

@@ -1,0 +1,29 @@
+# presence_engine fill, extraction and final timing
+
+source flow/presence_engine/config.tcl
+source flow/common/kit.tcl
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc flow/presence_engine/presence_engine.sdc
+source flow/common/rc.tcl
+set build $::env(BUILD_DIR)
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement
+
+# Final timing
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/5_final_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/reports/5_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_final_limits.rpt
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_design_area
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
+write_verilog $build/5_final.v

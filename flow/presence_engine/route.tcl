@@ -1,0 +1,47 @@
+# presence_engine routing
+
+source flow/presence_engine/config.tcl
+source flow/common/kit.tcl
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc flow/presence_engine/presence_engine.sdc
+source flow/common/rc.tcl
+set build $::env(BUILD_DIR)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Layers
+# Top signals may use TopMetal1, which P3's buses need in Cv, but never over
+# a partition, whose own grid is on that layer. The top's rows are sparse and
+# its buses fill the channels to about 70%, so Metal2 and Metal3 keep back
+# far less for pin access than in the partition.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "clutter_partition"} {
+    set box [$inst getBBox]
+    set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$value / double($dbu)}
+    }] -layer TopMetal1 -adjustment 1.0
+  }
+}
+
+# Global routing
+global_route -congestion_report_file $build/reports/4_route_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.02
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+
+# Detailed routing
+detailed_route -output_drc $build/reports/4_route_drc.rpt -verbose 1
+check_antennas -report_file $build/reports/4_route_antenna.rpt
+
+write_db $::env(STAGE_OUT)
+write_def [file rootname $::env(STAGE_OUT)].def
