@@ -143,6 +143,21 @@ def read_def(path):
             "use": use.group(1) if use else "SIGNAL",
         }
 
+    special = []
+    specials = section(text, "SPECIALNETS")
+    if specials is not None:
+        for layer, width, x0, y0, x1, y1 in re.findall(
+                r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+\S+\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", specials):
+            x0, y0 = int(x0), int(y0)
+            x1 = x0 if x1 == "*" else int(x1)
+            y1 = y0 if y1 == "*" else int(y1)
+            half = int(width) / 2
+            if y0 == y1:
+                box = (min(x0, x1), y0 - half, max(x0, x1), y0 + half)
+            else:
+                box = (x0 - half, min(y0, y1), x0 + half, max(y0, y1))
+            special.append((layer, tuple(v / scale for v in box)))
+
     connections, routed_layers = {}, set()
     if nets is not None:
         for entry in re.split(r"^\s*-\s+", nets, flags=re.M)[1:]:
@@ -150,7 +165,7 @@ def read_def(path):
             head = entry.split("+")[0]
             connections[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
             routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
-    return points, rows, instances, ports, connections, routed_layers
+    return points, rows, instances, ports, connections, routed_layers, special
 
 
 # Geometry
@@ -378,6 +393,29 @@ def routing_layers(report, level, layers, ports, routed, routing):
         report.item("router layer setting", f"{low} to {high}", good)
 
 
+def wide_line_spacing(report, special):
+    """TopMetal2 lines wider than 5 um keep 5 um from their neighbours where
+    they run side by side for over 50 um."""
+    wires = sorted(box for layer, box in special if layer == "TopMetal2")
+    if not wires:
+        report.item("TopMetal2 grid", "no TopMetal2 supply wires", False)
+        return
+    too_close = []
+    for i, a in enumerate(wires):
+        for b in wires[i + 1:]:
+            if b[0] - a[2] >= 5.0:
+                break
+            wide = max(min(a[2] - a[0], a[3] - a[1]), min(b[2] - b[0], b[3] - b[1])) > 5.0
+            gap_x = max(b[0] - a[2], a[0] - b[2])
+            gap_y = max(b[1] - a[3], a[1] - b[3])
+            run_x = min(a[2], b[2]) - max(a[0], b[0])
+            run_y = min(a[3], b[3]) - max(a[1], b[1])
+            if wide and 0 < gap_y < 5.0 and run_x > 50.0 or wide and 0 < gap_x < 5.0 and run_y > 50.0:
+                too_close.append((a, b))
+    report.item("TopMetal2 wide lines 5 um apart over 50 um runs",
+                f"{len(wires)} wires, {len(too_close)} pairs too close {too_close[:1]}", not too_close)
+
+
 # Scan chains
 
 def scan_chains(report, level, instances, macros, ports, connections):
@@ -520,7 +558,7 @@ def main(argv):
     try:
         layers, macros = read_lef(lef_paths)
         settings, routing = read_settings(level)
-        points, rows, instances, ports, connections, routed = read_def(def_path)
+        points, rows, instances, ports, connections, routed, special = read_def(def_path)
         for name, instance in instances.items():
             if instance["master"] not in macros:
                 raise Unreadable(f"no LEF for {instance['master']} ({name})")
@@ -534,6 +572,8 @@ def main(argv):
         else:
             partition_level_pin_side(report, points, ports, settings)
         routing_layers(report, level, layers, ports, routed, routing)
+        if level == TOP:
+            wide_line_spacing(report, special)
         if before_scan:
             print("note  scan chains: not judged, since the DEF is from before stitching")
         else:

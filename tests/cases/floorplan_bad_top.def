@@ -35,4 +35,10 @@ NETS 3 ;
     - zone_valid ( PIN zone_valid ) ( u_zone_stream.valid_q Q ) + USE SIGNAL ;
     - s_axi_awvalid ( PIN s_axi_awvalid ) + USE SIGNAL ;
 END NETS
+SPECIALNETS 2 ;
+    - VDD + USE POWER
+      + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 0 25000 ) ( 3365280 25000 ) ;
+    - VSS + USE GROUND
+      + ROUTED TopMetal2 10000 + SHAPE STRIPE ( 0 38000 ) ( 1280160 38000 ) ;
+END SPECIALNETS
 END DESIGN
