@@ -24,7 +24,7 @@ Regions
 ~~~~~~~
 
 The table gives the regions for the first-cut partition of 1,280.16 x
-1,099.98 um, as built by the first placement run of the top.
+1,099.98 um, as built by the first layout run of the top.
 
 ======= ========================================= ====================================================
 Region  Box                                       Contents
@@ -127,7 +127,8 @@ The north pins run, from west to east, ``test_mode``, ``scan_en``,
 ``cube_first``, ``cube_data[0]`` to ``cube_data[63]``, ``cube_ready`` and
 ``scan_out[0]`` to ``scan_out[7]``. T's north edge is an inner edge of the
 polygon, so these pins are placed exactly rather than pushed to the die's
-bounding box.
+bounding box. The router treats the notch as an obstruction and holds metal
+to its spacing from it, so the pins stop 0.24 um short of the edge.
 
 Power grid
 ~~~~~~~~~~
@@ -178,7 +179,8 @@ Checking
 level's settings to these targets: utilization within 4 points of 62%, no
 cell or row in Ch or Cv and no cell within the SRAM halo, the partition and
 top pins on their edges and layers, the planned orientations, signal layers
-up to TopMetal1 at the top and Metal5 in the partition, and the scan chains.
+up to TopMetal1 at the top and Metal5 in the partition, the 5 um spacing of
+wide TopMetal2 lines over runs longer than 50 um, and the scan chains.
 It exits non-zero on any miss and on any file it can't read. On a placed DEF
 its utilization includes the buffers of placement repair (29.5% against the
 28.3% at global placement on the first run).
@@ -193,5 +195,5 @@ its utilization includes the buffers of placement repair (29.5% against the
 
 Here ``PDK`` stands for ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The file
 ``tests/cases/floorplan_bad_top.def`` has a rotated P1, a cube pin and a zone
-pin on the wrong edges, a cell in Ch and no scan chains, and the check fails
-it with six misses.
+pin on the wrong edges, a cell in Ch, two TopMetal2 straps 3 um apart and no
+scan chains, and the check fails it with seven misses.

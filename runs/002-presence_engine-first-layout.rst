@@ -1,8 +1,8 @@
-First placement of the top
-==========================
+First layout of the top
+=======================
 
-This is the first run of the top through synthesis, floorplan and placement,
-on the top RTL as of commit 46919d4. No partition had been laid out yet, so
+This is the first run of the top from synthesis to a routed and filled
+layout, on the top RTL as of commit 46919d4. No partition had been laid out yet, so
 the run used stand-in partition views in a scratch build folder: a LEF of the
 first-cut size (1,280.16 x 1,099.98 um) with the 129 signal pins at the north
 end of the east edge, reaching 332.74 um down, and TopMetal1 supply straps,
@@ -12,9 +12,9 @@ that touch a partition.
 
 ::
 
-    make -f tools/flow.mk place-presence_engine FLOW_BUILD=build/top-scratch/run THREADS=4
+    make -f tools/flow.mk finish-presence_engine FLOW_BUILD=build/top-scratch/run THREADS=4
 
-.. image:: presence_engine_first_place.png
+.. image:: 002-presence_engine-first-layout.png
    :width: 400
 
 Results
@@ -32,7 +32,14 @@ Hold at the fast corner        -0.393 ns (ideal clocks, before repair)
 Repair                         79 buffers, 20 cells resized
 Scan                           8 chains of 288 top flip-flops, 4 lockup latches
 Floorplan check                1 miss (utilization)
+After the tree and repair      WNS +0.540 ns, hold +0.102 ns
+Global route overflow          15 tracks on 13 gcell edges, none short of tracks
+Detailed route                 0 violations, 1,053,787 um of wire
+Final, extracted               WNS +0.517 ns, TNS 0, hold +0.089 ns
 ============================== =====================================
+
+The placement figures are from the run before the last change to the north
+pins, and the rest from the run after it, on the same netlist.
 
 The worst setup paths run from the zone accumulator's bank select into its
 split adder (+0.565 ns) and from the presence map's read data into its read
@@ -61,6 +68,13 @@ tie cells, which the scan stitching adds, drew no current because they had no
 supply pins connected, so placement now runs ``global_connect`` after the
 stitching.
 
+Routing then found 87 spacing faults, one at each north pin. The router takes
+the notch for an obstruction, so a pin that reaches T's north edge touches it.
+The pins now stop 0.24 um short of that edge. With the partition's global-route
+adjustments (0.65 on Metal2 and 0.5 on Metal3) the west bus overflowed at the
+mouth of Ch by 1,097 tracks, mostly on Metal3. The top's rows are sparse, so it
+now holds back 0.3 on Metal2, 0.2 on Metal3 and 0.1 above.
+
 ============================================= ======================= =====================
 Check                                         Before                  After
 ============================================= ======================= =====================
@@ -68,6 +82,8 @@ Pins on T's north edge                        0 of 87                 87 of 87
 Cells cut off from VDD (IR connectivity)      8, in 5 parts           0
 Cells with no current (scan latches, ties)    8                       0
 Tf width                                      149.76 um (250 signals) 144.00 um (233 signals)
+Router faults at the north pins               87                      0
+Global route overflow                         1,097 tracks            15 tracks
 ============================================= ======================= =====================
 
 Tf was first sized for P2's and P3's buses counted apart. In the netlist they
@@ -86,12 +102,13 @@ about 59%. The cause is the top's size. It synthesized to about a third of the
 Not run or not checked
 ----------------------
 
-The clock tree, routing and the sign-off commands were not run on this layout.
-An early sign-off run could not read the DEF as configured, because the grid's
+The sign-off commands were not run on this layout. An early sign-off run could not read the DEF as configured, because the grid's
 vias use the kit's ``viaTop1Array`` and ``viaTop2Array`` rules, which the
 platform's technology LEF names differently. With the kit's LEFs named for it
 in a scratch copy of the configuration, ``constrained`` and ``exceptions``
 passed in both modes, and ``sdc`` failed only where the configuration has no
 ``[[timing.port]]`` entry (the scan, test, clock and reset ports, and every
 port in shift) and on the stand-in views' derates. The 0.33% IR figure assumes
-100 mW for each partition. The layout picture shows outlines only.
+100 mW for each partition. The layout picture shows outlines only, and no
+congestion map was drawn. The tree did not see any clock latency inside the
+partitions, since the stand-in views carry none.
