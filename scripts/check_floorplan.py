@@ -370,13 +370,13 @@ def partition_level_pin_side(report, points, ports, settings):
     span = [float(v) for v in settings.get("pin_edge_span", [])]
     height = max(y for _, y in points)
     low = span[0] if span else height / 2
+    signals = [name for name, port in ports.items() if port["use"] not in ("POWER", "GROUND")]
     wrong = []
-    for name, port in ports.items():
-        if port["use"] in ("POWER", "GROUND"):
-            continue
+    for name in signals:
+        port = ports[name]
         if port["x"] is None or abs(port["x"] - east) > 1.0 or port["y"] < low:
             wrong.append(name)
-    report.item("pins at the north end of the east edge", f"{len(ports) - len(wrong)} of {len(ports)} {wrong[:3]}", not wrong)
+    report.item("pins at the north end of the east edge", f"{len(signals) - len(wrong)} of {len(signals)} {wrong[:3]}", signals and not wrong)
 
 
 def routing_layers(report, level, layers, ports, routed, routing):
