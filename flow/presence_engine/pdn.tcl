@@ -16,8 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal1 straps of the top's own.
 define_pdn_grid -name top -voltage_domains CORE
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
+set cv_ground [expr {$x_t + 1.5 * $row_strap_width}]
+set cv_power [expr {$cv_ground + $row_strap_pitch / 2}]
 add_pdn_stripe -grid top -layer TopMetal1 -width $row_strap_width -pitch $row_strap_pitch \
-  -offset [expr {$row_strap_pitch / 4}]
+  -offset [expr {fmod($cv_ground, $row_strap_pitch)}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_width / 2}] -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
@@ -39,10 +41,13 @@ add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 # TopMetal1 keep-outs
-# TopMetal1 straps belong in T and Tf only. The partitions use that layer
-# for their own grid, and the channels stay plain, so both are blocked while
-# the grid is drawn. The block over Cv starts a few microns up to let the
-# last strap in Tf reach its top rail.
+# TopMetal1 straps belong in T and Tf. The partitions use that layer for
+# their own grid, and Ch stays plain, so both are blocked while the grid is
+# drawn. Cv keeps the first VSS and VDD straps along its west side, which the
+# offset above puts there. Without them the straps over P3 would reach the
+# rest of the grid only through P3's own, which the grid check does not
+# count. They take about five of Cv's TopMetal1 tracks and none of the
+# Metal2 and Metal4 tracks that its buses use.
 set topmetal1 [[$db getTech] findLayer TopMetal1]
 set keepouts {}
 foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
@@ -51,7 +56,7 @@ foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
 }
 foreach region [list \
     [list 0 $partition_height $x_t [expr {$partition_height + $ch_width}]] \
-    [list $x_t [expr {$y_tf + 5.0}] $x_cv $arm_height]] {
+    [list [expr {$cv_power + $row_strap_width}] $y_tf $x_cv $arm_height]] {
   lassign [lmap value $region {expr {round($value * $dbu)}}] left bottom right top
   lappend keepouts [odb::dbObstruction_create $block $topmetal1 $left $bottom $right $top]
 }
