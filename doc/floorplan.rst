@@ -24,7 +24,8 @@ Regions
 ~~~~~~~
 
 The table gives the regions for the first-cut partition of 1,280.16 x
-1,099.98 um, as built by the first layout run of the top.
+1,099.98 um, whose pins reach 319.30 um down its east edge, as built by the
+first layout run of the top.
 
 ======= ========================================= ====================================================
 Region  Box                                       Contents
@@ -33,14 +34,14 @@ P1      0, 0 to 1280.16, 1099.98                  ``u_partition_1``, R0
 T       1280.16, 0 to 2085.12, 1099.98            top logic, presence map, zone table
 P0      2085.12, 0 to 3365.28, 1099.98            ``u_partition_0``, MY
 Ch      0, 1099.98 to 1280.16, 1145.34            AXI4-Lite, zone stream and ``zone_irq`` bus, no rows
-Tf      1280.16, 1099.98 to 1424.16, 1542.24      P2 and P3 stations, zone stream output register
+Tf      1280.16, 1099.98 to 1424.16, 1527.12      P2 and P3 stations, zone stream output register
 P2      0, 1145.34 to 1280.16, 2245.32            ``u_partition_2``, MX
 P3      0, 2245.32 to 1280.16, 3345.30            ``u_partition_3``, MX
-Cv      1280.16, 1542.24 to 1323.36, 3345.30      P3's buses, no rows
+Cv      1280.16, 1527.12 to 1323.36, 3345.30      P3's buses, no rows
 ======= ========================================= ====================================================
 
 The die is the polygon (0, 0) (3365.28, 0) (3365.28, 1099.98) (1424.16,
-1099.98) (1424.16, 1542.24) (1323.36, 1542.24) (1323.36, 3345.30) (0,
+1099.98) (1424.16, 1527.12) (1323.36, 1527.12) (1323.36, 3345.30) (0,
 3345.30). It covers 6.72 mm2 of an 11.26 mm2 bounding box, so the notch is 40%
 of the box.
 
@@ -69,9 +70,9 @@ Tf      233 (P2 and P3 together)  Metal2, Metal4   0.48 um       167           8
 At those widths Ch offers 216 horizontal tracks for 149 signals (69%) and Cv
 180 vertical tracks for 126 (70%), or 65% once Cv's 13 TopMetal1 tracks are
 counted. P2 and P3 share 20 nets, so Tf carries 233 signals north. It is
-144.00 um wide, of which 63.84 um is a strip of rows for the two stations. Its height is Ch's 45.36 um plus the 332.74 um that P2's pins reach
-below its south edge, plus a 60.48 um margin for the P2 station above the
-pins, which comes to 442.26 um. These are the track counts of the netlist; the
+144.00 um wide, of which 63.84 um is a strip of rows for the two stations. Its height is Ch's 45.36 um plus the 319.30 um that P2's pins reach
+above its south edge, plus a 60.48 um margin for the P2 station above the
+pins, which comes to 427.14 um in whole rows. These are the track counts of the netlist; the
 bus plan will replace them with the demand that global routing measures.
 
 Rows stop one row short of every die edge, so that no rail hangs over the
@@ -83,11 +84,11 @@ Utilization
 
 The top's utilization counts its own cells (taps included, fill left out) and
 its two SRAMs over its own area, which is the L less the four partitions, at
-global placement. On the first synthesis of the top (6,449 cells, 2,304 of
-them flip-flops) that is 185,894 um2 of cells with the scan flops and
-121,308 um2 of SRAM over 1,085,086 um2, or 28.3%.
+global placement. On the first synthesis of the top (6,465 cells, 2,304 of
+them flip-flops) that is 185,992 um2 of cells with the scan flops and
+121,308 um2 of SRAM over 1,083,561 um2, or 28.4%.
 
-The 62% target is out of reach for this top. It would need 495,487 um2 of own
+The 62% target is out of reach for this top. It would need 495,645 um2 of own
 area, but T alone is at least 804.96 um times the partition height. With the
 lower, wider partition of 1,660.32 x 850.50 um the same script gives an own
 area of 879,953 um2 and 34.9%. Over all partition heights at the first-cut
@@ -147,8 +148,14 @@ channels while the grid is drawn, so none of it lands there.
 
 The supply pins are 10 um pieces at the west end of every TopMetal2 strap and
 at the east end of every strap in the bottom arm, 111 for VDD and 113 for VSS.
-The straps over P3 reach the rest of the grid only through P3's own TopMetal1
-straps, which is acceptable because each of them is fed at its west end.
+
+Cv is plain but for one VSS and one VDD TopMetal1 strap along its west side,
+from Tf to the top of the arm. The partition's supply straps stop a few
+microns short of its edges, so without them the TopMetal2 straps over P3
+would reach the rest of the grid only through their own feed points, and the
+grid check fails P3's part as cut off. The two straps take about five of
+Cv's 13 TopMetal1 tracks and none of the Metal2 and Metal4 tracks that P3's
+buses use.
 
 With those feeds and an assumed 100 mW for each partition (the stand-in views
 carry no power), the drop on the top grid at the typical corner is 3.9 mV, or
@@ -182,8 +189,8 @@ top pins on their edges and layers, the planned orientations, signal layers
 up to TopMetal1 at the top and Metal5 in the partition, the 5 um spacing of
 wide TopMetal2 lines over runs longer than 50 um, and the scan chains.
 It exits non-zero on any miss and on any file it can't read. On a placed DEF
-its utilization includes the buffers of placement repair (29.5% against the
-28.3% at global placement on the first run).
+its utilization includes the buffers of placement repair (29.6% against the
+28.4% at global placement on the first run).
 
 ::
 

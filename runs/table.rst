@@ -9,4 +9,4 @@ DRC the detailed router's violation count, and area the core area in mm2.
    :header: "Run", "Level", "Stage reached", "WNS", "TNS", "Hold", "Overflow", "DRC", "Area", "Record"
 
    "001", "clutter_partition", "synthesis (1, 2, 3 lanes)", "", "", "", "", "", "", "001-clutter_partition-first-synthesis"
-   "002", "presence_engine", "routed and filled, stand-in partition views", "0.517", "0", "0.089", "15", "0", "1.085 (own area)", "002-presence_engine-first-layout"
+   "002", "presence_engine", "routed and filled, partition's trial abstract, stand-in timing views", "0.565", "0", "0.085", "10", "0", "1.084 (own area)", "002-presence_engine-first-layout"
