@@ -59,21 +59,23 @@ below).
 The channels are sized from the signals that cross them, at no more than 70%
 of the tracks on their two layers:
 
-======= ========================= ================ ============= ============= ================
-Channel Signals (from the netlist) Layers           Pitch         Tracks needed Width
-======= ========================= ================ ============= ============= ================
-Ch      149 (west-edge pins)      Metal3, Metal5   0.42 um       107           45.36 um (12 rows)
-Cv      126 (P3's pins less clk)  Metal2, Metal4   0.48 um       90            43.20 um
-Tf      233 (P2 and P3 together)  Metal2, Metal4   0.48 um       167           80.16 um plus 63.84 um of rows
-======= ========================= ================ ============= ============= ================
+======= =========================== ================ ============= ============= ================================
+Channel Signals (from the netlist)  Layers           Pitch         Tracks needed Width
+======= =========================== ================ ============= ============= ================================
+Ch      149 (west-edge pins)        Metal3, Metal5   0.42 um       107           45.36 um (12 rows)
+Cv      126 (P3's pins less clk)    Metal2, Metal4   0.48 um       90            43.20 um
+Tf      233 (P2 and P3 together)    Metal2, Metal4   0.48 um       167           80.16 um plus 63.84 um of rows
+======= =========================== ================ ============= ============= ================================
 
 At those widths Ch offers 216 horizontal tracks for 149 signals (69%) and Cv
-180 vertical tracks for 126 (70%), or 65% once Cv's 13 TopMetal1 tracks are
-counted. P2 and P3 share 20 nets, so Tf carries 233 signals north. It is
-144.00 um wide, of which 63.84 um is a strip of rows for the two stations. Its height is Ch's 45.36 um plus the 319.30 um that P2's pins reach
-above its south edge, plus a 60.48 um margin for the P2 station above the
-pins, which comes to 427.14 um in whole rows. These are the track counts of the netlist; the
-bus plan will replace them with the demand that global routing measures.
+180 vertical tracks for 126 (70%), or 67% with the eight TopMetal1 tracks that
+Cv's two supply straps leave. P2 and P3 share 20 nets, so Tf carries 233
+signals north. It is 144.00 um wide, of which 63.84 um is a strip of rows for
+the two stations. Its height is Ch's 45.36 um plus the 319.30 um that P2's pins
+reach above its south edge, plus a 60.48 um margin for the P2 station above the
+pins, which comes to 427.14 um in whole rows. These are the track counts of the
+netlist. The bus plan will replace them with the demand that global routing
+measures.
 
 Rows stop one row short of every die edge, so that no rail hangs over the
 outline, and ``cut_rows`` keeps them 10.08 um off the partitions and both
@@ -143,8 +145,8 @@ grid that only adds vias.
 In T and Tf the rows reach TopMetal2 through 6 um TopMetal1 straps at a 40 um
 pitch, which also gives TopMetal1 the 25% density that the layer needs. Over
 each SRAM, 2 um Metal5 straps at a 14 um pitch cross its Metal4 supply pins
-and rise to TopMetal1. TopMetal1 is blocked over the partitions and the
-channels while the grid is drawn, so none of it lands there.
+and rise to TopMetal1. TopMetal1 is blocked over the partitions, Ch and most
+of Cv while the grid is drawn, so none of the top's straps land there.
 
 The supply pins are 10 um pieces at the west end of every TopMetal2 strap and
 at the east end of every strap in the bottom arm, 111 for VDD and 113 for VSS.
@@ -176,7 +178,7 @@ come first, then a lockup latch (``sg13g2_dllrq_1`` on that segment's
 ``axi_clk`` leaf, ``RESET_B`` tied high), then the ``clk`` flip-flops. A segment
 never ends on a synchronizer's first stage.
 
-On the first placement each segment holds 288 flip-flops, and four of the
+On the first placement each segment holds 288 flip-flops, and five of the
 eight needed a lockup latch.
 
 Checking
