@@ -1,4 +1,4 @@
-# presence_engine floorplan: L outline, partitions, SRAMs, pins, scan flops and grid
+# presence_engine floorplan
 
 source flow/presence_engine/config.tcl
 source flow/common/kit.tcl

@@ -1,9 +1,4 @@
 # Top scan chains, stitched by location after global placement
-# Chain k runs from scan_in[k] through a segment of top flops into partition
-# k/2, through its chains 2(k mod 2) and 2(k mod 2)+1, and out at
-# scan_out[k]. The top flops are shared out by distance to each partition's
-# scan pins, and within a segment the axi_clk flops come first, followed by
-# a lockup latch and then the clk flops.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -92,9 +87,11 @@ proc serpentine {flops entry_y strip_height} {
   foreach flop $flops {
     dict lappend strips [expr {[lindex $flop 2] / $strip_height}] $flop
   }
-  set keys [lsort -integer -command [list apply {{entry height a b} {
-    expr {abs(($b + 0.5) * $height - $entry) - abs(($a + 0.5) * $height - $entry) > 0 ? 1 : -1}
-  }} $entry_y $strip_height] [dict keys $strips]]
+  set ranked {}
+  foreach key [dict keys $strips] {
+    lappend ranked [list $key [expr {abs(($key + 0.5) * $strip_height - $entry_y)}]]
+  }
+  set keys [lmap item [lsort -real -decreasing -index 1 $ranked] {lindex $item 0}]
   set order {}
   set direction -increasing
   foreach key $keys {
@@ -157,8 +154,11 @@ foreach item [lsort -integer -decreasing -index 1 $ranked] {
 }
 
 # Segments
-# A partition's flops split by height between its two chains, the lower half
-# to the chain whose pin lies lower.
+# Chain k runs from scan_in[k] through its segment of top flops into
+# partition k/2, through that partition's chains 2(k mod 2) and 2(k mod 2)+1,
+# and out at scan_out[k]. A partition's flops split by height between its two
+# chains, the lower half to the chain whose pin lies lower. Within a segment
+# the axi_clk flops come first, then a lockup latch, then the clk flops.
 set tie_high [$db findMaster [lindex $tie_high_cell 0]]
 set lockup [$db findMaster sg13g2_dllrq_1]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
