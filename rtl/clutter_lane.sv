@@ -24,7 +24,7 @@ module clutter_lane
   output logic [3:0]            cell_finished,
   input  logic                  finish_clear,
   input  logic [1:0]            readout_cell,
-  output logic [287:0]          readout_basis,
+  output logic [207:0]          readout_basis,
   output logic [41:0]           readout_power,
 
   // Basis load from the basis SRAMs
@@ -221,50 +221,91 @@ module clutter_lane
     end
   end
 
-  logic       basis_written;
-  logic [1:0] basis_written_cell;
+  logic [1:0] done_cell;
   logic       done_first;
   logic       done_last;
 
-  assign basis_written = datapath_done;
-  assign basis_written_cell = flight_cell_q[return_slot_q];
+  assign done_cell = flight_cell_q[return_slot_q];
   assign done_first = flight_first_q[return_slot_q];
   assign done_last = flight_last_q[return_slot_q];
 
+  // Returned update, kept for the power sum in the next cycle
+  logic        accumulate_q;
+  logic [1:0]  accumulate_cell_q;
+  logic        accumulate_first_q;
+  logic        accumulate_last_q;
+  logic [34:0] residual_power_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accumulate_q <= 1'b0;
+    end else begin
+      accumulate_q <= datapath_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (datapath_done) begin
+      accumulate_cell_q <= done_cell;
+      accumulate_first_q <= done_first;
+      accumulate_last_q <= done_last;
+      residual_power_q <= datapath_power;
+    end
+  end
+
   // Bases
+  // All four basis registers share one input multiplexer, selected by the
+  // SRAM load. An update that returns in the same cycle waits one cycle,
+  // which is safe because the datapath holds its basis until the next return
+  // at least 16 cycles later, and the loop stays within 29 cycles.
+  logic         write_waiting_q;
+  logic         basis_written;
+  logic [1:0]   basis_written_cell;
   logic [287:0] loaded_basis;
+  logic [287:0] basis_input;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_waiting_q <= 1'b0;
+    end else begin
+      write_waiting_q <= datapath_done & preload;
+    end
+  end
+
+  assign basis_written = (datapath_done & ~preload) | write_waiting_q;
+  assign basis_written_cell = write_waiting_q ? accumulate_cell_q : done_cell;
 
   for (genvar i = 0; i < 8; i++) begin : g_expand
     assign loaded_basis[36*i +: 18] = {preload_basis[24*i +: 12], 6'd0};
     assign loaded_basis[36*i + 18 +: 18] = {preload_basis[24*i + 12 +: 12], 6'd0};
   end
 
+  assign basis_input = preload ? loaded_basis : datapath_basis;
+
   for (genvar c = 0; c < 4; c++) begin : g_basis
     logic         basis_clk;
-    logic         load_here;
     logic [287:0] basis_q;
-
-    assign load_here = preload & (preload_cell == c[1:0]);
 
     clock_gate u_basis_gate (
       .clk         (clk),
-      .enable      (load_here | (basis_written & (basis_written_cell == c[1:0]))),
+      .enable      ((preload & (preload_cell == c[1:0])) | (basis_written & (basis_written_cell == c[1:0]))),
       .test_enable (scan_en),
       .gated_clk   (basis_clk)
     );
 
     always_ff @(posedge basis_clk) begin
-      basis_q <= load_here ? loaded_basis : datapath_basis;
+      basis_q <= basis_input;
     end
 
     assign basis[c] = basis_q;
   end
 
-  // Frame power
+  // Frame power, added a cycle after the datapath returns so the 42-bit
+  // adder starts from registers
   logic [41:0] power [4];
   logic [41:0] power_sum;
 
-  assign power_sum = (done_first ? 42'd0 : power[basis_written_cell]) + {7'd0, datapath_power};
+  assign power_sum = (accumulate_first_q ? 42'd0 : power[accumulate_cell_q]) + {7'd0, residual_power_q};
 
   for (genvar c = 0; c < 4; c++) begin : g_power
     logic        power_clk;
@@ -272,7 +313,7 @@ module clutter_lane
 
     clock_gate u_power_gate (
       .clk         (clk),
-      .enable      (basis_written & (basis_written_cell == c[1:0])),
+      .enable      (accumulate_q & (accumulate_cell_q == c[1:0])),
       .test_enable (scan_en),
       .gated_clk   (power_clk)
     );
@@ -292,7 +333,7 @@ module clutter_lane
       finished_q <= 4'd0;
     end else begin
       for (int c = 0; c < 4; c++) begin
-        if (basis_written & done_last & (basis_written_cell == c[1:0])) begin
+        if (accumulate_q & accumulate_last_q & (accumulate_cell_q == c[1:0])) begin
           finished_q[c] <= 1'b1;
         end else if (finish_clear & (readout_cell == c[1:0])) begin
           finished_q[c] <= 1'b0;
@@ -302,7 +343,12 @@ module clutter_lane
   end
 
   assign cell_finished = finished_q;
-  assign readout_basis = basis[readout_cell];
+
+  // Write-back rounds at bit 6, so bits 4:0 of each part never reach the SRAM
+  for (genvar part = 0; part < 16; part++) begin : g_readout
+    assign readout_basis[13*part +: 13] = basis[readout_cell][18*part + 5 +: 13];
+  end
+
   assign readout_power = power[readout_cell];
 
 `ifndef SYNTHESIS
@@ -329,7 +375,7 @@ module clutter_lane
       assert (!(update_start & busy_q[step_cell]))
         else $error("cell %0d sampled before its basis was written", step_cell);
       assert (!(preload & busy_q[preload_cell]))
-        else $error("basis preload on cell %0d with an update in flight", preload_cell);
+        else $error("basis load on cell %0d with an update in flight", preload_cell);
     end
   end
 `endif

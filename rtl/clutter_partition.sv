@@ -30,13 +30,34 @@ module clutter_partition
 );
 
 
+  // Local reset stage. The reset pin has only half the cycle left after the
+  // top, and the partition's reset fans out to some thousand registers. Every
+  // reset here is synchronous, so a shifted zero never clears the chains.
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  // Frame settings arrive late in the cycle from the top and are stable
+  // while a frame runs, so a register stage costs nothing.
+  logic [CHIRPS_WIDTH-1:0]      cfg_chirps_q;
+  logic [STEP_WIDTH-1:0]        cfg_step_q;
+  logic [POWER_SHIFT_WIDTH-1:0] cfg_power_shift_q;
+
+  always_ff @(posedge clk) begin
+    cfg_chirps_q <= cfg_chirps;
+    cfg_step_q <= cfg_step;
+    cfg_power_shift_q <= cfg_power_shift;
+  end
+
   // Link input register
   logic        link_valid_q;
   logic        link_first_q;
   logic [47:0] link_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       link_valid_q <= 1'b0;
     end else begin
       link_valid_q <= link_valid;
@@ -58,7 +79,7 @@ module clutter_partition
 
   partition_beat_buffer u_buffer (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (reset_n_q),
     .scan_en      (scan_en),
     .push         (link_valid_q),
     .push_first   (link_first_q),
@@ -80,8 +101,8 @@ module clutter_partition
     .LANES (LANES)
   ) u_router (
     .clk          (clk),
-    .rst_n        (rst_n),
-    .cfg_chirps   (cfg_chirps),
+    .rst_n        (reset_n_q),
+    .cfg_chirps   (cfg_chirps_q),
     .head_valid   (head_valid),
     .head_first   (head_first),
     .lane_free    (lane_free),
@@ -97,7 +118,7 @@ module clutter_partition
   logic link_credit_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       link_credit_q <= 1'b0;
     end else begin
       link_credit_q <= buffer_pop | initial_credit;
@@ -108,7 +129,7 @@ module clutter_partition
 
   // Lanes
   logic [LANES-1:0][3:0]   lane_finished;
-  logic [LANES-1:0][287:0] lane_basis;
+  logic [LANES-1:0][207:0] lane_basis;
   logic [LANES-1:0][41:0]  lane_power;
   logic [LANES-1:0]        finish_clear;
   logic [LANES-1:0]        preload;
@@ -119,9 +140,9 @@ module clutter_partition
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     clutter_lane u_lane (
       .clk               (clk),
-      .rst_n             (rst_n),
+      .rst_n             (reset_n_q),
       .scan_en           (scan_en),
-      .cfg_step          (cfg_step),
+      .cfg_step          (cfg_step_q),
       .beat_load         (lane_load[l]),
       .beat_samples      (head_samples),
       .beat_high_update  (high_update),
@@ -158,8 +179,8 @@ module clutter_partition
     .LANES (LANES)
   ) u_sequencer (
     .clk               (clk),
-    .rst_n             (rst_n),
-    .cfg_power_shift   (cfg_power_shift),
+    .rst_n             (reset_n_q),
+    .cfg_power_shift   (cfg_power_shift_q),
     .lane_finished     (lane_finished),
     .lane_basis        (lane_basis),
     .lane_power        (lane_power),
@@ -186,7 +207,7 @@ module clutter_partition
   // Basis SRAMs
   sram_256x64 u_basis_sram_0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .enable     (basis_enable),
     .write      (basis_write),
@@ -198,7 +219,7 @@ module clutter_partition
 
   sram_256x64 u_basis_sram_1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .enable     (basis_enable),
     .write      (basis_write),
@@ -210,7 +231,7 @@ module clutter_partition
 
   sram_256x64 u_basis_sram_2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .enable     (basis_enable),
     .write      (basis_write),
@@ -223,7 +244,7 @@ module clutter_partition
   // Power SRAMs, frame slots 0 to 3 and 4 to 7
   sram_256x64 u_power_sram_0 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .enable     (power_enable[0]),
     .write      (power_write),
@@ -235,7 +256,7 @@ module clutter_partition
 
   sram_256x64 u_power_sram_1 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .rst_n      (reset_n_q),
     .scan_en    (scan_en),
     .enable     (power_enable[1]),
     .write      (power_write),
@@ -250,7 +271,7 @@ module clutter_partition
   logic [31:0] result_data_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       result_valid_q <= 1'b0;
       result_data_q <= 32'd0;
     end else begin

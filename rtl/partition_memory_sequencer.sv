@@ -14,7 +14,7 @@ module partition_memory_sequencer
 
   // Lanes
   input  logic [LANES-1:0][3:0]        lane_finished,
-  input  logic [LANES-1:0][287:0]      lane_basis,
+  input  logic [LANES-1:0][207:0]      lane_basis,
   input  logic [LANES-1:0][41:0]       lane_power,
   output logic [1:0]                   readout_cell,
   output logic [LANES-1:0]             finish_clear,
@@ -46,7 +46,8 @@ module partition_memory_sequencer
   localparam logic [1:0] LAST_LANE = 2'(LANES - 1);
   localparam logic [1:0] FINAL_LAST_LANE = 2'(FINAL_LANES - 1);
   localparam logic [5:0] LAST_ROUND = 6'(ROUNDS - 1);
-  localparam logic [11:0] UNIT_ELEMENT = 12'd724;
+  // Bits 17:5 of the lane's 46336, which rounds to the SRAM's 724
+  localparam logic [12:0] UNIT_PART = 13'd1448;
 
   typedef enum logic [1:0] {
     FILL,
@@ -191,7 +192,7 @@ module partition_memory_sequencer
   end
 
   // Readout from the item's lane
-  logic [287:0] item_basis;
+  logic [207:0] item_basis;
   logic [41:0]  item_power;
 
   assign readout_cell = context_slot_q;
@@ -211,31 +212,47 @@ module partition_memory_sequencer
     assign finish_clear[l] = stage_q[1] & context_run_q & (context_lane_q == l[1:0]);
   end
 
-  // Basis rounded to the SRAM format
+  // Basis rounded to the SRAM format. The lanes give bits 17:5 of each part,
+  // since adding 32 never carries out of bits 4:0. We register them after the
+  // lane multiplexers and round on the way to the SRAM pins.
+  logic [207:0] item_basis_q;
   logic [191:0] rounded_basis;
 
-  for (genvar part = 0; part < 16; part++) begin : g_round
-    logic signed [18:0] biased;
-    logic signed [12:0] shifted;
-
-    assign biased = 19'(signed'(item_basis[18*part +: 18])) + 19'sd32;
-    assign shifted = 13'(biased >>> 6);
-    assign rounded_basis[12*part +: 12] = (shifted[12] == shifted[11]) ? shifted[11:0]
-                                        : {shifted[12], {11{~shifted[12]}}};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      item_basis_q <= {8{13'd0, UNIT_PART}};
+    end else if (stage_q[1] & context_run_q) begin
+      item_basis_q <= item_basis;
+    end
   end
 
-  // Frame power scaled to 16 bits
+  for (genvar part = 0; part < 16; part++) begin : g_round
+    logic signed [12:0] rounded;
+
+    assign rounded = 13'((14'(signed'(item_basis_q[13*part +: 13])) + 14'sd1) >>> 1);
+    assign rounded_basis[12*part +: 12] = (rounded[12] == rounded[11]) ? rounded[11:0]
+                                        : {rounded[12], {11{~rounded[12]}}};
+  end
+
+  // Frame power scaled to 16 bits, a cycle after the readout because the
+  // lane multiplexers and the shifter do not fit one cycle together
+  logic [41:0] item_power_q;
   logic [41:0] scaled_power;
   logic [15:0] power_16;
 
-  assign scaled_power = item_power >> cfg_power_shift;
+  always_ff @(posedge clk) begin
+    if (stage_q[1] & context_run_q) begin
+      item_power_q <= item_power;
+    end
+  end
+
+  assign scaled_power = item_power_q >> cfg_power_shift;
   assign power_16 = (scaled_power[41:16] != 26'd0) ? 16'hffff : scaled_power[15:0];
 
   // Basis SRAM requests
   logic         basis_enable_q;
   logic         basis_write_q;
   logic [7:0]   basis_address_q;
-  logic [191:0] basis_write_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -260,20 +277,10 @@ module partition_memory_sequencer
     end
   end
 
-  // The write data registers reset to the unit basis and zero power, and keep
-  // them until the first result, so the fill needs no multiplexer of its own.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      basis_write_data_q <= {8{12'd0, UNIT_ELEMENT}};
-    end else if (stage_q[1] & context_run_q) begin
-      basis_write_data_q <= rounded_basis;
-    end
-  end
-
   assign basis_enable = basis_enable_q;
   assign basis_write = basis_write_q;
   assign basis_address = basis_address_q;
-  assign basis_write_data = basis_write_data_q;
+  assign basis_write_data = rounded_basis;
 
   // Power SRAM requests
   logic [1:0]  power_enable_q;
@@ -307,10 +314,12 @@ module partition_memory_sequencer
     end
   end
 
+  // The fill writes the reset values of the write data registers, so it
+  // needs no multiplexer of its own.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       power_16_q <= 16'd0;
-    end else if (stage_q[1] & context_run_q) begin
+    end else if (stage_q[2] & context_run_q) begin
       power_16_q <= power_16;
     end
   end
