@@ -183,6 +183,7 @@ module clutter_lane
   lane_datapath u_datapath (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (update_start),
     .window         (step_window),
     .basis          (basis[step_cell]),
