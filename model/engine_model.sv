@@ -11,57 +11,57 @@ package engine_model;
   localparam int MAX_CHIRPS = 128;
 
   // Settings
-  int lanes = 2;
-  int chirps = 128;
-  logic [3:0] step = 4'd0;
-  logic [4:0] power_shift = 5'd0;
+  int model_lanes = 2;
+  int model_chirps = 128;
+  logic [3:0] model_step = 4'd0;
+  logic [4:0] model_power_shift = 5'd0;
 
   // State kept from frame to frame
-  sram_basis_t stored_basis [CELLS];
-  logic [15:0] history [CELLS][8];
-  logic [3:0]  zone_table [CELLS];
-  logic [15:0] presence_map [CELLS];
-  int          core_frames;
-  int          frames_started;
+  sram_basis_t model_basis [CELLS];
+  logic [15:0] model_history [CELLS][8];
+  logic [3:0]  model_zone_table [CELLS];
+  logic [15:0] model_presence [CELLS];
+  int          model_core_frames;
+  int          model_frames_started;
 
   // Inputs and results of the last frame
-  sample_t      samples [CELLS][MAX_CHIRPS];
-  frame_power_t frame_power [CELLS];
-  logic [15:0]  power16 [CELLS];
-  logic [15:0]  mean [CELLS];
-  logic [25:0]  zone_sums [ZONES];
-  int           last_slot;
-  int           last_frame;
+  sample_t      model_samples [CELLS][MAX_CHIRPS];
+  frame_power_t model_frame_power [CELLS];
+  logic [15:0]  model_power16 [CELLS];
+  logic [15:0]  model_mean [CELLS];
+  logic [25:0]  model_zone_sums [ZONES];
+  int           model_last_slot;
+  int           model_last_frame;
 
   // Resets
 
   function automatic void engine_core_reset();
     for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-      stored_basis[cell_index] = unit_sram_basis();
-      for (int slot = 0; slot < 8; slot++) history[cell_index][slot] = 16'd0;
-      zone_table[cell_index] = 4'd0;
-      presence_map[cell_index] = 16'd0;
-      frame_power[cell_index] = '0;
-      power16[cell_index] = 16'd0;
-      mean[cell_index] = 16'd0;
+      model_basis[cell_index] = unit_sram_basis();
+      for (int slot = 0; slot < 8; slot++) model_history[cell_index][slot] = 16'd0;
+      model_zone_table[cell_index] = 4'd0;
+      model_presence[cell_index] = 16'd0;
+      model_frame_power[cell_index] = '0;
+      model_power16[cell_index] = 16'd0;
+      model_mean[cell_index] = 16'd0;
     end
-    for (int zone = 0; zone < ZONES; zone++) zone_sums[zone] = 26'd0;
-    core_frames = 0;
-    last_slot = 0;
+    for (int zone = 0; zone < ZONES; zone++) model_zone_sums[zone] = 26'd0;
+    model_core_frames = 0;
+    model_last_slot = 0;
   endfunction
 
   function automatic void engine_reset();
     engine_core_reset();
-    frames_started = 0;
-    last_frame = 0;
+    model_frames_started = 0;
+    model_last_frame = 0;
     for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
-      for (int chirp = 0; chirp < MAX_CHIRPS; chirp++) samples[cell_index][chirp] = '0;
+      for (int chirp = 0; chirp < MAX_CHIRPS; chirp++) model_samples[cell_index][chirp] = '0;
     end
   endfunction
 
   // A frame cut short by a core reset still uses up its number
   function automatic void engine_frame_lost();
-    frames_started++;
+    model_frames_started++;
   endfunction
 
   // Settings and inputs
@@ -73,26 +73,26 @@ package engine_model;
       $fatal(1, "engine_model: %0d lanes not supported", lane_count);
     if (!(chirp_count inside {16, 32, 64, 128}) || (lane_count == 1 && chirp_count == 128))
       $fatal(1, "engine_model: %0d chirps not allowed at %0d lanes", chirp_count, lane_count);
-    lanes = lane_count;
-    chirps = chirp_count;
-    step = step_setting;
-    power_shift = shift_setting;
+    model_lanes = lane_count;
+    model_chirps = chirp_count;
+    model_step = step_setting;
+    model_power_shift = shift_setting;
   endfunction
 
   function automatic void set_zone(int cell_index, logic [3:0] zone);
-    zone_table[cell_index] = zone;
+    model_zone_table[cell_index] = zone;
   endfunction
 
   function automatic logic [15:0] zone_table_word(int word);
-    return {zone_table[4*word+3], zone_table[4*word+2], zone_table[4*word+1], zone_table[4*word]};
+    return {model_zone_table[4*word+3], model_zone_table[4*word+2], model_zone_table[4*word+1], model_zone_table[4*word]};
   endfunction
 
   function automatic void set_sample(int cell_index, int chirp, sample_t sample);
-    samples[cell_index][chirp] = sample;
+    model_samples[cell_index][chirp] = sample;
   endfunction
 
   function automatic void set_stored_basis(int cell_index, sram_basis_t basis);
-    stored_basis[cell_index] = basis;
+    model_basis[cell_index] = basis;
   endfunction
 
   // Cell numbering and frame length
@@ -118,11 +118,11 @@ package engine_model;
   // Cube beats in stream order
 
   function automatic int beat_count();
-    return CELLS * chirps / 2;
+    return CELLS * model_chirps / 2;
   endfunction
 
   function automatic int beats_per_round(int round);
-    return 4 * (chirps / 2) * round_lanes(lanes, round) * PARTITIONS;
+    return 4 * (model_chirps / 2) * round_lanes(model_lanes, round) * PARTITIONS;
   endfunction
 
   // Returns {cell_index, chirp pair} of a beat
@@ -139,14 +139,14 @@ package engine_model;
       rest -= beats_per_round(round);
       round++;
     end
-    active = round_lanes(lanes, round);
+    active = round_lanes(model_lanes, round);
     partition = rest % PARTITIONS;
     rest = rest / PARTITIONS;
     lane = rest % active;
     rest = rest / active;
     slot = rest % 4;
     pair = rest / 4;
-    cell_index = cell_number(partition, round * lanes + lane, slot);
+    cell_index = cell_number(partition, round * model_lanes + lane, slot);
   endfunction
 
   function automatic int beat_cell(int index);
@@ -179,7 +179,7 @@ package engine_model;
     int cell_index;
     int pair;
     beat_position(index, cell_index, pair);
-    return {chirp_word(samples[cell_index][2*pair+1]), chirp_word(samples[cell_index][2*pair])};
+    return {chirp_word(model_samples[cell_index][2*pair+1]), chirp_word(model_samples[cell_index][2*pair])};
   endfunction
 
   // Beat n of one partition's link
@@ -196,39 +196,39 @@ package engine_model;
     residual_power_t power;
     frame_power_t total;
     window = '0;
-    basis = basis_load(stored_basis[cell_index]);
+    basis = basis_load(model_basis[cell_index]);
     total = '0;
-    for (int chirp = 0; chirp < chirps; chirp++) begin
-      window = window_shift(window, samples[cell_index][chirp]);
+    for (int chirp = 0; chirp < model_chirps; chirp++) begin
+      window = window_shift(window, model_samples[cell_index][chirp]);
       if (chirp >= 7) begin
-        lane_update(window, basis, step, next, power);
+        lane_update(window, basis, model_step, next, power);
         basis = next;
         total = total + frame_power_t'(power);
       end
     end
-    stored_basis[cell_index] = basis_store(basis);
-    frame_power[cell_index] = total;
+    model_basis[cell_index] = basis_store(basis);
+    model_frame_power[cell_index] = total;
   endfunction
 
   function automatic void run_frame();
     int slot;
     int sum;
-    slot = core_frames % 8;
-    for (int zone = 0; zone < ZONES; zone++) zone_sums[zone] = 26'd0;
+    slot = model_core_frames % 8;
+    for (int zone = 0; zone < ZONES; zone++) model_zone_sums[zone] = 26'd0;
     for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
       run_cell(cell_index);
-      power16[cell_index] = power_scale(frame_power[cell_index], power_shift);
-      history[cell_index][slot] = power16[cell_index];
+      model_power16[cell_index] = power_scale(model_frame_power[cell_index], model_power_shift);
+      model_history[cell_index][slot] = model_power16[cell_index];
       sum = 0;
-      for (int index = 0; index < 8; index++) sum += int'(history[cell_index][index]);
-      mean[cell_index] = 16'(sum / 8);
-      presence_map[cell_index] = mean[cell_index];
-      zone_sums[zone_table[cell_index]] += 26'(mean[cell_index]);
+      for (int index = 0; index < 8; index++) sum += int'(model_history[cell_index][index]);
+      model_mean[cell_index] = 16'(sum / 8);
+      model_presence[cell_index] = model_mean[cell_index];
+      model_zone_sums[model_zone_table[cell_index]] += 26'(model_mean[cell_index]);
     end
-    last_slot = slot;
-    last_frame = frames_started;
-    core_frames++;
-    frames_started++;
+    model_last_slot = slot;
+    model_last_frame = model_frames_started;
+    model_core_frames++;
+    model_frames_started++;
   endfunction
 
   // Results
@@ -243,16 +243,16 @@ package engine_model;
     int active;
     rest = index;
     round = 0;
-    while (rest >= 4 * round_lanes(lanes, round)) begin
-      rest -= 4 * round_lanes(lanes, round);
+    while (rest >= 4 * round_lanes(model_lanes, round)) begin
+      rest -= 4 * round_lanes(model_lanes, round);
       round++;
     end
-    active = round_lanes(lanes, round);
-    return cell_number(partition, round * lanes + rest % active, rest / active);
+    active = round_lanes(model_lanes, round);
+    return cell_number(partition, round * model_lanes + rest % active, rest / active);
   endfunction
 
   function automatic logic [31:0] cell_result(int cell_index);
-    return {mean[cell_index], power16[cell_index]};
+    return {model_mean[cell_index], model_power16[cell_index]};
   endfunction
 
   function automatic logic [31:0] result_word(int partition, int index);
@@ -260,47 +260,47 @@ package engine_model;
   endfunction
 
   function automatic frame_power_t cell_frame_power(int cell_index);
-    return frame_power[cell_index];
+    return model_frame_power[cell_index];
   endfunction
 
   function automatic logic [15:0] cell_history(int cell_index, int slot);
-    return history[cell_index][slot];
+    return model_history[cell_index][slot];
   endfunction
 
   function automatic int history_slot();
-    return last_slot;
+    return model_last_slot;
   endfunction
 
   function automatic logic [63:0] power_sram_word(int partition, int sram, int address);
     int cell_index;
     cell_index = CELLS_PER_PARTITION * partition + address;
-    return {history[cell_index][4*sram+3], history[cell_index][4*sram+2],
-            history[cell_index][4*sram+1], history[cell_index][4*sram]};
+    return {model_history[cell_index][4*sram+3], model_history[cell_index][4*sram+2],
+            model_history[cell_index][4*sram+1], model_history[cell_index][4*sram]};
   endfunction
 
   function automatic sram_basis_t cell_stored_basis(int cell_index);
-    return stored_basis[cell_index];
+    return model_basis[cell_index];
   endfunction
 
   function automatic logic [15:0] presence(int cell_index);
-    return presence_map[cell_index];
+    return model_presence[cell_index];
   endfunction
 
   function automatic logic [63:0] presence_word(int word);
-    return {presence_map[4*word+3], presence_map[4*word+2],
-            presence_map[4*word+1], presence_map[4*word]};
+    return {model_presence[4*word+3], model_presence[4*word+2],
+            model_presence[4*word+1], model_presence[4*word]};
   endfunction
 
   function automatic logic [25:0] zone_sum(int zone);
-    return zone_sums[zone];
+    return model_zone_sums[zone];
   endfunction
 
   function automatic int frame_number();
-    return last_frame;
+    return model_last_frame;
   endfunction
 
   function automatic logic [31:0] zone_word(int zone);
-    return {4'(zone), 2'(last_frame % 4), zone_sums[zone]};
+    return {4'(zone), 2'(model_last_frame % 4), model_zone_sums[zone]};
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */

@@ -3,9 +3,11 @@ ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/model
 VERILATOR ?= verilator
 MODEL := $(ROOT)/model/lane_model.sv $(ROOT)/model/engine_model.sv
-VFLAGS := --binary -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-WIDTHEXPAND --threads 1 -O2 -CFLAGS -O2
+# Loops stay rolled, because an unrolled lane update in every call takes
+# the tracker test half an hour to compile.
+VFLAGS := --binary -Wall -Wno-UNUSEDSIGNAL -Wno-DECLFILENAME -Wno-WIDTHEXPAND --threads 1 -O2 -CFLAGS -O2 --unroll-count 1
 
-TESTS := lane_model_test engine_model_test
+TESTS := lane_model_test engine_model_test tracker_test
 
 .PHONY: all lint $(TESTS)
 
