@@ -40,9 +40,10 @@ def remove_output(module, port):
     # Port list
     header_end = balanced_end(module, module.index('('))
     header = module[:header_end]
-    names = re.sub(r'(\(|,)\s*\\?' + re.escape(port) + r'\s*(?=[,)])', r'\1', header)
-    names = re.sub(r'\(\s*,', '(', names)
-    names = re.sub(r',\s*\)', ')', names)
+    name = r'\s*\\?' + re.escape(port) + r'\s*'
+    names = re.sub(r',' + name + r'(?=[,)])', '', header, count=1)
+    if names == header:
+        names = re.sub(r'\(' + name + r',?', '(', header, count=1)
     if names == header:
         sys.exit(f'port {port} not in the port list')
     body = module[header_end:]
