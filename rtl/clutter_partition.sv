@@ -1,4 +1,7 @@
-// Clutter partition: link buffer, lanes, memory sequencer and the five SRAMs
+// The partition takes beats from its link into a four-beat buffer, deals them
+// to its lanes in frame order and returns a credit for each beat it deals. The
+// memory sequencer keeps the bases and the power history in five SRAMs and
+// sends one result per cell, in beat order.
 module clutter_partition
   import presence_pkg::*;
 #(
@@ -28,7 +31,6 @@ module clutter_partition
   input  logic [PARTITION_CHAINS-1:0]  scan_in,
   output logic [PARTITION_CHAINS-1:0]  scan_out
 );
-
 
   // Local reset stage. The reset pin has only half the cycle left after the
   // top, and the partition's reset fans out to some thousand registers. Every

@@ -60,7 +60,11 @@ module partition_memory_sequencer
   logic [7:0] fill_address_q;
   logic [1:0] credit_count_q;
 
-  // Item pipeline, one stage per cycle from issue
+  // Item pipeline, one stage per cycle from issue. Stage 1 reads the lane, the
+  // SRAMs write the basis back and read the history in stage 2 and read the
+  // next basis in stage 3, the result forms in stage 4 while the new power is
+  // written in stage 5, and the lane loads its next basis in stage 5. Items
+  // issue at least 4 cycles apart, so no SRAM gets two requests in one cycle.
   logic [5:1] stage_q;
   logic       issue;
   logic       pipeline_free;
