@@ -146,35 +146,38 @@ module tracker_test;
     end
 
     // the same through the engine, two frames at step 2
-    engine_reset();
-    engine_configure(2, 128, 4'd2, 5'd0);
-    for (int level = 0; level < 5; level++) begin
-      for (int phase = 0; phase < 5; phase++) begin
-        cells[5 * level + phase] = 41 * (5 * level + phase);
-      end
-    end
-    for (int frame = 0; frame < 2; frame++) begin
-      worst_frame[frame] = 1000.0;
-      for (int index = 0; index < 25; index++) begin
-        clutter[index] = 0.0;
-        window = '0;
-        for (int chirp = 0; chirp < 128; chirp++) begin
-          sample_t sample;
-          sample = polar_sample(amplitudes[index / 5], phases[index % 5] + RAMP * chirp);
-          set_sample(cells[index], chirp, sample);
-          window = window_shift(window, sample);
-          if (chirp >= 7) clutter[index] += real'(window_energy(window));
+    for (int setting = 0; setting < 2; setting++) begin
+      int lane_count;
+      int chirp_count;
+      lane_count = setting == 0 ? 1 : 2;
+      chirp_count = setting == 0 ? 64 : 128;
+      engine_reset();
+      engine_configure(lane_count, chirp_count, 4'd2, 5'd0);
+      for (int index = 0; index < 25; index++) cells[index] = 41 * index;
+      for (int frame = 0; frame < 2; frame++) begin
+        worst_frame[frame] = 1000.0;
+        for (int index = 0; index < 25; index++) begin
+          clutter[index] = 0.0;
+          window = '0;
+          for (int chirp = 0; chirp < chirp_count; chirp++) begin
+            sample_t sample;
+            sample = polar_sample(amplitudes[index / 5], phases[index % 5] + RAMP * chirp);
+            set_sample(cells[index], chirp, sample);
+            window = window_shift(window, sample);
+            if (chirp >= 7) clutter[index] += real'(window_energy(window));
+          end
         end
+        run_frame();
+        for (int index = 0; index < 25; index++) begin
+          real ratio;
+          ratio = 10.0 * $log10(clutter[index] / real'(cell_frame_power(cells[index]) + 1));
+          if (ratio < worst_frame[frame]) worst_frame[frame] = ratio;
+        end
+        $display("Engine at %0d lanes, %0d chirps, frame %0d: frame power at least %.1f dB below the clutter energy",
+                 lane_count, chirp_count, frame, worst_frame[frame]);
       end
-      run_frame();
-      for (int index = 0; index < 25; index++) begin
-        real ratio;
-        ratio = 10.0 * $log10(clutter[index] / real'(cell_frame_power(cells[index]) + 1));
-        if (ratio < worst_frame[frame]) worst_frame[frame] = ratio;
-      end
-      $display("Engine frame %0d: frame power at least %.1f dB below the clutter energy", frame, worst_frame[frame]);
+      check($sformatf("second frame below 30 dB at %0d lanes", lane_count), longint'(worst_frame[1] >= 30.0), 1);
     end
-    check("second frame below 30 dB", longint'(worst_frame[1] >= 30.0), 1);
 
     // a limb through a seat return of 100
     $display("Limb window through a seat return of 100 on the unit basis");
