@@ -17,6 +17,7 @@ help:
 include tools/flow.mk
 -include tools/sim.mk
 -include tools/equivalence.mk
+-include tools/xcheck.mk
 
 # Model and lane unit tests
 model-test:
@@ -25,7 +26,29 @@ model-test:
 lane-test:
 	$(MAKE) -C tests/lane
 
-# Sign-off function checks, one level at a time
-ci-function:
-	$(SIGNOFF) run signoff/clutter_partition.toml --only lock,design,bench,mutants --out build/signoff/ci_clutter_partition
-	$(SIGNOFF) run signoff/presence_engine.toml --only lock,design,bench,mutants --out build/signoff/ci_presence_engine
+# Sign-off function checks of each level
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+SIGNOFF_CORES ?= 6
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci-function-$*
+
+# Layout of both levels at full size, as far as the flow goes
+CI_FLOW_TARGETS ?= route-clutter_partition abstract-clutter_partition route-presence_engine
+
+ci-flow:
+	$(MAKE) $(CI_FLOW_TARGETS)
+
+# Constraints and taps on the placed layout of each level
+ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml --early build/$*/2_place.def --out build/signoff/ci-early-$*
+
+# Floorplan and scan targets, and the check's own bad input
+KIT_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+FLOORPLAN_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(KIT_LEF)/sg13g2_sram/lef/RM_IHPSG13_1P_256x16_c2_bm_bist.lef
+
+ci-floorplan:
+	$(PYTHON) scripts/check_floorplan.py clutter_partition build/clutter_partition/2_place.def $(FLOORPLAN_LEFS)
+	$(PYTHON) scripts/check_floorplan.py presence_engine build/presence_engine/2_place.def $(FLOORPLAN_LEFS) build/clutter_partition/clutter_partition.lef
+	! $(PYTHON) scripts/check_floorplan.py presence_engine tests/cases/floorplan_bad_top.def $(FLOORPLAN_LEFS) tests/cases/floorplan_partition.lef
