@@ -79,7 +79,8 @@
   "model": "model/engine_model.sv",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+    "RM_IHPSG13_1P_256x16_c2_bm_bist",
+    "clutter_partition"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
