@@ -1,5 +1,4 @@
-// Scan shift through every chain of the top netlist, with the partitions' own
-// netlists inside
+// Scan shift through every chain of the top netlist and its partitions
 `timescale 1ns / 1ps
 
 module presence_engine_scan;
