@@ -127,10 +127,10 @@ reset, configuration and scan, P3 9.88   0.74   24.30  2.03   1.47
 
 The buses follow the layers that the plan gives them. The cube bus leaves its
 Metal2 and Metal4 pins mostly on Metal4, south to its register. P0's, P1's and
-P2's links run east or west to their partitions on Metal3 and Metal5, the
-partitions' pin layers. P3's buses climb Cv on Metal2 and Metal4, with a few
-nets on TopMetal1, and turn onto Metal3 and Metal5 only for the last few
-microns to the pins. The west bus runs along Ch on Metal3 and Metal5. The
+P2's links run east or west to their partitions mostly on Metal3, with Metal5
+the other pin layer of the partitions. P3's buses climb Cv on Metal2 and
+Metal4, with a few nets on TopMetal1, and turn onto Metal3 and Metal5 only
+near the pins, for about 55 um a net. The west bus runs along Ch on Metal3 and Metal5. The
 router keeps TopMetal1 off the partitions, whose grid uses it.
 
 Channels
