@@ -15,7 +15,7 @@ foreach block $blocks {
 read_def $::env(IMAGE_IN)
 
 # Rails and straps hide the cells at this size.
-save_image -width 480 \
+save_image -width 640 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Instances/Physical/Fill\ cell false} \
