@@ -4,6 +4,94 @@ Floorplan
 Partition
 ---------
 
+``clutter_partition`` is 2,327.04 um wide and 892.08 um tall. Its core lies
+4.80 um inside the die's east and west edges and one row (3.78 um) inside the
+north and south edges. Its five SRAMs lie against the west edge in three horizontal strips,
+never rotated, each with its Metal2 pin edge facing logic:
+
+================== =========================== ============ ================
+SRAM               Lower left (um)             Orientation  Pin edge
+================== =========================== ============ ================
+``u_basis_sram_0`` 0, 773.30                   R0           south
+``u_basis_sram_1`` 784.48, 773.30              R0           south
+``u_basis_sram_2`` 0, 385.56                   MX           north
+``u_power_sram_0`` 0, 0                        MX           north
+``u_power_sram_1`` 784.48, 0                   MX           north
+================== =========================== ============ ================
+
+The floorplan script finds the SRAMs by their master and takes them in name
+order, so the basis SRAMs sit in the north strip and the middle, and the power
+SRAMs in the south strip. The SRAMs touch the die edges. A gap of a few
+microns between an SRAM and the edge drew wires that can't route there on an
+earlier trial, so there is none. All the logic lies in one region: the middle
+band between the strips, which is 654.52 um tall, and the 758 um east of the
+strips over the full height. The pins sit at the north end of the east edge,
+between 580 and 880 um, on Metal3 and Metal5, with the link and result buses
+in bit order.
+
+Rows are cut 4.80 um back from every SRAM's end and 7.56 um (two rows) back
+from its long edges. In front of each pin edge a 15.12 um band is a partial
+placement blockage at 50%, so that cells can't crowd the Metal2 pins that the
+router must reach.
+
+Size
+~~~~
+
+The outline comes from the first synthesis at one lane (run 001): 47,532 cells
+and 701,312 um2 of cells, which the swap to scan flops takes to 789,833 um2.
+Timing-driven global placement adds about 4% of buffers and sizing, and on
+run 002 the cells at global placement came to 813,570 um2. With the SRAMs'
+465,903 um2 that is 1,279,473 um2, so 62% needs a core of 2.06 mm2. The core
+is 2,317.44 x 884.52 um, or 2,049,822 um2, and utilization at global placement
+is 62.4%.
+
+The height follows from the strips. Three strips of 118.78 um leave 654.52 um
+for the middle band. The middle SRAM splits the band's west part into two
+channels of about 267 um. Each channel faces two SRAM pin edges, about 300
+signals going east. At a 0.42 um pitch on Metal3 and Metal5 and 70% of the
+tracks, those need about 90 um, so each channel also holds rows of logic. The
+width is then the core area over the core height.
+
+Shape
+~~~~~
+
+The first cut was 1,280 x 1,100 um, with the five SRAMs stacked in one column
+of 784.48 um against the west edge and logic east of it. At one lane that
+shape has to grow to about 1,886 x 1,100 um. The second option is lower and
+wider, with two SRAMs side by side in a strip, as above. We placed the same
+netlist in both outlines, at the same core area, and routed both globally:
+
+===================================== ===================== =====================
+Figure                                1,886.40 x 1,099.98   2,327.04 x 892.08
+===================================== ===================== =====================
+Utilization at global placement       62.6%                 62.7%
+Setup WNS after placement (slow)      +0.198 ns             +0.159 ns
+Global route wire                     3.54 m                3.44 m
+Gcell edges over capacity             87                    4
+Setup WNS on global routes (slow)     -0.581 ns             +0.193 ns
+===================================== ===================== =====================
+
+Both are scratch runs on the RTL of the first synthesis. The lower shape
+routes with less wire and almost no congested edges, because its logic forms
+one block that faces all five pin edges, where the column left three long
+channels that had to carry their buses east. It also helps the top, since T is
+as tall as a partition: T shrinks from 0.89 mm2 to 0.72 mm2, and the vertical
+arm from 2,200 um to 1,784 um of partitions. We chose the lower shape.
+
+Power grid
+~~~~~~~~~~
+
+Metal1 rails run along the rows. TopMetal1 straps, 4 um wide at a 50 um pitch,
+cross the whole partition and join the rails through via stacks. They are the
+partition's supply pins, and the top's TopMetal2 grid lands on them wherever
+it crosses. Over each SRAM, 2 um Metal5 straps at a 14 um pitch cross its
+upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and rise to
+the TopMetal1 straps. The partition's share of the IR budget is 1.0% (12 mV);
+the drop has not been measured yet.
+
+Signals route on Metal2 to Metal5, with Metal1 left to the rails and the cell
+pins. Nothing of the partition's signals goes above Metal5.
+
 Top level
 ---------
 
