@@ -17,7 +17,7 @@ foreach macro $macros {
 foreach block $blocks {
   read_liberty [file dirname $build]/$block/${block}_slow.lib
 }
-read_lef -tech $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef -tech $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef -library $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef -library $pdk/sg13g2_sram/lef/$macro.lef
