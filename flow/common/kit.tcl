@@ -7,7 +7,10 @@ set build $::env(BUILD_DIR)
 set_thread_count $::env(THREADS)
 
 # Physical views
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+# The technology LEF is the flow platform's, which sign-off reads the layout
+# with. The kit's own copy names the TopMetal via rules differently, and a DEF
+# whose grid uses those names can't be read there.
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $pdk/sg13g2_sram/lef/$macro.lef

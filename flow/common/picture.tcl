@@ -4,7 +4,7 @@ set level $::env(LEVEL)
 source flow/$level/config.tcl
 set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro $macros {
   read_lef $pdk/sg13g2_sram/lef/$macro.lef
