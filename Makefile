@@ -18,6 +18,8 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tools/equivalence.mk
 -include tools/xcheck.mk
+-include tools/scan.mk
+-include scripts/checks.mk
 
 # Model and lane unit tests
 model-test:
@@ -52,3 +54,10 @@ ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py clutter_partition build/clutter_partition/2_place.def $(FLOORPLAN_LEFS)
 	$(PYTHON) scripts/check_floorplan.py presence_engine build/presence_engine/2_place.def $(FLOORPLAN_LEFS) build/clutter_partition/clutter_partition.lef
 	! $(PYTHON) scripts/check_floorplan.py presence_engine tests/cases/floorplan_bad_top.def $(FLOORPLAN_LEFS) tests/cases/floorplan_partition.lef
+
+# Cube-port pin order, generated from the top's latest layout
+TOP_LAYOUT_DEF = $(firstword $(wildcard build/presence_engine/5_final.def build/presence_engine/4_route.def build/presence_engine/3_cts.def build/presence_engine/2_place.def) build/presence_engine/2_place.def)
+
+.PHONY: pin-order
+pin-order:
+	$(PYTHON) scripts/cube_pin_order.py $(TOP_LAYOUT_DEF) doc/cube_pin_order.rst
