@@ -1,0 +1,62 @@
+# Both levels linked flat for one mode and corner, with each level's parasitics
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set instances {u_partition_0 u_partition_1 u_partition_2 u_partition_3}
+
+set cell_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
+
+# Cells and SRAMs by their Liberty
+# The partition is read as its netlist. Its own Liberty must stay out of the
+# session, or the top would link to the timing model instead.
+set pdk $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_liberty $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_corner.lib
+foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
+  read_liberty $pdk/sg13g2_sram/lib/${macro}_$sram_corner.lib
+}
+
+# Netlists
+foreach netlist [list $::env(FLAT_PARTITION_NETLIST) $::env(FLAT_TOP_NETLIST)] {
+  if {![file readable $netlist]} { error "no netlist $netlist" }
+  read_verilog $netlist
+}
+link_design -no_black_boxes presence_engine
+foreach instance $instances {
+  set cell [get_cells $instance]
+  if {[get_property $cell ref_name] ne "clutter_partition"} { error "$instance is not linked to the partition netlist" }
+}
+
+# Parasitics
+set top_spef $::env(FLAT_TOP_SPEF)/$corner.spef
+set partition_spef $::env(FLAT_PARTITION_SPEF)/$corner.spef
+foreach spef [list $top_spef $partition_spef] {
+  if {![file readable $spef]} { error "no parasitics $spef" }
+}
+read_spef $top_spef
+foreach instance $instances {
+  read_spef -path $instance $partition_spef
+}
+
+# Views made from the flow's own layouts carry a note, which marks the run.
+set dry ""
+set sources {}
+foreach {level spef} [list top $top_spef partition $partition_spef] {
+  set note [file join [file dirname $spef] SOURCE]
+  if {[file readable $note]} {
+    set channel [open $note]
+    lappend sources "$level parasitics: [string trim [read $channel]]"
+    close $channel
+    set dry " (dry run)"
+  } else {
+    lappend sources "$level parasitics: $spef"
+  }
+}
+
+# Constraints after the parasitics, so that the port budgets count from the
+# extracted clock arrival
+set sdc flow/presence_engine/[dict get {func presence_engine.sdc shift presence_engine_shift.sdc} $mode]
+if {[info exists ::env(FLAT_SDC)]} { set sdc $::env(FLAT_SDC) }
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
