@@ -1,0 +1,127 @@
+# Project checks beyond sign-off, included by the Makefile at the root.
+#
+#   make flat-timing        setup and hold of both levels flat, func and shift, slow and fast
+#   make clock-report       clock insertion and skew at the port registers and partitions
+#   make check-tm2-spacing  TopMetal2 wide-line spacing on the top's GDS
+#   make check-ir-total     both levels' static IR drop added per rail
+#   make own-checks         all four on sign-off's results
+#   make own-checks-test    each check on its good and bad inputs in tests/cases/
+#   make flat-timing-dry    flat timing and clock report on the flow's own layouts
+#
+# The flat runs read sign-off's final netlists and parasitics. FLAT_TOP_SPEF
+# and FLAT_PARTITION_SPEF may name other folders of CORNER.spef files.
+
+STA ?= sta
+OPENROAD ?= openroad
+CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
+THREADS ?= 4
+CHECKS_BUILD ?= build/own-checks
+
+.PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry
+
+own-checks: flat-timing clock-report check-tm2-spacing check-ir-total
+
+# Flat timing and clock report
+FLAT_TOP ?= build/signoff/presence_engine
+FLAT_PARTITION ?= build/signoff/clutter_partition
+FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(FLAT_PARTITION)/layout/final.v
+FLAT_TOP_SPEF ?= $(FLAT_TOP)/parasitics
+FLAT_PARTITION_SPEF ?= $(FLAT_PARTITION)/parasitics
+FLAT_RESULTS ?= $(CHECKS_BUILD)/flat
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= slow fast
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)-$(corner)))
+
+flat_setting = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(if $(FLAT_SDC),FLAT_SDC=$(FLAT_SDC))
+
+# Runs one sta script, keeps its log and shows its closing lines.
+define flat_run
+@mkdir -p $(FLAT_RESULTS)
+@echo "$(2): $(3) $(4)"
+@FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(FLAT_RESULTS) CLOCK_OUT=$(FLAT_RESULTS) $(flat_setting) \
+  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/$(1).tcl > $(FLAT_RESULTS)/$(2)_$(3)_$(4).log 2>&1; \
+  status=$$?; grep -v '^Warning' $(FLAT_RESULTS)/$(2)_$(3)_$(4).log | tail -$(5); exit $$status
+endef
+
+flat-timing: $(addprefix flat-timing-,$(FLAT_RUNS))
+
+.PHONY: $(addprefix flat-timing-,$(FLAT_RUNS))
+$(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
+	$(call flat_run,flat_timing,timing,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),9)
+
+clock-report: $(addprefix clock-report-,$(FLAT_CORNERS))
+
+.PHONY: $(addprefix clock-report-,$(FLAT_CORNERS))
+$(addprefix clock-report-,$(FLAT_CORNERS)): clock-report-%:
+	$(call flat_run,clock_report,clock,func,$*,20)
+
+# Dry run on the flow's own layouts
+# Parasitics are extracted from a routed DEF and estimated on a placed one,
+# with one set for both corners. Name other layouts with DRY_PARTITION_DEF,
+# DRY_TOP_DEF and DRY_BLOCK_VIEWS (the partition's LEF and slow Liberty).
+latest_def = $(firstword $(wildcard $(addprefix build/$(1)/,5_final.def 4_route.def 3_cts.def 2_place.def)))
+DRY_PARTITION_DEF ?= $(call latest_def,clutter_partition)
+DRY_TOP_DEF ?= $(call latest_def,presence_engine)
+DRY_BLOCK_VIEWS ?= build/clutter_partition/clutter_partition.lef build/clutter_partition/clutter_partition_slow.lib
+DRY_VIEWS ?= $(CHECKS_BUILD)/dry
+
+dry-views:
+	@test -n "$(DRY_PARTITION_DEF)" -a -n "$(DRY_TOP_DEF)" || { echo "no layout of both levels yet; name them with DRY_PARTITION_DEF and DRY_TOP_DEF"; exit 1; }
+	@mkdir -p $(DRY_VIEWS)
+	VIEWS_DEF=$(DRY_PARTITION_DEF) VIEWS_OUT=$(DRY_VIEWS)/clutter_partition \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/layout_views.tcl > $(DRY_VIEWS)/clutter_partition.log 2>&1 \
+	  || { tail -20 $(DRY_VIEWS)/clutter_partition.log; exit 1; }
+	VIEWS_DEF=$(DRY_TOP_DEF) VIEWS_OUT=$(DRY_VIEWS)/presence_engine BLOCK_VIEWS="$(DRY_BLOCK_VIEWS)" \
+	  $(OPENROAD) -no_init -threads $(THREADS) -exit scripts/layout_views.tcl > $(DRY_VIEWS)/presence_engine.log 2>&1 \
+	  || { tail -20 $(DRY_VIEWS)/presence_engine.log; exit 1; }
+
+flat-timing-dry: dry-views
+	$(MAKE) -k flat-timing clock-report FLAT_TOP=$(DRY_VIEWS)/presence_engine FLAT_PARTITION=$(DRY_VIEWS)/clutter_partition \
+	  FLAT_RESULTS=$(CHECKS_BUILD)/flat-dry
+
+# TopMetal2 spacing
+TM2_GDS ?= build/presence_engine/presence_engine.gds
+
+check-tm2-spacing:
+	@mkdir -p $(CHECKS_BUILD)
+	$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(TM2_GDS) --report $(CHECKS_BUILD)/tm2_spacing.txt
+
+# IR drop of both levels
+IR_REPORTS ?= build/signoff/clutter_partition/report.json build/signoff/presence_engine/report.json
+
+check-ir-total:
+	$(CHECK_PYTHON) scripts/check_ir_total.py $(IR_REPORTS)
+
+# Good and bad inputs
+# Every check must pass its good case and fail its bad one for the reason
+# the case was made for.
+CASES := tests/cases
+CASE_RESULTS := $(CHECKS_BUILD)/cases
+case_flat = FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(CASE_RESULTS) CLOCK_OUT=$(CASE_RESULTS) \
+  FLAT_PARTITION_NETLIST=$(CASES)/flat_timing_partition.v FLAT_TOP_SPEF=$(CASES)/flat_timing_spef_top \
+  FLAT_PARTITION_SPEF=$(CASES)/flat_timing_spef_partition
+case_sta = $(STA) -no_init -no_splash -threads 1 -exit
+
+own-checks-test:
+	@mkdir -p $(CASE_RESULTS)
+	$(case_flat) FLAT_TOP_NETLIST=$(CASES)/flat_timing_top.v FLAT_SDC=$(CASES)/flat_timing_func.sdc \
+	  $(case_sta) scripts/flat_timing.tcl > $(CASE_RESULTS)/flat_good.log 2>&1
+	! $(case_flat) FLAT_TOP_NETLIST=$(CASES)/flat_timing_top.v FLAT_SDC=$(CASES)/flat_timing_tight.sdc \
+	  $(case_sta) scripts/flat_timing.tcl > $(CASE_RESULTS)/flat_bad.log 2>&1
+	grep -q 'func   slow   setup *-' $(CASE_RESULTS)/flat_bad.log
+	$(case_flat) FLAT_TOP_NETLIST=$(CASES)/flat_timing_top.v FLAT_SDC=$(CASES)/flat_timing_func.sdc \
+	  $(case_sta) scripts/clock_report.tcl > $(CASE_RESULTS)/clock_good.log 2>&1
+	! $(case_flat) FLAT_TOP_NETLIST=$(CASES)/clock_report_top_open_clock.v FLAT_SDC=$(CASES)/flat_timing_func.sdc \
+	  $(case_sta) scripts/clock_report.tcl > $(CASE_RESULTS)/clock_bad.log 2>&1
+	grep -q 'no arrival of clk at u_partition_3/' $(CASE_RESULTS)/clock_bad.log
+	$(CHECK_PYTHON) scripts/check_tm2_spacing.py $(CASES)/check_tm2_spacing_good.gds > $(CASE_RESULTS)/tm2_good.log
+	! $(CHECK_PYTHON) scripts/check_tm2_spacing.py $(CASES)/check_tm2_spacing_bad.gds > $(CASE_RESULTS)/tm2_bad.log
+	grep -q '^3 places' $(CASE_RESULTS)/tm2_bad.log
+	$(CHECK_PYTHON) scripts/check_ir_total.py $(CASES)/check_ir_total_partition.json $(CASES)/check_ir_total_top.json > $(CASE_RESULTS)/ir_good.log
+	! $(CHECK_PYTHON) scripts/check_ir_total.py $(CASES)/check_ir_total_partition.json $(CASES)/check_ir_total_top_over.json > $(CASE_RESULTS)/ir_over.log
+	grep -q '^VDD .* over$$' $(CASE_RESULTS)/ir_over.log
+	! $(CHECK_PYTHON) scripts/check_ir_total.py $(CASES)/check_ir_total_partition.json $(CASES)/check_ir_total_top_unmeasured.json > $(CASE_RESULTS)/ir_unmeasured.log 2>&1
+	grep -q 'has no ir check' $(CASE_RESULTS)/ir_unmeasured.log
+	@echo "own checks: 4 passed their good cases and failed their bad ones"
