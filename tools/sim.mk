@@ -20,13 +20,12 @@ SIM_MACROS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 SIM_RTL := rtl/presence_pkg.sv $(filter-out rtl/presence_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SIM_MODEL := model/lane_model.sv model/engine_model.sv
 
-SIM_FLAGS := --binary --timing -O2 --build-jobs $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+SIM_FLAGS := --binary --timing --build-jobs $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
              -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY \
              +define+FUNCTIONAL --timescale 1ns/1ps
 
-BENCH_RUNS ?= test=workload test=reset_credit test=convergence test=zone_stall \
-              test=axi_race test=axi_reset test=core_reset test=frame_control
-PARTITION_RUNS ?= test=frame test=pause test=reset
+BENCH_RUNS ?= test=workload test=history test=races test=resets
+PARTITION_RUNS ?= test=frame,lanes=1 test=pause,lanes=1 test=reset,lanes=1
 
 .PHONY: bench bench-partition latency latency-bad
 
