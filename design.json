@@ -66,13 +66,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=reset_credit",
-      "+test=convergence",
-      "+test=zone_stall",
-      "+test=axi_race",
-      "+test=axi_reset",
-      "+test=core_reset",
-      "+test=frame_control"
+      "+test=history",
+      "+test=races",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

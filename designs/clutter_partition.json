@@ -40,9 +40,9 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=frame",
-      "+test=pause",
-      "+test=reset"
+      "+test=frame +lanes=1",
+      "+test=pause +lanes=1",
+      "+test=reset +lanes=1"
     ]
   },
   "spec": "doc/plan.rst",
