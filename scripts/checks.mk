@@ -78,7 +78,7 @@ dry-views:
 	  || { tail -20 $(DRY_VIEWS)/presence_engine.log; exit 1; }
 
 flat-timing-dry: dry-views
-	$(MAKE) -k flat-timing clock-report FLAT_TOP=$(DRY_VIEWS)/presence_engine FLAT_PARTITION=$(DRY_VIEWS)/clutter_partition \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k flat-timing clock-report FLAT_TOP=$(DRY_VIEWS)/presence_engine FLAT_PARTITION=$(DRY_VIEWS)/clutter_partition \
 	  FLAT_RESULTS=$(CHECKS_BUILD)/flat-dry
 
 # TopMetal2 spacing

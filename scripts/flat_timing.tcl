@@ -19,9 +19,11 @@ proc report_value {file pattern} {
 # single one fails the run. Drivers without loads (unused inputs, spare
 # outputs) have no parasitics to read and are left out.
 proc load_count {name} {
-  set object [get_ports -quiet $name]
-  if {$object eq ""} { set object [get_pins $name] }
-  set net [get_nets -quiet -of_objects $object]
+  if {[get_ports -quiet $name] ne ""} {
+    set net [get_nets -quiet $name]
+  } else {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+  }
   if {$net eq ""} { return 0 }
   set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
   set ports [get_ports -quiet -of_objects $net -filter "direction == output"]

@@ -5,8 +5,23 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set out $::env(VIEWS_OUT)
 file mkdir $out/layout $out/parasitics
 
+# Technology
+# The kit's and the platform's technology LEFs name their generated via
+# rules differently (viaTop1Array against viagen56), and a DEF reads only
+# with the one it was written from.
+set channel [open $::env(VIEWS_DEF)]
+set header ""
+while {[gets $channel line] >= 0 && ![string match "END VIAS*" $line] && ![string match "COMPONENTS *" $line]} {
+  append header $line \n
+}
+close $channel
+if {[regexp {VIARULE viagen} $header]} {
+  read_lef $platform/lef/sg13g2_tech.lef
+} else {
+  read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
+}
+
 # Views
-read_lef $pdk/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $pdk/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 foreach macro {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist} {
   read_lef $pdk/sg13g2_sram/lef/$macro.lef
