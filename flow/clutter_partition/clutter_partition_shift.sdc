@@ -24,6 +24,11 @@ if {![info exists ::env(ABSTRACT_VIEW)]} {
 }
 set_load 0.015 [all_outputs]
 
+# Data slew
+# The library allows 2.5 ns, which lets one weak gate drive a long net across
+# the lane for over a nanosecond. Repair keeps data edges under 0.75 ns.
+set_max_transition -data_path 0.75 [get_clocks clk]
+
 # Ports keep the functional budget's share, half of the shift period.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

@@ -8,12 +8,19 @@ read_sdc flow/clutter_partition/clutter_partition.sdc
 source flow/common/rc.tcl
 set build $::env(BUILD_DIR)
 
+# Every port that switches keeps a buffer of its own, which repairs may
+# resize but not remove.
+set_opt_config -keep_port_buffers 1
+
 # Global placement
 global_placement -timing_driven -density $place_density
 source flow/common/utilization.tcl
 
 # Scan chains by location
 source flow/common/scan_stitch.tcl
+
+# Port buffers, the scan outputs' included
+buffer_ports
 
 # Repair and legalization
 estimate_parasitics -placement

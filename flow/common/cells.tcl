@@ -3,10 +3,9 @@
 set tie_high_cell {sg13g2_tiehi L_HI}
 set tie_low_cell {sg13g2_tielo L_LO}
 
-# Not for logic: pads, the hold cell, latches, tri-states and the gate
-# without a test enable
+# Not for logic: the hold cell, latches, tri-states and the gate without a
+# test enable
 set dont_use_cells {
-  sg13g2_IOPad*
   sg13g2_sighold
   sg13g2_lgcp_1
   sg13g2_sdfbbp_1
@@ -20,7 +19,8 @@ set dont_use_cells {
 }
 
 # Synthesis maps to plain flops, and the floorplan swaps each for its scan twin.
-set synthesis_dont_use_cells [concat $dont_use_cells {sg13g2_sdfrbp_* sg13g2_sdfrbpq_*}]
+# The pads stay barred should their library ever be read with the cells.
+set synthesis_dont_use_cells [concat $dont_use_cells {sg13g2_sdfrbp_* sg13g2_sdfrbpq_* sg13g2_IOPad*}]
 
 set scan_flop_map {
   sg13g2_dfrbp_1  sg13g2_sdfrbp_1
