@@ -1,0 +1,254 @@
+// Link latencies of every partition and the loop of every lane, read from the internal registers
+`timescale 1ns / 1ps
+
+module latency_tb;
+
+  import presence_pkg::LANES;
+
+  localparam int SAMPLES = 16;
+
+  logic        clk = 1'b0;
+  logic        axi_clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        axi_rst_n = 1'b0;
+  logic        cube_valid = 1'b0;
+  logic        cube_first = 1'b0;
+  logic [63:0] cube_data = '0;
+  logic        cube_ready;
+  logic        zone_valid;
+  logic [31:0] zone_data;
+  logic        zone_irq;
+  logic [11:0] s_axi_awaddr = '0;
+  logic        s_axi_awvalid = 1'b0;
+  logic        s_axi_awready;
+  logic [31:0] s_axi_wdata = '0;
+  logic        s_axi_wvalid = 1'b0;
+  logic        s_axi_wready;
+  logic [1:0]  s_axi_bresp;
+  logic        s_axi_bvalid;
+  logic        s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0]  s_axi_rresp;
+  logic        s_axi_rvalid;
+  logic [7:0]  scan_out;
+
+  presence_engine dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .cube_valid    (cube_valid),
+    .cube_first    (cube_first),
+    .cube_data     (cube_data),
+    .cube_ready    (cube_ready),
+    .zone_valid    (zone_valid),
+    .zone_data     (zone_data),
+    .zone_ready    (1'b1),
+    .zone_irq      (zone_irq),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (3'd0),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (4'hF),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (1'b1),
+    .s_axi_araddr  (12'd0),
+    .s_axi_arprot  (3'd0),
+    .s_axi_arvalid (1'b0),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (1'b1),
+    .test_mode     (1'b0),
+    .scan_en       (1'b0),
+    .scan_in       (8'd0),
+    .scan_out      (scan_out)
+  );
+
+  int     bound = 4;
+  int     loop_bound = 32;
+  int     errors = 0;
+  longint cycle = 0;
+  real    period_ns = 6.667;
+
+  // Registers are read at the falling edge, after the rising edge has set them
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      cycle++;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Beat i of the frame goes to partition i mod 4
+  longint beat_cycles [4][$];
+  longint result_cycles [4][$];
+  int     beats_dealt = 0;
+  int     forward [4][$];
+  int     backward [4][$];
+  bit     accumulator_valid [4];
+
+  always @(negedge clk) begin
+    if (dut.cube_valid_q) begin
+      beat_cycles[beats_dealt % 4].push_back(cycle);
+      beats_dealt++;
+    end
+  end
+
+  `define LINK_MONITOR(N) \
+    always @(negedge clk) begin \
+      if (dut.u_partition_``N.link_valid_q) begin \
+        if (beat_cycles[N].size() == 0) begin \
+          $display("LATENCY FAIL: partition %0d took a beat that the cube input never held", N); \
+          errors++; \
+        end else begin \
+          forward[N].push_back(int'(cycle - beat_cycles[N].pop_front())); \
+        end \
+      end \
+      if (dut.u_partition_``N.result_valid_q) result_cycles[N].push_back(cycle); \
+      // The input register holds a word until its link's turn, so a result is counted where it arrives \
+      if (dut.u_zone_accumulator.result_valid_q[N] && !accumulator_valid[N]) begin \
+        if (result_cycles[N].size() == 0) begin \
+          $display("LATENCY FAIL: accumulator input %0d holds a result that partition %0d never sent", N, N); \
+          errors++; \
+        end else begin \
+          backward[N].push_back(int'(cycle - result_cycles[N].pop_front())); \
+        end \
+      end \
+      accumulator_valid[N] = dut.u_zone_accumulator.result_valid_q[N]; \
+    end
+
+  `LINK_MONITOR(0)
+  `LINK_MONITOR(1)
+  `LINK_MONITOR(2)
+  `LINK_MONITOR(3)
+
+  // Update start to the renormalized basis written back, per lane and cell
+  longint update_cycle [4][LANES][4];
+  int     loops [4][LANES][$];
+
+  `define LANE_MONITOR(N) \
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_``N \
+      always @(negedge clk) begin \
+        if (dut.u_partition_``N.g_lane[lane].u_lane.update_start) begin \
+          update_cycle[N][lane][dut.u_partition_``N.g_lane[lane].u_lane.update_cell] = cycle; \
+        end \
+        if (dut.u_partition_``N.g_lane[lane].u_lane.basis_written && \
+            update_cycle[N][lane][dut.u_partition_``N.g_lane[lane].u_lane.basis_written_cell] >= 0) begin \
+          loops[N][lane].push_back(int'(cycle - update_cycle[N][lane][dut.u_partition_``N.g_lane[lane].u_lane.basis_written_cell])); \
+          update_cycle[N][lane][dut.u_partition_``N.g_lane[lane].u_lane.basis_written_cell] = -1; \
+        end \
+      end \
+    end
+
+  `LANE_MONITOR(0)
+  `LANE_MONITOR(1)
+  `LANE_MONITOR(2)
+  `LANE_MONITOR(3)
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data);
+    @(negedge clk iff axi_clk);
+    s_axi_awaddr = address;
+    s_axi_wdata = data;
+    s_axi_awvalid = 1'b1;
+    s_axi_wvalid = 1'b1;
+    do @(negedge clk iff !axi_clk); while (!(s_axi_awready && s_axi_wready));
+    @(negedge clk iff axi_clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    do @(negedge clk iff !axi_clk); while (!s_axi_bvalid);
+  endtask
+
+  function automatic bit enough();
+    for (int partition = 0; partition < 4; partition++) begin
+      if (forward[partition].size() < SAMPLES || backward[partition].size() < 4) return 1'b0;
+      for (int lane = 0; lane < LANES; lane++) if (loops[partition][lane].size() < SAMPLES) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // One figure for each partition, which every sample must equal
+  function automatic int single(string what, int partition, int samples [$]);
+    foreach (samples[index]) begin
+      if (samples[index] != samples[0]) begin
+        $display("LATENCY FAIL: partition %0d %s varies, %0d and %0d cycles", partition, what, samples[0], samples[index]);
+        errors++;
+        return -1;
+      end
+    end
+    return samples[0];
+  endfunction
+
+  initial begin
+    int link_latency [4];
+    int result_latency [4];
+    int loop_worst;
+    bit taken;
+    void'($value$plusargs("bound=%d", bound));
+    void'($value$plusargs("loop_bound=%d", loop_bound));
+    for (int partition = 0; partition < 4; partition++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        for (int cell_index = 0; cell_index < 4; cell_index++) update_cycle[partition][lane][cell_index] = -1;
+      end
+    end
+
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    axi_write(12'h000, {16'd0, 8'd16, 8'd1});
+
+    // Beats in every cycle the port takes them, the first one flagged
+    cube_valid = 1'b1;
+    cube_first = 1'b1;
+    while (!enough() && cycle < 20000) begin
+      taken = cube_ready;
+      @(negedge clk);
+      if (taken) begin
+        cube_first = 1'b0;
+        cube_data = {$urandom, $urandom} & 64'h0FFF_0FFF_0FFF_0FFF;
+      end
+    end
+    if (!enough()) begin
+      $display("LATENCY FAIL: too few samples after %0d cycles", cycle);
+      errors++;
+    end
+
+    for (int partition = 0; partition < 4; partition++) begin
+      link_latency[partition] = single("beat latency", partition, forward[partition]);
+      result_latency[partition] = single("result latency", partition, backward[partition]);
+      $display("u_partition_%0d: cube input to link input %0d cycles (%0d beats), result output to accumulator input %0d cycles (%0d results)",
+               partition, link_latency[partition], forward[partition].size(), result_latency[partition], backward[partition].size());
+      if (link_latency[partition] > bound || result_latency[partition] > bound) begin
+        $display("LATENCY FAIL: partition %0d over %0d cycles", partition, bound);
+        errors++;
+      end
+      if (link_latency[partition] != link_latency[0] || result_latency[partition] != result_latency[0]) begin
+        $display("LATENCY FAIL: partition %0d differs from partition 0", partition);
+        errors++;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        loop_worst = 0;
+        foreach (loops[partition][lane][index]) if (loops[partition][lane][index] > loop_worst) loop_worst = loops[partition][lane][index];
+        $display("u_partition_%0d.g_lane[%0d]: update start to basis written at most %0d cycles (%0d updates)",
+                 partition, lane, loop_worst, loops[partition][lane].size());
+        if (loop_worst > loop_bound) begin
+          $display("LATENCY FAIL: lane loop over %0d cycles", loop_bound);
+          errors++;
+        end
+      end
+    end
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+endmodule
