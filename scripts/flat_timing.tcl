@@ -59,7 +59,18 @@ foreach {check side} {setup max hold min} {
   set wns [report_value $run.$check.wns {worst slack \S+ (-?[0-9.]+)}]
   set tns [report_value $run.$check.tns {tns \S+ (-?[0-9.]+)}]
   report_checks -path_delay $side -group_path_count 20 -digits 3 > $run.$check.rpt
-  lappend rows [format "%-6s %-6s %-6s %9.3f %11.3f" $mode $corner $check $wns $tns]
+
+  # Failing endpoints, and those of them on paths to or from a top port
+  set failing 0
+  set at_ports 0
+  foreach path [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+    if {[get_property $path slack] >= 0} continue
+    incr failing
+    foreach end {startpoint endpoint} {
+      if {![string match */* [get_full_name [get_property $path $end]]]} { incr at_ports; break }
+    }
+  }
+  lappend rows [format "%-6s %-6s %-6s %9.3f %11.3f %8d %8d" $mode $corner $check $wns $tns $failing $at_ports]
   if {$wns < 0} { set failed 1 }
 }
 
@@ -70,7 +81,7 @@ set summary [join [list \
   {*}$sources \
   "loaded drivers without parasitics: [llength $unannotated] [lrange $unannotated 0 4]" \
   "partly annotated: [llength $partial] [lrange $partial 0 4]" \
-  [format "%-6s %-6s %-6s %9s %11s" mode corner check "WNS (ns)" "TNS (ns)"] \
+  [format "%-6s %-6s %-6s %9s %11s %8s %8s" mode corner check "WNS (ns)" "TNS (ns)" failing "at ports"] \
   {*}$rows \
   "FLAT TIMING $verdict $mode $corner$dry"] \n]
 set channel [open $run.txt w]
