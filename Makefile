@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := clutter_partition presence_engine
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan ci-equivalence signoff views model-test lane-test help
+.PHONY: all ci ci-function ci-flow ci-early ci-floorplan signoff views model-test lane-test help
 
 all: views
 
