@@ -20,8 +20,10 @@ set ::clock_tree_built 1
 read_sdc flow/clutter_partition/clutter_partition.sdc
 
 # Timing repair
-# SRAM inputs need a little more hold than the flow's estimate shows.
+# The tree moves clock gates, so their enable nets are repaired for slew
+# again. SRAM inputs need a little more hold than the flow's estimate shows.
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -19,6 +19,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $build/reports/4_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
+repair_design
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.1
 detailed_placement
