@@ -24,7 +24,7 @@ SIM_FLAGS := --binary --timing --build-jobs $(SIM_THREADS) -Wno-fatal -Wno-lint 
              -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY \
              +define+FUNCTIONAL --timescale 1ns/1ps
 
-BENCH_RUNS ?= test=workload test=history test=races test=resets
+BENCH_RUNS ?= test=workload test=history test=bus
 PARTITION_RUNS ?= test=frame,lanes=1 test=pause,lanes=1 test=reset,lanes=1
 
 .PHONY: bench bench-partition latency latency-bad
