@@ -1,0 +1,154 @@
+Checks beyond sign-off
+======================
+
+The sign-off command judges the partition and the top one at a time, with
+the partition seen from the top through its LEF and Liberty. Four short
+scripts in ``scripts/`` measure what that leaves out. ``scripts/checks.mk``
+holds their make targets, and ``make own-checks`` runs all four on the
+sign-off runs' results. Each check fails when it can't read an input or finds
+a report without the section it needs.
+
+======================= =========================== ============================== ======================
+Target                  Script                      Measures                       Limit
+======================= =========================== ============================== ======================
+``flat-timing``         ``flat_timing.tcl``         setup and hold of both levels  no negative slack
+                                                    as one netlist
+``clock-report``        ``clock_report.tcl``        clock insertion and skew at    none, a table for
+                                                    the port registers and in      review
+                                                    each partition
+``check-tm2-spacing``   ``check_tm2_spacing.py``    TopMetal2 spacing beside       5 um where the run is
+                                                    lines over 5 um wide           over 50 um (TM2.bR)
+``check-ir-total``      ``check_ir_total.py``       static IR drop of both levels  36 mV (3% of 1.2 V)
+                                                    added per rail
+======================= =========================== ============================== ======================
+
+Flat timing
+-----------
+
+Static timing analysis reads the final netlist of each level and links the
+top with ``u_partition_0`` to ``u_partition_3`` as the partition's netlist, so
+the paths inside the partitions and across their edges are timed together.
+The cells and SRAMs are read by their Liberty. The top's SPEF is read as it
+is, and the partition's SPEF once for each instance with ``read_spef -path``.
+Both modes run (``func`` and ``shift``, with the top's two SDC files), each at
+the slow and the fast corner, one session per mode and corner. Every run
+reports setup and hold WNS and TNS, the number of failing endpoints, and how
+many of them lie on paths to or from a top port. It fails on any negative
+slack, and on any loaded net that no SPEF covers, since such a net would be
+timed without its wire. Unused inputs and unloaded outputs are left out of
+that count.
+
+By default the runs read ``layout/final.v`` and ``parasitics/CORNER.spef``
+of each level's sign-off run under ``build/signoff/``. ``FLAT_TOP_SPEF`` and
+``FLAT_PARTITION_SPEF`` can name any other folder of ``slow.spef`` and
+``fast.spef``.
+
+Note that the SDC places the port delays at the mean clock arrival of all
+registers. In the flat netlist the partitions' registers count too, so the
+port paths differ from the top's own sign-off whenever the two levels'
+insertion delays differ.
+
+``make flat-timing-dry`` runs the same checks before sign-off has run on
+both levels. ``scripts/layout_views.tcl`` writes a netlist and a SPEF from the
+flow's latest DEF of each level, extracted from a routed DEF and estimated
+from a placed one, with one set of parasitics for both corners. Every line
+of such a run says DRY RUN.
+
+Clock report
+------------
+
+In the same flat session the report gives, at each corner in ``func``, the
+late arrival of the rising edge of ``clk`` and ``axi_clk`` at the registers
+behind the ``cube_``, ``zone_`` and ``s_axi_`` ports, and for each partition
+the arrival at the cells on its ``clk`` port, the insertion inside it and the
+arrival at its registers. Every row gives the count of pins, the least,
+greatest and mean arrival and their spread, so the skew between the top's
+registers and the partitions' registers can be read off directly.
+
+TopMetal2 spacing
+-----------------
+
+The check reads the GDS of the assembled top and takes TopMetal2 from the
+kit's KLayout layer map (134/0). It keeps the parts of every shape that are
+wider than 5 um, and flags each place where another TopMetal2 edge faces
+such a part closer than 5 um along a run of more than 50 um. Straps and rings
+are ordinary shapes here, so they are checked too.
+
+IR drop of both levels
+----------------------
+
+The partition's drop and the top grid's drop add up. The check reads the
+``drop/RAIL`` items of the ``ir`` check in each level's ``report.json``,
+takes the drop in mV (or the percentage, at 1.2 V), and adds them per rail.
+It fails when a rail is over 36 mV, when a level has no figure for a rail,
+or when a report has no measured ``ir`` check.
+
+Test cases
+----------
+
+``make own-checks-test`` runs every check on its own inputs in
+``tests/cases/``, and passes only when each good case passes and each bad
+case fails for the reason it was made for.
+
+================== ============================================= ===============================================
+Check              Passing case                                  Failing case
+================== ============================================= ===============================================
+flat timing        ``flat_timing_top.v`` and                     the same with ``flat_timing_tight.sdc``
+                   ``flat_timing_partition.v``, two registers    (clk at 0.3 ns)
+                   per partition, ``flat_timing_func.sdc``
+clock report       the same                                      ``clock_report_top_open_clock.v``, whose
+                                                                 ``u_partition_3`` has no clock
+TopMetal2 spacing  ``check_tm2_spacing_good.gds``                ``check_tm2_spacing_bad.gds``, three close runs
+IR drop            ``check_ir_total_partition.json`` with        ``..._top_over.json`` (36.6 mV on VDD) and
+                   ``check_ir_total_top.json``                   ``..._top_unmeasured.json``
+================== ============================================= ===============================================
+
+Both GDS files are generated by ``tests/cases/check_tm2_spacing_cases.py``.
+The netlists, SPEF files and SDC files of the flat cases are stand-ins
+written by hand.
+
+Clock-tree slew at each pin is not checked here, because neither level's SDC
+sets ``set_max_transition -clock_path``.
+
+Last runs
+---------
+
+No level has been through a complete sign-off run with extraction yet, so the
+timing checks have only had a dry run. It used the routed partition from the
+flow (``4_route.def``) and a routed trial of the top that was placed on an
+earlier abstract of the partition, both extracted by OpenROAD with the
+platform's rules. Both corners used the same nominal parasitics.
+
+===== ====== ============== ======================== ============= =====================
+Mode  Corner Setup WNS (ns) Setup failing (at ports) Hold WNS (ns) Hold failing (at ports)
+===== ====== ============== ======================== ============= =====================
+func  slow   -1.433         22,080 (22,080)          -0.648        172 (32)
+func  fast   1.045          0                        -0.407        221 (35)
+shift slow   16.793         0                        -0.648        172 (32)
+shift fast   18.507         0                        -0.407        218 (35)
+===== ====== ============== ======================== ============= =====================
+
+The clock report of the same run explains most of it. At the slow corner the
+top's port registers see ``clk`` at 1.41 to 1.49 ns and the partitions' clock
+pins at 1.36 to 1.46 ns, but the partitions add 1.46 to 1.67 ns inside, so
+their registers are clocked at 2.81 to 3.13 ns. At the fast corner the same
+gap is about 0.8 ns (top registers 0.63 to 0.68 ns, partition registers 1.35
+to 1.60 ns). Every setup failure is a ``scan_en`` path, whose budget counts
+from the mean arrival over all registers and so moves about 1.5 ns later once
+the partitions' registers are in it. The same shift fails hold at the output
+ports. The worst hold failures inside the block are
+the link stations into the partitions' input registers (-0.30 ns at fast),
+which is the inter-level gap itself. The top's tree has to allow for the
+partition's own insertion as its final views give it.
+
+Two nets of the top stay partly annotated in every run: the tie nets of the
+scan lockup latches, ``scan_lockup_tie_2`` and ``scan_lockup_tie_4``. The
+scan stitching gives the tie cell and its net the same name, and the SPEF
+reader then takes the net's inner nodes for pins of the cell. Naming the net
+apart from the cell will clear it.
+
+The TopMetal2 check has run on a layout that KLayout read from the trial
+top's routed DEF, since no GDS of the top exists yet. Its grid has 167
+TopMetal2 shapes, all wider than 5 um, and no place under 5 um. The IR check
+has run on its test reports only, because neither level's sign-off report
+has a measured ``ir`` check yet.
