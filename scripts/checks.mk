@@ -1,15 +1,4 @@
 # Project checks beyond sign-off, included by the Makefile at the root.
-#
-#   make flat-timing        setup and hold of both levels flat, func and shift, slow and fast
-#   make clock-report       clock insertion and skew at the port registers and partitions
-#   make check-tm2-spacing  TopMetal2 wide-line spacing on the top's GDS
-#   make check-ir-total     both levels' static IR drop added per rail
-#   make own-checks         all four on sign-off's results
-#   make own-checks-test    each check on its good and bad inputs in tests/cases/
-#   make flat-timing-dry    flat timing and clock report on the flow's own layouts
-#
-# The flat runs read sign-off's final netlists and parasitics. FLAT_TOP_SPEF
-# and FLAT_PARTITION_SPEF may name other folders of CORNER.spef files.
 
 STA ?= sta
 OPENROAD ?= openroad
@@ -22,6 +11,8 @@ CHECKS_BUILD ?= build/own-checks
 own-checks: flat-timing clock-report check-tm2-spacing check-ir-total
 
 # Flat timing and clock report
+# Sign-off's final netlists and parasitics by default. The SPEF folders may
+# be any others that hold slow.spef and fast.spef.
 FLAT_TOP ?= build/signoff/presence_engine
 FLAT_PARTITION ?= build/signoff/clutter_partition
 FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v
@@ -36,7 +27,7 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 flat_setting = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(if $(FLAT_SDC),FLAT_SDC=$(FLAT_SDC))
 
-# Runs one sta script, keeps its log and shows its closing lines.
+# One sta session, its log and last lines
 define flat_run
 @mkdir -p $(FLAT_RESULTS)
 @echo "$(2): $(3) $(4)"
