@@ -38,10 +38,11 @@ slack, and on any loaded net that no SPEF covers, since such a net would be
 timed without its wire. Unused inputs and unloaded outputs are left out of
 that count.
 
-By default the runs read ``layout/final.v`` and ``parasitics/CORNER.spef``
-of each level's sign-off run under ``build/signoff/``. ``FLAT_TOP_SPEF`` and
-``FLAT_PARTITION_SPEF`` can name any other folder of ``slow.spef`` and
-``fast.spef``.
+By default the runs read ``layout/final.v`` and the SPEF files in
+``parasitics/`` of each level's sign-off run under ``build/signoff/``, which
+are named after the kit's corners (``slow_1p08V_125C.spef`` and
+``fast_1p32V_m40C.spef``). ``FLAT_TOP_SPEF`` and ``FLAT_PARTITION_SPEF`` can
+name any other folder that holds them, or ``slow.spef`` and ``fast.spef``.
 
 Note that the SDC places the port delays at the mean clock arrival of all
 registers. In the flat netlist the partitions' registers count too, so the

@@ -12,7 +12,8 @@ own-checks: flat-timing clock-report check-tm2-spacing check-ir-total
 
 # Flat timing and clock report
 # Sign-off's final netlists and parasitics by default. The SPEF folders may
-# be any others that hold slow.spef and fast.spef.
+# be any others that hold slow.spef and fast.spef, or the same under the
+# kit's corner names.
 FLAT_TOP ?= build/signoff/presence_engine
 FLAT_PARTITION ?= build/signoff/clutter_partition
 FLAT_TOP_NETLIST ?= $(FLAT_TOP)/layout/final.v

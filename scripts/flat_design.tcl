@@ -28,10 +28,16 @@ foreach instance $instances {
 }
 
 # Parasitics
-set top_spef $::env(FLAT_TOP_SPEF)/$corner.spef
-set partition_spef $::env(FLAT_PARTITION_SPEF)/$corner.spef
-foreach spef [list $top_spef $partition_spef] {
-  if {![file readable $spef]} { error "no parasitics $spef" }
+# Sign-off names each file after the kit's corner (slow_1p08V_125C.spef),
+# other runs after the short name (slow.spef).
+foreach level {TOP PARTITION} {
+  set folder $::env(FLAT_${level}_SPEF)
+  set found {}
+  foreach name [list $corner $cell_corner] {
+    if {[file readable $folder/$name.spef]} { lappend found $folder/$name.spef }
+  }
+  if {[llength $found] != 1} { error "need exactly one of $corner.spef and $cell_corner.spef in $folder" }
+  set [string tolower $level]_spef [lindex $found 0]
 }
 read_spef $top_spef
 foreach instance $instances {
