@@ -115,32 +115,40 @@ Last runs
 ---------
 
 No level has been through a complete sign-off run with extraction yet, so the
-timing checks have only had a dry run. It used the routed partition from the
-flow (``4_route.def``) and a routed trial of the top that was placed on an
-earlier abstract of the partition, both extracted by OpenROAD with the
-platform's rules. Both corners used the same nominal parasitics.
+timing checks have only had dry runs on a routed trial of the top that was
+placed on an earlier abstract of the partition. Its parasitics were
+extracted by OpenROAD with the platform's rules, one nominal set for both
+corners. The partition came first from the flow's own ``4_route.def``,
+extracted the same way (run A), and then from its sign-off run, with that
+run's netlist and its slow and fast SPEF files (run B).
 
-===== ====== ============== ======================== ============= =====================
-Mode  Corner Setup WNS (ns) Setup failing (at ports) Hold WNS (ns) Hold failing (at ports)
-===== ====== ============== ======================== ============= =====================
-func  slow   -1.433         22,080 (22,080)          -0.648        172 (32)
-func  fast   1.045          0                        -0.407        221 (35)
-shift slow   16.793         0                        -0.648        172 (32)
-shift fast   18.507         0                        -0.407        218 (35)
-===== ====== ============== ======================== ============= =====================
+=== ===== ====== ============== ================= ============= =================
+Run Mode  Corner Setup WNS (ns) Setup failing     Hold WNS (ns) Hold failing
+                                (at ports)                      (at ports)
+=== ===== ====== ============== ================= ============= =================
+A   func  slow   -1.433         22,080 (22,080)   -0.648        172 (32)
+A   func  fast   1.045          0                 -0.407        221 (35)
+A   shift slow   16.793         0                 -0.648        172 (32)
+A   shift fast   18.507         0                 -0.407        218 (35)
+B   func  slow   -1.038         16,168 (16,168)   -0.854        198 (35)
+B   func  fast   1.241          0                 -0.432        250 (35)
+B   shift slow   16.669         0                 -0.854        195 (35)
+B   shift fast   18.517         0                 -0.432        247 (35)
+=== ===== ====== ============== ================= ============= =================
 
-The clock report of the same run explains most of it. At the slow corner the
-top's port registers see ``clk`` at 1.41 to 1.49 ns and the partitions' clock
-pins at 1.36 to 1.46 ns, but the partitions add 1.46 to 1.67 ns inside, so
-their registers are clocked at 2.81 to 3.13 ns. At the fast corner the same
-gap is about 0.8 ns (top registers 0.63 to 0.68 ns, partition registers 1.35
-to 1.60 ns). Every setup failure is a ``scan_en`` path, whose budget counts
-from the mean arrival over all registers and so moves about 1.5 ns later once
-the partitions' registers are in it. The same shift fails hold at the output
-ports. The worst hold failures inside the block are
-the link stations into the partitions' input registers (-0.30 ns at fast),
-which is the inter-level gap itself. The top's tree has to allow for the
-partition's own insertion as its final views give it.
+The clock report of run B explains most of it. At the slow corner the top's
+port registers see ``clk`` at 1.41 to 1.49 ns and the partitions' clock pins
+at 1.36 to 1.45 ns, but the partitions add 1.62 to 1.84 ns inside, so their
+registers are clocked at 2.97 to 3.29 ns. At the fast corner the same gap is
+about 0.75 ns (top registers 0.63 to 0.68 ns, partition registers 1.31 to
+1.56 ns). Run A gave the same picture within 0.2 ns. Every setup failure
+starts at a top port, and the worst are ``scan_en`` paths into the
+partitions. A port's budget counts from the mean arrival over all registers,
+which moves about 1.5 ns later once the partitions' registers are in it. The same shift fails hold at the output ports. The worst hold
+failures inside the block are the link stations into the partitions' input
+registers (-0.40 ns at fast in run B), which is the gap between the levels
+itself. The top's tree has to allow for the partition's own insertion as its
+final views give it.
 
 Two nets of the top stay partly annotated in every run: the tie nets of the
 scan lockup latches, ``scan_lockup_tie_2`` and ``scan_lockup_tie_4``. The
