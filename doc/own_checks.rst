@@ -142,8 +142,8 @@ at 1.36 to 1.45 ns, but the partitions add 1.62 to 1.84 ns inside, so their
 registers are clocked at 2.97 to 3.29 ns. At the fast corner the same gap is
 about 0.75 ns (top registers 0.63 to 0.68 ns, partition registers 1.31 to
 1.56 ns). Run A gave the same picture within 0.2 ns. Every setup failure
-starts at a top port, and the worst are ``scan_en`` paths into the
-partitions. A port's budget counts from the mean arrival over all registers,
+lies on a path to or from a top port, and the worst are ``scan_en`` paths
+into the partitions. A port's budget counts from the mean arrival over all registers,
 which moves about 1.5 ns later once the partitions' registers are in it. The same shift fails hold at the output ports. The worst hold
 failures inside the block are the link stations into the partitions' input
 registers (-0.40 ns at fast in run B), which is the gap between the levels
