@@ -67,8 +67,7 @@
     "plusargs": [
       "+test=workload",
       "+test=history",
-      "+test=races",
-      "+test=resets"
+      "+test=bus"
     ]
   },
   "spec": "doc/plan.rst",

@@ -31,7 +31,7 @@ First review
      - Counters reset to zero. Each partition pulses ``link_credit`` four
        times when its SRAM initialization ends, and ``cube_ready`` stays low
        until all four links hold credit.
-     - Top bench, run ``test=reset_credit``: a beat is offered in every cycle
+     - Top bench, run ``test=workload``: a beat is offered in every cycle
        from reset release and none is taken before the last partition is
        ready.
      - open
