@@ -11,10 +11,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rows and straps
 # TopMetal1 straps are the partition's supply pins, and the top's TopMetal2
-# grid lands on them wherever it crosses.
+# grid lands on them wherever it crosses. Most of the drop is on the Metal1
+# rails between straps, so the straps stand 20 um apart for the 1% share.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 12.0
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # SRAMs
