@@ -61,3 +61,12 @@ TOP_LAYOUT_DEF = $(firstword $(wildcard build/presence_engine/5_final.def build/
 .PHONY: pin-order
 pin-order:
 	$(PYTHON) scripts/cube_pin_order.py $(TOP_LAYOUT_DEF) doc/cube_pin_order.rst
+
+# Router violations, wiring faults and slack of each routed level
+ci-flow-results:
+	$(PYTHON) scripts/check_flow_results.py clutter_partition build/clutter_partition signoff/pending
+	$(PYTHON) scripts/check_flow_results.py presence_engine build/presence_engine signoff/pending
+	mkdir -p build/ci
+	! $(PYTHON) scripts/check_flow_results.py bad tests/cases/flow_results_bad signoff/pending > build/ci/flow_results_bad.log
+	grep -q "^FAIL *bad drc 12" build/ci/flow_results_bad.log
+	grep -q "^FAIL *bad setup -0.12" build/ci/flow_results_bad.log
