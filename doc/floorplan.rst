@@ -40,10 +40,10 @@ Size
 The outline comes from the first synthesis at one lane (run 001): 47,532 cells
 and 701,312 um2 of cells, which the swap to scan flops takes to 789,833 um2.
 Timing-driven global placement adds about 4% of buffers and sizing, and on
-run 002 the cells at global placement came to 813,570 um2. With the SRAMs'
-465,903 um2 that is 1,279,473 um2, so 62% needs a core of 2.06 mm2. The core
+run 003 the cells at global placement came to 819,202 um2. With the SRAMs'
+465,903 um2 that is 1,285,105 um2, so 62% needs a core of 2.07 mm2. The core
 is 2,317.44 x 884.52 um, or 2,049,822 um2, and utilization at global placement
-is 62.4%.
+is 62.7%.
 
 The height follows from the strips. Three strips of 118.78 um leave 654.52 um
 for the middle band. The middle SRAM splits the band's west part into two
@@ -81,13 +81,21 @@ arm from 2,200 um to 1,784 um of partitions. We chose the lower shape.
 Power grid
 ~~~~~~~~~~
 
-Metal1 rails run along the rows. TopMetal1 straps, 4 um wide at a 50 um pitch,
-cross the whole partition and join the rails through via stacks. They are the
-partition's supply pins, and the top's TopMetal2 grid lands on them wherever
-it crosses. Over each SRAM, 2 um Metal5 straps at a 14 um pitch cross its
-upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``) and rise to
-the TopMetal1 straps. The partition's share of the IR budget is 1.0% (12 mV);
-the drop has not been measured yet.
+Metal1 rails run along the rows. TopMetal1 straps, 4 um wide with a strap of
+each supply every 20 um, cross the whole partition and join the rails through
+via stacks. They are the partition's supply pins, and the top's TopMetal2 grid
+lands on them wherever it crosses. Over each SRAM, 2 um Metal5 straps at a
+14 um pitch cross its upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
+``VSS!``) and rise to the TopMetal1 straps.
+
+The partition's share of the IR budget is 1.0% (12 mV). Nearly all of the
+drop lies on the Metal1 rails between straps, in the dense datapath at the
+east end, so it falls with the square of the strap pitch. With vectorless
+power (0.1 activity at the inputs, 0.78 W, which is surely high) the router's
+own analysis at the typical corner gave a worst drop of 46 mV (3.8%) at a
+50 um pitch, 18 mV at 25 um and 12.6 mV (1.05%) at 20 um, with the
+same routing and timing. These are estimates until sign-off runs the drop
+with the workload's activity.
 
 Signals route on Metal2 to Metal5, with Metal1 left to the rails and the cell
 pins. Nothing of the partition's signals goes above Metal5.

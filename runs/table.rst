@@ -12,3 +12,4 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "002", "presence_engine", "routed and filled, partition's trial abstract, stand-in timing views", "0.565", "0", "0.085", "10", "0", "1.084 (own area)", "002-presence_engine-first-layout"
    "002", "clutter_partition", "placement", "+0.041", "0", "-0.527 (ideal clock)", "", "", "2.05", "002-clutter_partition-placement"
    "003", "clutter_partition", "routed and filled, sign-off timing", "+0.470", "0", "+0.070", "2 edges", "0", "2.05", "003-clutter_partition-routed"
+   "004", "clutter_partition", "routed and filled, grid at 20 um, sign-off timing", "+0.408", "0", "+0.089", "", "0", "2.05", "004-clutter_partition-grid"
