@@ -46,6 +46,13 @@ largest share of the inside budget. The minimum delays are 0 on both sides,
 so hold inside the partition is closed for a signal that arrives right at
 the clock edge.
 
+On the routed partition of run 004 the ports keep slack inside their
+budget at the slow corner. The worst input is ``scan_en`` into a clock gate's
+test enable in the projector, at +0.53 ns, and the worst output is
+``result_data[17]`` at +0.97 ns. Both count the clock tree's latency, so the
+top could take up to about half a nanosecond more outside without a change
+inside the partition.
+
 In the ``shift`` mode (25 MHz) the outside gets half of the 40 ns period,
 20 ns, on every port.
 
