@@ -81,7 +81,8 @@
   "flow": {
     "config": "tools/flow.mk",
     "sdc": [
-      "flow/presence_engine/presence_engine.sdc"
+      "flow/presence_engine/presence_engine.sdc",
+      "flow/presence_engine/presence_engine_shift.sdc"
     ]
   },
   "goal": {

@@ -54,7 +54,8 @@
   "flow": {
     "config": "tools/flow.mk",
     "sdc": [
-      "flow/clutter_partition/clutter_partition.sdc"
+      "flow/clutter_partition/clutter_partition.sdc",
+      "flow/clutter_partition/clutter_partition_shift.sdc"
     ]
   },
   "goal": {
