@@ -38,6 +38,9 @@ cts_FROM := place
 route_FROM := cts
 finish_FROM := route
 
+# Checks of the layout tool, each sourced by a stage through its variable
+finish_HOOKS := WIRING_CHECK=tools/wiring_check.tcl
+
 .PHONY: FORCE
 FORCE:
 
@@ -81,7 +84,7 @@ $(FLOW_BUILD)/$(1)/stamps/floorplan.sha: $(FLOW_BUILD)/$(1)/synth.v FORCE
 
 $(foreach s,place cts route finish,
 $(FLOW_BUILD)/$(1)/stamps/$(s).sha: $(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb FORCE
-	$$(call content_stamp,$(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb $(call flow_common,$(1)) flow/$(1)/$(s).tcl $(call block_views,$(1)))
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb $(call flow_common,$(1)) flow/$(1)/$(s).tcl $(foreach h,$($(s)_HOOKS),$(lastword $(subst =, ,$(h)))) $(call block_views,$(1)))
 )
 
 $(foreach s,$(FLOW_STAGES),
@@ -89,7 +92,7 @@ $(FLOW_BUILD)/$(1)/$($(s)_DB).odb: $(FLOW_BUILD)/$(1)/stamps/$(s).sha
 	@mkdir -p $(FLOW_BUILD)/$(1)/logs $(FLOW_BUILD)/$(1)/reports
 	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) \
 	  STAGE_IN=$(if $(filter floorplan,$(s)),$(FLOW_BUILD)/$(1)/synth.v,$(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb) \
-	  STAGE_OUT=$(FLOW_BUILD)/$(1)/$($(s)_DB).odb \
+	  STAGE_OUT=$(FLOW_BUILD)/$(1)/$($(s)_DB).odb $($(s)_HOOKS) \
 	  $(LAYOUT) -threads $(THREADS) -exit flow/$(1)/$(s).tcl > $(FLOW_BUILD)/$(1)/logs/$(s).log 2>&1 \
 	  || (tail -30 $(FLOW_BUILD)/$(1)/logs/$(s).log; exit 1)
 
