@@ -14,6 +14,9 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Wiring check
+source $::env(WIRING_CHECK)
+
 # Final timing
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/5_final_setup.rpt
