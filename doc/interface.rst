@@ -403,11 +403,12 @@ frame).
 Resets
 ------
 
-``rst_n`` resets the core, which is everything on ``clk``. ``axi_rst_n``
+``rst_n`` resets the core, which is everything on ``clk``, and on ``axi_clk``
+it only keeps the slave from taking addresses (see Core reset). ``axi_rst_n``
 resets the AXI4-Lite slave on ``axi_clk``, and on ``clk`` it clears only
 ``STATUS.FRAME_COUNT``. Both are asserted asynchronously and released through
-a two-stage synchronizer in their own clock domain. The partitions leave
-reset together, two ``clk`` cycles after the core.
+a two-stage synchronizer in each clock domain. The partitions leave reset
+together, two ``clk`` cycles after the core.
 
 ================= ======================= ====================================
 Reset             Minimum length          Why
@@ -415,7 +416,8 @@ Reset             Minimum length          Why
 ``rst_n``         4 ``clk`` cycles        clears the registers that are reset
                                           synchronously, the crossing
                                           registers and the partitions' reset
-                                          pipeline
+                                          pipeline, and lasts until the slave
+                                          has lowered its ready outputs
 ``axi_rst_n``     2 ``axi_clk`` cycles    clears the slave, its crossing
                                           registers and the ``clk`` side's
                                           copy of the reset
@@ -441,14 +443,17 @@ with ``cube_first``, which starts the next frame. That frame's zone words start
 again at zone 0, and they carry the next frame number, so the MCU can tell
 them from the frame that was cut.
 
-While the core is in reset or clearing its memories, the AXI4-Lite slave takes
-no new address or write data. An access that had already been taken completes
-with SLVERR, and its write may or may not have taken effect before the reset,
-which cleared it in any case. The slave takes addresses again once the core
-has cleared its two memories, about 267 ``clk`` cycles after ``rst_n`` rises.
-The first access sees the reset values and the cleared memories, and
-``STATUS.INIT_DONE`` can still read 0 then, until every partition has
-returned its credits.
+While the core is in reset or initializing, the AXI4-Lite slave takes no new
+address. Its ready outputs go low at the second ``axi_clk`` edge after
+``rst_n`` falls, so an address can still be taken at the first two edges.
+Such an access, like any access still waiting for the core when the reset
+comes, completes with SLVERR, and its write may or may not have taken effect
+before the reset, which cleared it in any case. Write data is still taken for a write whose address was
+taken, and that write completes with SLVERR too. The slave takes addresses
+again only once ``STATUS.INIT_DONE`` is 1, so the first access reads
+``INIT_DONE`` as 1 and sees the reset values and the cleared memories. In
+simulation of the one-lane build ``INIT_DONE`` rises 284 ``clk`` cycles after
+``rst_n`` rises, and the first address is taken 7 or 8 cycles after that.
 
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~

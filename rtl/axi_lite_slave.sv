@@ -1,8 +1,10 @@
 // The AXI4-Lite slave holds one write and one read and passes them to the
 // core one at a time, the write first, as a request held for one axi_clk
-// cycle. It answers from the response the core returns, or with SLVERR once
-// it sees that the core is in reset. The request and the phase toggle are
-// read on clk, so they change only on axi_clk edges and clear synchronously.
+// cycle. It takes addresses only while the core is out of reset and
+// initialized, and answers from the response the core returns, or with
+// SLVERR once it sees that the core is in reset. The request and the phase
+// toggle are read on clk, so they change only on axi_clk edges and clear
+// synchronously.
 module axi_lite_slave (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
@@ -31,6 +33,7 @@ module axi_lite_slave (
   input  logic        s_axi_rready,
 
   // Core side
+  input  logic        core_rst_n,
   input  logic        core_available,
   output logic        axi_phase,
   output logic        request_valid,
@@ -45,6 +48,8 @@ module axi_lite_slave (
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
+  logic        core_available_sync;
+  logic        core_reset_released;
   logic        core_ok;
   logic        aw_held;
   logic        w_held;
@@ -73,8 +78,10 @@ module axi_lite_slave (
     .clk      (axi_clk),
     .rst_n    (axi_rst_n),
     .async_in (core_available),
-    .sync_out (core_ok)
+    .sync_out (core_available_sync)
   );
+
+  assign core_ok = core_reset_released & core_available_sync;
 
   assign aw_take = s_axi_awvalid & s_axi_awready;
   assign w_take = s_axi_wvalid & s_axi_wready;
@@ -108,7 +115,11 @@ module axi_lite_slave (
       s_axi_rvalid <= 1'b0;
       s_axi_rresp <= OKAY;
       s_axi_rdata <= 32'd0;
+      core_reset_released <= 1'b0;
     end else begin
+      // core_rst_n falls at any time, so we sample it in this one register
+      // to keep the ready, response and request registers in agreement.
+      core_reset_released <= core_rst_n;
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       ar_held <= ar_held_next;

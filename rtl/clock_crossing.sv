@@ -17,7 +17,7 @@ module clock_crossing (
   input  logic [31:0] access_read_data,
 
   // To the slave
-  input  logic        memories_ready,
+  input  logic        init_done,
   output logic        core_available,
   output logic        response_valid,
   output logic [31:0] response_data
@@ -62,7 +62,7 @@ module clock_crossing (
     if (!rst_n) begin
       core_available <= 1'b0;
     end else begin
-      core_available <= memories_ready;
+      core_available <= init_done;
     end
   end
 

@@ -39,8 +39,7 @@ module control_registers
   output logic [25:0]                  zone_threshold,
 
   // Status
-  input  logic                         memories_ready,
-  input  logic                         links_ready,
+  input  logic                         init_done,
   input  logic                         in_frame,
   input  logic                         frames_busy,
   input  logic                         zone_pending,
@@ -171,7 +170,7 @@ module control_registers
       CTRL:           register_value = {3'b000, cfg_power_shift, 4'h0, cfg_step, cfg_chirps,
                                         7'd0, enable};
       STATUS:         register_value = {frame_count, 12'h000, zone_pending, in_frame, running,
-                                        memories_ready & links_ready};
+                                        init_done};
       CAPABILITY:     register_value = {8'd0, 8'(ZONES), 8'(PARTITIONS), 8'(LANES)};
       IRQ_STATUS:     register_value = {28'd0, irq_status};
       IRQ_ENABLE:     register_value = {28'd0, irq_enable};

@@ -60,6 +60,7 @@ module presence_engine
   logic                         axi_reset_n;
   /* verilator lint_on SYNCASYNCNET */
   logic                         count_rst_n;
+  logic                         core_rst_axi_n;
   logic [3:0]                   partition_rst_n;
 
   reset_sync u_core_reset_sync (
@@ -84,6 +85,15 @@ module presence_engine
     .reset_out_n (count_rst_n)
   );
 
+  // Core reset on axi_clk. The slave sees its assertion at once, rather
+  // than when the availability flag has passed its synchronizer.
+  reset_sync u_core_axi_reset_sync (
+    .clk         (axi_clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_rst_axi_n)
+  );
+
   reset_pipeline u_reset_pipeline (
     .clk             (clk),
     .reset_in_n      (core_rst_n),
@@ -103,6 +113,7 @@ module presence_engine
   logic [STEP_WIDTH-1:0]        cfg_step;
   logic [POWER_SHIFT_WIDTH-1:0] cfg_power_shift;
   logic                         memories_ready;
+  logic                         init_done;
   logic                         table_ready;
   logic                         map_ready;
   logic                         results_done;
@@ -115,6 +126,7 @@ module presence_engine
   logic                         links_ready;
 
   assign memories_ready = table_ready & map_ready;
+  assign init_done = memories_ready & links_ready;
 
   cube_input u_cube_input (
     .clk          (clk),
@@ -444,6 +456,7 @@ module presence_engine
     .s_axi_rresp     (s_axi_rresp),
     .s_axi_rvalid    (s_axi_rvalid),
     .s_axi_rready    (s_axi_rready),
+    .core_rst_n      (core_rst_axi_n),
     .core_available  (core_available),
     .axi_phase       (axi_phase),
     .request_valid   (request_valid),
@@ -463,7 +476,7 @@ module presence_engine
     .access_valid     (access_valid),
     .access_done      (access_done),
     .access_read_data (access_read_data),
-    .memories_ready   (memories_ready),
+    .init_done        (init_done),
     .core_available   (core_available),
     .response_valid   (response_valid),
     .response_data    (response_data)
@@ -491,8 +504,7 @@ module presence_engine
     .cfg_power_shift   (cfg_power_shift),
     .zone_enable       (zone_enable),
     .zone_threshold    (zone_threshold),
-    .memories_ready    (memories_ready),
-    .links_ready       (links_ready),
+    .init_done         (init_done),
     .in_frame          (in_frame),
     .frames_busy       (frames_busy),
     .zone_pending      (zone_pending),
