@@ -7,6 +7,7 @@
 #   make route-LEVEL      build/LEVEL/4_route.odb
 #   make finish-LEVEL     build/LEVEL/5_final.odb
 #   make abstract-LEVEL   build/LEVEL/LEVEL.lef and LEVEL_{slow,fast,typ}.lib
+#   make gds-LEVEL        build/LEVEL/LEVEL.gds, with cells, SRAMs and blocks merged
 #   make clean-LEVEL      removes build/LEVEL
 #
 # A step reruns when the content of its inputs changes, not their dates.
@@ -38,6 +39,9 @@ cts_FROM := place
 route_FROM := cts
 finish_FROM := route
 
+# Files that a stage reads beyond the common ones
+finish_READS := flow/common/metal_fill.json tools/wiring_check.tcl
+
 # Checks of the layout tool, each sourced by a stage through its variable
 finish_HOOKS := WIRING_CHECK=tools/wiring_check.tcl
 
@@ -64,7 +68,7 @@ flow_common = $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(so
 
 define level_rules
 
-.PHONY: synth-$(1) clean-$(1) abstract-$(1) $(foreach s,$(FLOW_STAGES),$(s)-$(1))
+.PHONY: synth-$(1) clean-$(1) abstract-$(1) gds-$(1) $(foreach s,$(FLOW_STAGES),$(s)-$(1))
 
 $(FLOW_BUILD)/$(1)/stamps/synth.sha: FORCE
 	$$(call content_stamp,$(call level_rtl,$(1)) tools/synth.tcl flow/common/cells.tcl flow/$(1)/config.tcl flow/$(1)/$(1).sdc $(call block_views,$(1)))
@@ -84,7 +88,7 @@ $(FLOW_BUILD)/$(1)/stamps/floorplan.sha: $(FLOW_BUILD)/$(1)/synth.v FORCE
 
 $(foreach s,place cts route finish,
 $(FLOW_BUILD)/$(1)/stamps/$(s).sha: $(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb FORCE
-	$$(call content_stamp,$(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb $(call flow_common,$(1)) flow/$(1)/$(s).tcl $(foreach h,$($(s)_HOOKS),$(lastword $(subst =, ,$(h)))) $(call block_views,$(1)))
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb $(call flow_common,$(1)) flow/$(1)/$(s).tcl $($(s)_READS) $(call block_views,$(1)))
 )
 
 $(foreach s,$(FLOW_STAGES),
@@ -122,6 +126,16 @@ $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.sha
 
 abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef
 
+$(FLOW_BUILD)/$(1)/stamps/gds.sha: $(FLOW_BUILD)/$(1)/5_final.odb $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).gds) FORCE
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_final.odb flow/$(1)/config.tcl tools/gds.tcl $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).gds))
+
+$(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/stamps/gds.sha
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) STAGE_IN=$(FLOW_BUILD)/$(1)/5_final.odb GDS_OUT=$$@ \
+	  $(LAYOUT) -threads $(THREADS) -exit tools/gds.tcl > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1)
+
+gds-$(1): $(FLOW_BUILD)/$(1)/$(1).gds
+
 clean-$(1):
 	rm -rf $(FLOW_BUILD)/$(1)
 
@@ -131,6 +145,6 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # LEVEL=name with a bare stage name
 ifdef LEVEL
-synth floorplan place cts route finish abstract: %: %-$(LEVEL)
-.PHONY: synth floorplan place cts route finish abstract
+synth floorplan place cts route finish abstract gds: %: %-$(LEVEL)
+.PHONY: synth floorplan place cts route finish abstract gds
 endif
