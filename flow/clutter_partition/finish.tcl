@@ -14,6 +14,13 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Metal fill
+# Routing alone leaves Metal2 to Metal5 at 15 to 19% and Metal1 at 30%, under
+# the kit's 35% global density. Fill goes up to 5 um square, 0.42 um from
+# wires and other fill. TopMetal1 meets its 25% with the straps alone, and
+# TopMetal2 is the top's.
+density_fill -rules flow/common/metal_fill.json
+
 # Wiring check
 source $::env(WIRING_CHECK)
 
