@@ -70,3 +70,35 @@ ci-flow-results:
 	! $(PYTHON) scripts/check_flow_results.py bad tests/cases/flow_results_bad signoff/pending > build/ci/flow_results_bad.log
 	grep -q "^FAIL *bad drc 12" build/ci/flow_results_bad.log
 	grep -q "^FAIL *bad setup -0.12" build/ci/flow_results_bad.log
+
+# Every level from a clean build to GDS, then sign-off and the project's own checks
+.PHONY: signoff-flow signoff-partition signoff-top own-checks-all
+signoff-flow:
+	$(MAKE) finish-clutter_partition abstract-clutter_partition gds-clutter_partition
+	$(MAKE) finish-presence_engine gds-presence_engine
+
+signoff-partition: signoff-flow
+	$(SIGNOFF) run signoff/clutter_partition.toml -j 8
+
+signoff-top: signoff-partition
+	$(SIGNOFF) run signoff/presence_engine.toml -j 8
+
+signoff: signoff-top
+	$(MAKE) own-checks scan xcheck equivalence
+
+# Hand-off views, copied from the layouts and the sign-off run
+VIEWS := build/views
+
+views: signoff-flow
+	mkdir -p $(VIEWS)
+	cp build/presence_engine/presence_engine.gds build/clutter_partition/clutter_partition.gds $(VIEWS)/
+	cp build/clutter_partition/clutter_partition.lef build/clutter_partition/clutter_partition_*.lib $(VIEWS)/
+	cp build/presence_engine/5_final.v $(VIEWS)/presence_engine.v
+	cp build/clutter_partition/5_final.v $(VIEWS)/clutter_partition.v
+	cp flow/presence_engine/*.sdc flow/clutter_partition/*.sdc $(VIEWS)/
+	for level in $(LEVELS); do \
+	  for spef in build/signoff/$$level/parasitics/*.spef; do \
+	    test -f "$$spef" || { echo "no parasitics of $$level: run make signoff first"; exit 1; }; \
+	    cp "$$spef" $(VIEWS)/$${level}_$$(basename $$spef); \
+	  done; \
+	done
