@@ -14,6 +14,14 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Metal fill
+# The top's rows and channels carry far less wire than the partitions, so
+# they get the same fill up to the kit's 35% on Metal1 to Metal5.
+density_fill -rules flow/common/metal_fill.json
+
+# Wiring check
+source $::env(WIRING_CHECK)
+
 # Final timing
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/5_final_setup.rpt

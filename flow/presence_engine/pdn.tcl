@@ -48,6 +48,13 @@ add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 # rest of the grid only through P3's own, which the grid check does not
 # count. They take about five of Cv's TopMetal1 tracks and none of the
 # Metal2 and Metal4 tracks that its buses use.
+#
+# Below Cv the straps would drop via stacks into every row of Tf's bus part
+# and of T's west side, where the west bus turns south along P1's pins and
+# needs every vertical track. They are left out there, from P1's lowest pin
+# up to two TopMetal2 pitches short of Tf's top, where Cv's straps still meet
+# Tf's grid. The rows there take their supply along the rails from the
+# straps further east.
 set topmetal1 [[$db getTech] findLayer TopMetal1]
 set keepouts {}
 foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
@@ -56,7 +63,8 @@ foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
 }
 foreach region [list \
     [list 0 $partition_height $x_t [expr {$partition_height + $ch_width}]] \
-    [list [expr {$cv_power + $row_strap_width}] $y_tf $x_cv $arm_height]] {
+    [list [expr {$cv_power + $row_strap_width}] $y_tf $x_cv $arm_height] \
+    [list $x_t [expr {$partition_height - $pin_reach}] [expr {$x_tf - $station_strip}] [expr {$y_tf - 2 * $top_strap_pitch}]]] {
   lassign [lmap value $region {expr {round($value * $dbu)}}] left bottom right top
   lappend keepouts [odb::dbObstruction_create $block $topmetal1 $left $bottom $right $top]
 }

@@ -44,11 +44,13 @@ set_input_delay {*}$outside -min 0.0 [get_ports zone_ready]
 set_output_delay {*}$outside -max 3.3 $zone_outputs
 set_output_delay {*}$outside -min 0.0 $zone_outputs
 
-# Scan ports on clk, half a period from the tester
+# Scan ports on clk
+# The partitions give their scan and test ports 3.3 ns outside, and the
+# top's buffer tree to all four takes up to 0.7 ns of that.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 3.333 $scan_inputs
+set_input_delay {*}$outside -max 2.6 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 3.333 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 2.6 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 
 # AXI4-Lite on axi_clk

@@ -30,14 +30,19 @@ foreach inst [$block getInsts] {
 }
 
 # Global routing
-global_route -congestion_report_file $build/reports/4_route_congestion.rpt -verbose
+# The last tracks of overflow sit where the west bus turns south past P1's
+# pins, and the router's early end gives up on them, so it gets a fixed
+# number of rounds.
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/4_route_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02
 repair_timing -hold -hold_margin 0.1
 detailed_placement
-global_route -start_incremental
-global_route -end_incremental
+
+# Routed again in full, because an incremental pass after the repair leaves
+# a track or two of overflow at the same corner.
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/4_route_congestion.rpt -verbose
 
 # Detailed routing
 detailed_route -output_drc $build/reports/4_route_drc.rpt -verbose 1

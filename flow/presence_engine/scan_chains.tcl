@@ -205,7 +205,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set last [lindex $axi_order end]
     set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
     set high [odb::dbInst_create $block $tie_high "scan_lockup_tie_$chain"]
-    set high_net [odb::dbNet_create $block "scan_lockup_tie_$chain"]
+    set high_net [odb::dbNet_create $block "scan_lockup_reset_$chain"]
     [$high findITerm [lindex $tie_high_cell 1]] connect $high_net
     [$latch findITerm RESET_B] connect $high_net
     [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
