@@ -14,13 +14,15 @@ set core_area {4.80 3.78 2322.24 888.30}
 # pins to the north, and two along the south edge with their pins to the north.
 # The instances are taken in name order, which puts the basis SRAMs north and
 # the power SRAMs south. The SRAMs touch the die edges, so no narrow gap beside
-# them draws wires that can't route there.
+# them draws wires that can't route there. The two of a pair stand 5.12 um
+# apart, because the SRAM's well and Metal1 reach its edge, and abutted they
+# break the kit's NW.b1 and M1.b rules.
 set sram_places {
   {0.00 773.30 R0}
-  {784.48 773.30 R0}
+  {789.60 773.30 R0}
   {0.00 385.56 MX}
   {0.00 0.00 MX}
-  {784.48 0.00 MX}
+  {789.60 0.00 MX}
 }
 set sram_halo {4.80 7.56}
 set sram_pin_band 15.12
