@@ -41,3 +41,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+# Lockup latches that the scan stitching puts where a chain passes from
+# axi_clk to clk
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a chain that changes clock does so through a lockup latch, which holds the last axi_clk bit through that clock's high phase"
+
+# Ports that the locked limits leave to the implementation. The partitions
+# give their scan ports 3.3 ns outside, and the top's buffer tree to all four
+# takes up to 0.7 ns of that.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+# Shift at 25 MHz, with the tester's half period on the scan chains
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
