@@ -22,7 +22,11 @@ add_pdn_stripe -grid top -layer TopMetal1 -width $row_strap_width -pitch $row_st
   -offset [expr {fmod($cv_ground, $row_strap_pitch)}]
 add_pdn_stripe -grid top -layer TopMetal2 -width $top_strap_width -pitch $top_strap_pitch \
   -offset [expr {$top_strap_width / 2}] -extend_to_boundary
-add_pdn_connect -grid top -layers {Metal1 TopMetal1}
+
+# A full via stack under a 6 um strap closes about twelve tracks of each
+# vertical layer at every row. Four cuts a row carry the row's current and
+# leave most of them to the signals.
+add_pdn_connect -grid top -layers {Metal1 TopMetal1} -max_columns 4
 add_pdn_connect -grid top -layers {TopMetal1 TopMetal2}
 
 # Partitions
