@@ -61,6 +61,9 @@ echo "$level: proving $source against the RTL"
 # Libraries
 libraries=("$cells/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib")
 for macro in $(design macros); do
+  case " $BLOCKS " in
+    *" $macro "*) continue ;;
+  esac
   libraries+=("$cells/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib")
 done
 
