@@ -36,7 +36,7 @@ ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci-function-$*
 
 # Layout of both levels at full size, as far as the flow goes
-CI_FLOW_TARGETS ?= route-clutter_partition abstract-clutter_partition route-presence_engine
+CI_FLOW_TARGETS ?= finish-clutter_partition abstract-clutter_partition finish-presence_engine
 
 ci-flow:
 	$(MAKE) $(CI_FLOW_TARGETS)

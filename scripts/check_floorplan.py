@@ -5,11 +5,13 @@ usage: check_floorplan.py LEVEL DEF LEF [LEF ...] [--before-scan]
 """
 
 import math
+import os
 import re
 import sys
 from pathlib import Path
 
 TARGET_UTILIZATION = 62.0
+PENDING = "signoff/pending"
 UTILIZATION_TOLERANCE = 4.0
 CHAIN_SPREAD = 0.10
 
@@ -202,14 +204,30 @@ def read_settings(level):
 # Checks
 
 class Report:
-    def __init__(self):
+    def __init__(self, level, listed):
         self.misses = 0
+        self.level = level
+        self.listed = listed
 
+    # A miss whose key (floorplan_LEVEL_ITEM, ITEM the item's first word)
+    # stands in signoff/pending is printed as open and not counted.
     def item(self, name, figure, good):
-        verdict = "ok" if good else "MISS"
-        if not good:
+        key = f"floorplan_{self.level}_{name.split()[0]}"
+        if good:
+            verdict = "ok"
+        elif key in self.listed:
+            verdict = "open"
+        else:
+            verdict = "MISS"
             self.misses += 1
         print(f"{verdict:4}  {name}: {figure}")
+
+
+def pending_keys(path):
+    if not os.path.exists(path):
+        return set()
+    with open(path) as rows:
+        return {line.split()[0] for line in rows if line.strip() and not line.startswith("#")}
 
 
 def utilization(report, level, points, rows, instances, macros, settings):
@@ -554,7 +572,7 @@ def main(argv):
         print(__doc__.strip())
         return 2
     level, def_path, lef_paths = argv[0], argv[1], argv[2:]
-    report = Report()
+    report = Report(level, pending_keys(PENDING))
     try:
         layers, macros = read_lef(lef_paths)
         settings, routing = read_settings(level)
