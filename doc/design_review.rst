@@ -34,7 +34,7 @@ First review
      - Top bench, run ``test=workload``: a beat is offered in every cycle
        from reset release and none is taken before the last partition is
        ready.
-     - open
+     - closed
    * - 2
      - The top reaches the vertical arm only through the 50 um foot of Cv.
        About 390 signals need 150 to 170% of its vertical tracks.
@@ -52,25 +52,28 @@ First review
      - high
      - The step is normalized by the window energy, and the lane keeps six
        guard bits on each basis element, rounded to 12 bits at write-back.
-     - Model check over 40 dB of clutter power, and the top bench's
-       convergence run against the model.
-     - open
+     - Model tracker test over 40 dB of clutter power, and the top bench's
+       ``test=history`` run, checked against the model at 30 dB from the
+       third frame.
+     - closed
    * - 4
      - The power history is written every frame and never read, so two SRAMs
        per partition serve nothing.
      - medium
      - The result word carries the 8-frame mean and the frame power. The map
        and the zone sums use the mean.
-     - Top bench over nine or more frames, including the wrap of the history.
-     - open
+     - Top bench ``test=history``: nine frames, including the wrap of the
+       history.
+     - closed
    * - 5
      - With ``zone_ready`` low across a frame end, the next frame's results
        are added into sums still waiting to be sent.
      - medium
      - Two banks of zone sums. With no free bank, ``cube_ready`` is held low
        at the next frame's first beat.
-     - Top bench holds ``zone_ready`` low across two frame ends.
-     - open
+     - Top bench ``test=history`` holds ``zone_ready`` low across two frame
+       ends.
+     - closed
    * - 6
      - Without a phase reference between ``clk`` and ``axi_clk``, a one-cycle
        pulse can fall between ``axi_clk`` edges and a request seen for two
@@ -81,26 +84,28 @@ First review
        ``axi_clk`` are held two ``clk`` cycles, each request acts once,
        crossing registers clear synchronously, and each domain's reset state
        reaches the other through a synchronizer.
-     - Top bench: write-1-to-clear racing a status set, each reset alone in
-       every cycle of an AXI4-Lite transfer, an access in the first cycle
-       after each reset.
-     - open
+     - Top bench: write-1-to-clear racing a status set (``test=history``),
+       each reset alone in every cycle of an AXI4-Lite transfer and an access
+       in the first cycle after each reset (``test=bus``).
+     - closed
    * - 7
      - After a core reset in mid-stream the zone stream cannot be realigned,
        because its words carry no zone index or frame marker.
      - medium
      - Each zone word carries its zone index and a 2-bit frame count. A core
        reset cuts the stream and the next frame starts at zone 0.
-     - Top bench: core reset after word 8, then the next frame's words.
-     - open
+     - Top bench ``test=bus``: core reset after word 8, then the next frame's
+       words.
+     - closed
    * - 8
      - In shift mode a shifted zero in the reset synchronizers clears every
        top flip-flop and the chains lose their load.
      - medium
      - The reset wrapper passes the reset port straight through in
        ``test_mode``, held at 1 by case analysis in the shift constraints.
-     - Scan shift simulation through every chain of both levels.
-     - open
+     - Scan shift simulation through every chain of both levels on the routed
+       netlists (``make scan``).
+     - closed
    * - 9
      - At 1.30 mm2 the partition cannot hold the lane registers at 62%
        utilization with its SRAMs.
@@ -109,7 +114,7 @@ First review
        as cells and macros over the core at global placement.
      - First synthesis cell count in the run records, and the floorplan
        check's utilization figure for each level.
-     - open
+     - closed
    * - 10
      - The two top SRAMs do not fit side by side in T, and an SRAM along T's
        south edge blocks the links of P0 and P1 if the partition pins sit at
@@ -128,7 +133,7 @@ First review
      - Pins one track apart on Metal3 and Metal5, and no rows or straps in
        Ch.
      - Pin placement items of the floorplan check.
-     - open
+     - closed
    * - 12
      - The SRAM read path has about 0.6 ns, and ``A_DOUT`` (64 fF limit)
        cannot reach a register in the lane area.
@@ -137,16 +142,16 @@ First review
        clock gate.
      - Slow-corner timing after routing, and the electrical check on the
        ``A_DOUT`` nets.
-     - open
+     - closed
    * - 13
      - Every zone code is a seat, so a cell outside the seats adds to some
        seat's sum.
      - medium
      - None in hardware, because the zone table is the customer's. A zone
        enable register keeps a zone for such cells out of ``zone_irq``.
-     - Top bench: a disabled zone streams its sum but never raises
-       ``zone_irq``.
-     - open
+     - Top bench ``test=history``: a disabled zone streams its sum but never
+       raises ``zone_irq``.
+     - closed
    * - 14
      - At three lanes the frame takes 180,224 cycles, 3% over the formula of
        the requirements, since the last of 22 rounds holds one group.
@@ -155,7 +160,7 @@ First review
        released lane count follows the first synthesis.
      - Throughput figure of the bench's workload run at the released lane
        count.
-     - open
+     - closed
    * - 15
      - No fault found in the frame arithmetic, beat and credit rates, the
        32-cycle loop spacing, basis SRAM traffic, SRAM hold, one-station wire
@@ -187,8 +192,9 @@ Second review
      - high
      - The step is normalized by the window energy ``E`` instead, so a step
        never exceeds ``2^(1-m)`` of the basis.
-     - Model check of this window, and the lane unit test against the model.
-     - open
+     - Model tracker test of this window (a turn of 1 mrad at step 2), and the
+       lane unit test against the model.
+     - closed
    * - 17
      - Results carry no cell number, and with two lanes a pause of the cube
        stream before a round's last beats lets lane 0 finish both its slots
@@ -196,9 +202,9 @@ Second review
      - high
      - Each partition sends its results in beat order (round, slot, lane)
        and holds a result that is ready early.
-     - Partition and top benches with pauses between the last beats of a
-       round.
-     - open
+     - Partition bench ``test=pause`` and top bench ``test=history`` with
+       pauses between the last beats of a round.
+     - closed
    * - 18
      - A core reset in the middle of a frame leaves the rest of that frame's
        beats without a defined treatment. A distributor that starts from its
@@ -206,9 +212,9 @@ Second review
      - medium
      - After a core reset the cube port accepts and discards beats until one
        has ``cube_first``.
-     - Top bench with a front end that carries on with its frame through the
-       reset.
-     - open
+     - Top bench ``test=bus`` with a front end that carries on with its frame
+       through the reset.
+     - closed
    * - 19
      - The presence map's width keeps the top well below 62% utilization. The
        top's own area in the first-cut L is about 1.12 mm2 against about
