@@ -22,6 +22,12 @@ set west_bus_signals 149
 set partition_bus_signals 126
 set vertical_arm_signals 233
 
+# The west pins lie a partition's width of Ch away from T, farther than the
+# SoC's driver or one of our outputs can drive. A strip of rows at the mouth
+# of Ch holds a buffer for each of them, 149 cells of about 4 um in the six
+# rows that the halo leaves, at about half density.
+set port_strip_length 199.68
+
 # Tf holds the P2 and P3 stations in a strip of rows beside the buses going
 # north, and reaches above P2's pins by the same margin.
 set station_strip 63.84

@@ -107,8 +107,9 @@ if {$utilization < $target_utilization - 0.02} {
 }
 
 # Outline
-# The die is the L, with the notch to the north-east. Rows are kept only in T
-# and Tf, so that the channels stay plain.
+# The die is the L, with the notch to the north-east. Rows are kept in T and
+# Tf, and in a short strip at the mouth of Ch for the west pins' buffers.
+# Everywhere else the channels stay plain.
 set x_t $partition_width
 set x_p0 [format %.3f [expr {$partition_width + $t_width}]]
 set x_east [snap_up [expr {$x_p0 + $partition_width}] $site]
@@ -122,11 +123,12 @@ initialize_floorplan -die_area $die_area -core_area $die_area -site CoreSite
 source flow/common/tracks.tcl
 set_routing_layers -signal Metal2-TopMetal1
 
-# Each row is clipped to T and Tf, less one row along the die's edges, so
-# that no rail hangs over the outline.
+# Each row is clipped to T, Tf and the strip, less one row along the die's
+# west edge and its outer edges, so that no rail hangs over the outline.
 set top_regions [list \
   [list $x_t $row $x_p0 [expr {$partition_height - $row}]] \
-  [list $x_t [expr {$partition_height - $row}] $x_tf [expr {$y_tf - $row}]]]
+  [list $x_t [expr {$partition_height - $row}] $x_tf [expr {$y_tf - $row}]] \
+  [list [snap_up $row $site] $partition_height $port_strip_length [expr {$partition_height + $ch_width}]]]
 set site_width [expr {round($site * $dbu)}]
 foreach row_piece [$block getRows] {
   set box [$row_piece getBBox]

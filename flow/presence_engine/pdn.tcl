@@ -45,9 +45,9 @@ add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 
 # TopMetal1 keep-outs
-# TopMetal1 straps belong in T and Tf. The partitions use that layer for
-# their own grid, and Ch stays plain, so both are blocked while the grid is
-# drawn. Cv keeps the first VSS and VDD straps along its west side, which the
+# TopMetal1 straps belong in T, Tf and the port strip. The partitions use
+# that layer for their own grid, and the rest of Ch stays plain, so both are
+# blocked while the grid is drawn. Cv keeps the first VSS and VDD straps along its west side, which the
 # offset above puts there. Without them the straps over P3 would reach the
 # rest of the grid only through P3's own, which the grid check does not
 # count. They take about five of Cv's TopMetal1 tracks and none of the
@@ -66,7 +66,7 @@ foreach name {u_partition_0 u_partition_1 u_partition_2 u_partition_3} {
   lappend keepouts [odb::dbObstruction_create $block $topmetal1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 foreach region [list \
-    [list 0 $partition_height $x_t [expr {$partition_height + $ch_width}]] \
+    [list $port_strip_length $partition_height $x_t [expr {$partition_height + $ch_width}]] \
     [list [expr {$cv_power + $row_strap_width}] $y_tf $x_cv $arm_height] \
     [list $x_t [expr {$partition_height - $pin_reach}] [expr {$x_tf - $station_strip}] [expr {$y_tf - 2 * $top_strap_pitch}]]] {
   lassign [lmap value $region {expr {round($value * $dbu)}}] left bottom right top

@@ -45,6 +45,15 @@ foreach inst [$block getInsts] {
 puts [format "utilization: %.1f%% (cells %.0f um2, SRAMs %.0f um2, own area %.0f um2)" \
   [expr {100 * ($cell_area + $sram_area) / $own_area}] $cell_area $sram_area $own_area]
 
+# Port strip
+# Only the west pins' buffers may sit in the strip at the mouth of Ch. Left
+# open, it draws bus logic 2.3 mm away from the rest of the bus slave.
+set strip [odb::dbRegion_create $block port_strip]
+$strip setRegionType EXCLUSIVE
+set lower [[$block findInst u_partition_1] getBBox]
+set upper [[$block findInst u_partition_2] getBBox]
+odb::dbBox_create $strip 0 [$lower yMax] [expr {round($port_strip_length * $dbu)}] [$upper yMin]
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
@@ -53,6 +62,20 @@ global_placement -timing_driven -density $place_density
 # here.
 source flow/presence_engine/scan_chains.tcl
 global_connect
+
+# Port buffers
+# Every port that switches gets a buffer of its own, next to its pin, and the
+# west pins' buffers join the strip.
+buffer_ports
+foreach port [get_ports {s_axi_* zone_* axi_rst_n}] {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+    set inst [sta::sta_to_db_inst [get_property $pin instance]]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      $strip addInst $inst
+    }
+  }
+}
+puts "[llength [$strip getRegionInsts]] port buffers in the strip"
 
 # Repair and legalization
 estimate_parasitics -placement
