@@ -36,6 +36,14 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asserted asynchronously, released through two-stage synchronizers"
 
+# In shift the reset wrapper passes each reset port straight to its
+# flip-flops, and the tester changes it only between patterns.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers in shift, and the tester holds both resets through every pattern"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -82,3 +90,8 @@ input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
+
+# The extra rules run on one core and would take the flat top, partitions
+# included, past an hour. A release run leaves them out at this size too.
+[decks]
+extra_rules = false
