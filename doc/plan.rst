@@ -386,9 +386,12 @@ start at zero, so no beat leaves the top before its partition is ready.
 
 The beat router hands the oldest buffered beat to its lane when that lane has
 room, counting lane, slot, chirp pair and round in the order above. A beat
-with ``link_first`` restarts the count at lane 0, slot 0, pair 0, round 0,
-whatever the count was, so a partition that missed the end of a frame starts
-the next one in step.
+with ``link_first`` restarts the count at lane 0, slot 0, pair 0, round 0.
+The partition relies on whole frames at its link. The top guarantees them,
+because it deals a ``cube_first`` inside an open frame as an ordinary beat and
+resets all four partitions with the core. A frame cut in the middle of a chirp
+pair at the partition's own port leaves the lane's update position behind,
+and the results stay wrong until the partition is reset.
 
 Memory sequencer and SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
