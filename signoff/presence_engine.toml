@@ -50,6 +50,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
 
+# AXI4-Lite inputs that the register map never needs
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awprot", "s_axi_arprot"]
+reason = "every register is a 32-bit word, so address bits 1:0 are ignored, and the protection bits are not used, as the interface document states"
+
 # Lockup latches that the scan stitching puts where a chain passes from
 # axi_clk to clk
 [[allow]]

@@ -82,6 +82,65 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 improve_placement
+
+# Dead cells
+# The placement repairs can leave a pair of inverters behind, on a branch
+# that they rebuilt, with an input that nothing drives. They go, together
+# with whatever they alone fed.
+set removed 0
+while 1 {
+  set dead {}
+  foreach inst [$block getInsts] {
+    set inputs 0
+    set floating 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      incr inputs
+      set net [$iterm getNet]
+      set driven 0
+      if {$net ne "NULL"} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            set driven 1
+          }
+        }
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driven 1
+          }
+        }
+      }
+      if {!$driven} {
+        incr floating
+      }
+    }
+    if {$inputs > 0 && $floating == $inputs} {
+      lappend dead $inst
+    }
+  }
+  if {![llength $dead]} {
+    break
+  }
+  set net_names {}
+  foreach inst $dead {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        dict set net_names [[$iterm getNet] getName] 1
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+  foreach name [dict keys $net_names] {
+    set net [$block findNet $name]
+    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "removed $removed dead cells"
 check_placement
 
 # Placed timing

@@ -17,7 +17,7 @@ set dbu [$block getDbUnitsPerMicron]
 # its buses fill the channels to about 70%, so Metal2 and Metal3 keep back
 # far less for pin access than in the partition.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.2
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
 foreach inst [$block getInsts] {
