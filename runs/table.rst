@@ -13,3 +13,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "002", "clutter_partition", "placement", "+0.041", "0", "-0.527 (ideal clock)", "", "", "2.05", "002-clutter_partition-placement"
    "003", "clutter_partition", "routed and filled, sign-off timing", "+0.470", "0", "+0.070", "2 edges", "0", "2.05", "003-clutter_partition-routed"
    "004", "clutter_partition", "routed and filled, grid at 20 um, sign-off timing", "+0.408", "0", "+0.089", "", "0", "2.05", "004-clutter_partition-grid"
+   "005", "clutter_partition", "whole sign-off run, SIGNOFF PASS", "+0.312", "0", "+0.065", "", "0", "2.05", "005-signoff-partition-and-routed-top"
+   "005", "presence_engine", "routed and filled on the partition's views, flow figures", "+0.461", "0", "+0.081", "1 track", "0", "own area 0.94", "005-signoff-partition-and-routed-top"

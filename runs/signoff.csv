@@ -1,0 +1,13 @@
+name,figure,value
+clutter_partition,cell_area_um2,859744
+clutter_partition,core_area_um2,2.04982e+06
+clutter_partition,die_area_um2,2.07591e+06
+clutter_partition,excepted_endpoints,0
+clutter_partition,exceptions,2
+clutter_partition,hold_slack_ns,0.06486
+clutter_partition,period_ns,6.667
+clutter_partition,power_mw,36.4963
+clutter_partition,setup_slack_ns,0.311953
+clutter_partition,synth_cells,47491
+clutter_partition,timed_endpoints,31542
+clutter_partition,wire_length_um,2.65096e+06
