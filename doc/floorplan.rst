@@ -119,27 +119,29 @@ run.
 Regions
 ~~~~~~~
 
-The table gives the regions for the first-cut partition of 1,280.16 x
-1,099.98 um, whose pins reach 319.30 um down its east edge, as built by the
-first layout run of the top.
+The table gives the regions for the routed partition of 2,327.04 x 892.08 um,
+whose pins reach 312.16 um down its east edge, as built by the top's flow in
+``build/presence_engine`` (run 005).
 
 ======= ========================================= ====================================================
 Region  Box                                       Contents
 ======= ========================================= ====================================================
-P1      0, 0 to 1280.16, 1099.98                  ``u_partition_1``, R0
-T       1280.16, 0 to 2085.12, 1099.98            top logic, presence map, zone table
-P0      2085.12, 0 to 3365.28, 1099.98            ``u_partition_0``, MY
-Ch      0, 1099.98 to 1280.16, 1145.34            AXI4-Lite, zone stream and ``zone_irq`` bus, no rows
-Tf      1280.16, 1099.98 to 1424.16, 1527.12      P2 and P3 stations, zone stream output register
-P2      0, 1145.34 to 1280.16, 2245.32            ``u_partition_2``, MX
-P3      0, 2245.32 to 1280.16, 3345.30            ``u_partition_3``, MX
-Cv      1280.16, 1527.12 to 1323.36, 3345.30      P3's buses, no rows
+P1      0, 0 to 2327.04, 892.08                   ``u_partition_1``, R0
+T       2327.04, 0 to 3132.00, 892.08             top logic, presence map, zone table
+P0      3132.00, 0 to 5459.04, 892.08             ``u_partition_0``, MY
+Ch      0, 892.08 to 2327.04, 937.44              AXI4-Lite, zone stream and ``zone_irq`` bus, port strip
+Tf      2327.04, 892.08 to 2471.04, 1311.66       P2 and P3 stations, zone stream output register
+P2      0, 937.44 to 2327.04, 1829.52             ``u_partition_2``, MX
+P3      0, 1829.52 to 2327.04, 2721.60            ``u_partition_3``, MX
+Cv      2327.04, 1311.66 to 2370.24, 2721.60      P3's buses, no rows
 ======= ========================================= ====================================================
 
-The die is the polygon (0, 0) (3365.28, 0) (3365.28, 1099.98) (1424.16,
-1099.98) (1424.16, 1527.12) (1323.36, 1527.12) (1323.36, 3345.30) (0,
-3345.30). It covers 6.72 mm2 of an 11.26 mm2 bounding box, so the notch is 40%
-of the box.
+The die is the polygon (0, 0) (5459.04, 0) (5459.04, 892.08) (2471.04,
+892.08) (2471.04, 1311.66) (2370.24, 1311.66) (2370.24, 2721.60) (0,
+2721.60). It covers 9.25 mm2 of a 14.86 mm2 bounding box, so the notch is
+37.8% of the box. The low, wide partition makes the bottom arm long and the
+vertical arm short, which is why the notch comes out a little under the 40%
+of the first cut.
 
 Sizes and margins
 ~~~~~~~~~~~~~~~~~
@@ -167,32 +169,43 @@ At those widths Ch offers 216 horizontal tracks for 149 signals (69%) and Cv
 180 vertical tracks for 126 (70%), or 67% with the eight TopMetal1 tracks that
 Cv's two supply straps leave. P2 and P3 share 20 nets, so Tf carries 233
 signals north. It is 144.00 um wide, of which 63.84 um is a strip of rows for
-the two stations. Its height is Ch's 45.36 um plus the 319.30 um that P2's pins
+the two stations. Its height is Ch's 45.36 um plus the 312.16 um that P2's pins
 reach above its south edge, plus a 60.48 um margin for the P2 station above the
-pins, which comes to 427.14 um in whole rows. These are the track counts of the
-netlist. The bus plan will replace them with the demand that global routing
-measures.
+pins, which comes to 419.58 um in whole rows.
 
 Rows stop one row short of every die edge, so that no rail hangs over the
 outline, and ``cut_rows`` keeps them 10.08 um off the partitions and both
-SRAMs. Ch and Cv get no rows at all.
+SRAMs. Cv gets no rows at all, and Ch only a strip at its mouth.
+
+Port strip
+~~~~~~~~~~
+
+The west pins sit 2,327 um of Ch away from T, since the low partition is
+that wide. On run 005 without repeaters, sign-off found the input nets at up
+to 715 fF against the 600 fF that the SoC's ``sg13g2_buf_2`` may drive, eight
+pins over the slew limit and 61 ports with no buffer. Every switching port
+now gets a buffer next to its pin. For the west pins those buffers stand in
+a strip of rows at the mouth of Ch, from x = 3.84 to 199.68 um, six rows high
+once the halo is taken off. The strip is an exclusive placement region, so
+only the 138 west port buffers may sit there, and the placer can't pull bus
+logic 2.3 mm away from the rest of the bus slave. The nets between the strip
+and T run the length of Ch with no repeater, and their drivers are sized on
+the global routes. TopMetal1 straps reach down into the strip, so that its
+rails are fed like T's.
 
 Utilization
 ~~~~~~~~~~~
 
 The top's utilization counts its own cells (taps included, fill left out) and
 its two SRAMs over its own area, which is the L less the four partitions, at
-global placement. On the first synthesis of the top (6,465 cells, 2,304 of
-them flip-flops) that is 185,992 um2 of cells with the scan flops and
-121,308 um2 of SRAM over 1,083,561 um2, or 28.4%.
+global placement. In run 005 that is 186,235 um2 of cells with the scan flops
+(6,456 cells after synthesis, 2,307 of them flip-flops) and 121,308 um2 of
+SRAM over 944,972 um2, or 32.5%.
 
-The 62% target is out of reach for this top. It would need 495,645 um2 of own
-area, but T alone is at least 804.96 um times the partition height. With the
-lower, wider partition of 1,660.32 x 850.50 um the same script gives an own
-area of 879,953 um2 and 34.9%. Over all partition heights at the first-cut
-partition area, the smallest own area is about 524,000 um2 (59%), reached with
-a partition only 270 um tall and 5.2 mm wide, since Ch grows as the partition
-widens. The top logic came out at about a third of the 20,000 cells planned,
+The own area is T (718,089 um2), Tf (60,420 um2), Ch (105,555 um2) and Cv
+(60,909 um2). The 62% target would need 496,037 um2, but T alone is at least
+804.96 um times the partition height, and Ch is as long as the partition is
+wide. The top logic came out at about a third of the 20,000 cells planned,
 and that, not the outline, sets the figure.
 
 Partitions and SRAMs
@@ -239,26 +252,51 @@ outline and land on every partition's TopMetal1 supply straps through a macro
 grid that only adds vias.
 
 In T and Tf the rows reach TopMetal2 through 6 um TopMetal1 straps at a 40 um
-pitch, which also gives TopMetal1 the 25% density that the layer needs. Over
-each SRAM, 2 um Metal5 straps at a 14 um pitch cross its Metal4 supply pins
-and rise to TopMetal1. TopMetal1 is blocked over the partitions, Ch and most
-of Cv while the grid is drawn, so none of the top's straps land there.
+pitch. Each rail meets a strap through a stack of four cuts in a row on every
+layer. A stack the full width of the strap would close about twelve tracks of
+Metal2 and Metal4 under every strap at every row, and with those stacks the
+global route kept 1 to 16 tracks of overflow. Over each SRAM, 2 um Metal5
+straps at a 14 um pitch cross its Metal4 supply pins and rise to TopMetal1.
+TopMetal1 is blocked over the partitions, over Ch past the port strip and
+over most of Cv while the grid is drawn, so none of the top's straps land
+there.
+
+TopMetal1 is also kept out of T's west side, from P1's lowest pin (579.92 um)
+up, and of Tf's 80.16 um bus part up to two TopMetal2 pitches short of Tf's
+top. That is where the west bus turns south along P1's pins and P2's and
+P3's buses run north, and every vertical track counts there. The rows in
+that stretch take their supply along the Metal1 rails from the straps
+further east, at most about 80 um away.
 
 The supply pins are 10 um pieces at the west end of every TopMetal2 strap and
-at the east end of every strap in the bottom arm, 111 for VDD and 113 for VSS.
+at the east end of every strap in the bottom arm, 91 for VDD and 92 for VSS.
 
 Cv is plain but for one VSS and one VDD TopMetal1 strap along its west side,
-from Tf to the top of the arm. The partition's supply straps stop a few
-microns short of its edges, so without them the TopMetal2 straps over P3
-would reach the rest of the grid only through their own feed points, and the
-grid check fails P3's part as cut off. The two straps take about five of
-Cv's 13 TopMetal1 tracks and none of the Metal2 and Metal4 tracks that P3's
-buses use.
+from 80 um below Tf's top to the top of the arm. The partition's supply
+straps stop a few microns short of its edges, so without them the TopMetal2
+straps over P3 would reach the rest of the grid only through their own feed
+points, and the grid check fails P3's part as cut off. The two straps take
+about five of Cv's 13 TopMetal1 tracks and none of the Metal2 and Metal4
+tracks that P3's buses use.
 
-With those feeds and an assumed 100 mW for each partition (the stand-in views
-carry no power), the drop on the top grid at the typical corner is 3.9 mV, or
-0.33% of 1.2 V, against the 2.0% share of the top. The figure is an estimate
-until the partition's own views and a workload give the real currents.
+Clock trees
+~~~~~~~~~~~
+
+``clk`` reaches the top's 2,155 register, SRAM and partition clock pins
+through one tree. The partition adds its own insertion behind its ``clk``
+pin, which the tree builder reads from the partition's timing views
+(``max_clock_tree_path``), so it drives the four partition pins early and the
+top's registers late by that much. ``axi_clk`` drives the 161 registers of
+the bus side, and its tree comes out shallower than ``clk``'s. Right after
+the trees are built, ``flow/presence_engine/cts.tcl`` puts delay cells at the
+``axi_clk`` root, largest first, until the mean arrival at its registers is
+within 30 ps of ``clk``'s at the slow corner, because the transfers between
+the two clocks are single-cycle paths from the shared edge.
+
+The balance is only as good as the insertion that the views give. Run 005
+shows the partition's views of that time giving about 1.1 ns at the slow
+corner where the partition's own routed clock takes 1.62 ns, and the top's
+tree follows the smaller figure. The clock report in run 005 has the figures.
 
 Scan chains
 ~~~~~~~~~~~
@@ -271,11 +309,12 @@ placement. Each top flip-flop goes to the partition whose scan pins are
 nearest, with every partition taking a quarter, and a partition's share splits
 by height between its two chains. Within a segment the ``axi_clk`` flip-flops
 come first, then a lockup latch (``sg13g2_dllrq_1`` on that segment's
-``axi_clk`` leaf, ``RESET_B`` tied high), then the ``clk`` flip-flops. A segment
-never ends on a synchronizer's first stage.
+``axi_clk`` leaf, ``RESET_B`` tied high through its own net
+``scan_lockup_reset_N``), then the ``clk`` flip-flops. A segment never ends on
+a synchronizer's first stage.
 
-On the first placement each segment holds 288 flip-flops, and five of the
-eight needed a lockup latch.
+In run 005 each segment holds 288 or 289 flip-flops, and three of the eight
+(chains 2, 3 and 6) needed a lockup latch.
 
 Checking
 ~~~~~~~~
@@ -287,8 +326,10 @@ top pins on their edges and layers, the planned orientations, signal layers
 up to TopMetal1 at the top and Metal5 in the partition, the 5 um spacing of
 wide TopMetal2 lines over runs longer than 50 um, and the scan chains.
 It exits non-zero on any miss and on any file it can't read. On a placed DEF
-its utilization includes the buffers of placement repair (29.6% against the
-28.4% at global placement on the first run).
+its utilization includes the buffers of placement repair and the port
+buffers (34.1% against the 32.5% at global placement in run 005). The check
+also counts the port strip's 138 buffers and six rows as a miss in Ch,
+because it holds every channel to no cells at all.
 
 ::
 
