@@ -2,17 +2,17 @@ Bus plan
 ========
 
 Every top-level bus of ``presence_engine`` runs in the top's own area: T under
-the notch, Tf at the foot of the vertical arm, and the two plain channels, Ch
+the notch, Tf at the foot of the vertical arm, and the two channels, Ch
 between P1 and P2 and Cv along the vertical arm's inner edge. The partitions'
 link, result, configuration, reset and scan pins sit at the north end of their
 east edges, which the mirroring turns to face T (P0 and P1), Tf (P2) or Cv
 (P3). No bus crosses a partition, so the plan has no feedthroughs.
 
-The figures below are measured on run 002, run B (the top RTL at commit
-792bd67, routed and filled on the abstract of the partition's trial layout,
-with stand-in partition timing). They come from its routed DEF and its global
-route congestion report, counted by ``scripts/bus_wiring.py`` as shown at the
-end. The first estimates, from the netlist, are in the Floorplan document.
+The figures below are measured on run 005, the top routed and filled in
+``build/presence_engine`` on the routed partition of 2,327.04 x 892.08 um and
+its own timing views. They come from its routed DEF, counted by
+``scripts/bus_wiring.py`` as shown at the end. The first estimates, from the
+netlist, are in the Floorplan document.
 
 Buses
 -----
@@ -34,7 +34,7 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
      - Stations
    * - cube
      - 67
-     - T's north edge (x 1695 to 1822 um), then up to 115 um south to the
+     - T's north edge (x 2742 to 2869 um), then up to 147 um south to the
        cube input register in T's north half
      - none, the cube input register sits at the pins
    * - link and credit, P0
@@ -53,7 +53,7 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
    * - link and credit, P3
      - 67
      - T's north-west corner into Tf, station in Tf, then north in Cv to P3's
-       pins (y 2245 to 2565 um)
+       pins (y 1830 to 2142 um)
      - one, in Tf
    * - result, P0 to P3
      - 33 (17 routed)
@@ -61,9 +61,10 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
      - the link's station
    * - AXI4-Lite, zone stream, ``zone_irq``
      - 149 (139 routed)
-     - west edge at the mouth of Ch, east through Ch into Tf, then south into
-       T's north-west corner to the bus slave and the zone stream
-     - zone stream output register, in T
+     - west edge at the mouth of Ch, a buffer for each pin in the port strip,
+       then east through the 2.3 mm of Ch into T's north-west corner and Tf
+       to the bus slave and the zone stream
+     - port buffers in the strip, zone stream output register in T
    * - reset, configuration and scan
      - 26 each
      - with the partition's link, from the reset pipeline, the control
@@ -72,25 +73,33 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
 
 Each partition has one register station on its link, credit and result path,
 so all four links have the same latency. The stations sit where the plan puts
-them: P0's and P1's in T, P2's and P3's in Tf.
+them: P0's and P1's in T, P2's and P3's in Tf (one of P2's 84 registers lies
+just south of Tf's edge, in T).
 
 =================== ========= ========================================
 Unit                Registers Placed
 =================== ========= ========================================
-cube input          65        T, x 1447 to 1817, y 983 to 1092
-link station, P0    84        T, x 1363 to 1904, y 722 to 956
-link station, P1    84        T, x 1290 to 1351, y 733 to 930
-link station, P2    84        Tf, x 1290 to 1361, y 1123 to 1459
-link station, P3    84        Tf, x 1290 to 1363, y 1119 to 1512
-reset pipeline      8         4 in T and 4 in Tf, y 919 to 1179
-bus slave           153       138 in T and 15 in Tf, y 677 to 1130
-zone stream         72        T, x 1309 to 1512, y 541 to 975
+cube input          65        T, x 2472 to 2869, y 745 to 881
+link station, P0    84        T, x 2791 to 2909, y 548 to 748
+link station, P1    84        T, x 2337 to 2392, y 552 to 726
+link station, P2    84        Tf and T, x 2337 to 2420, y 824 to 1217
+link station, P3    84        Tf, x 2337 to 2415, y 1092 to 1304
+reset pipeline      8         4 in T and 4 in Tf, y 820 to 1096
+bus slave           154       120 in T and 34 in Tf, y 696 to 964
+zone stream         72        T, x 2399 to 2621, y 438 to 748
 =================== ========= ========================================
 
 The plan put the zone stream's output register in Tf. The placer put it in T,
-at y 877 to 956, 144 to 223 um below Tf, and repair buffers carry
-``zone_data`` to the west pins. The path is short next to the 1.28 mm run through Ch, so we
-keep it as placed.
+up to 454 um south of Tf, and the path to the west pins runs on through the
+port strip. That stretch is short next to the 2.3 mm through Ch, so we keep
+it as placed.
+
+The west pins are a partition's width from T, so each has a buffer at its
+pin, in the strip of rows at the mouth of Ch that the Floorplan document
+describes. The 139 nets through Ch therefore run from those buffers to T and
+Tf, and ``bus_wiring.py`` counts them as other top nets. The strip is fenced,
+so nothing but the 138 port buffers stands in Ch (``axi_clk`` goes to its
+tree unbuffered).
 
 The configuration pins (17 of them) and ``test_mode`` hang on nets that two or
 three partitions share, one buffered net for each group of partitions. Such a
@@ -104,34 +113,35 @@ Layers
 The routed length of each bus, in mm, is the sum of its wires on each layer.
 A partition's bus counts only the nets that reach its pins, from the station
 or the last buffer onwards, and the shared configuration nets count once in
-each partition's row.
+each partition's row. The west bus counts the nets between the pins and the
+port buffers.
 
 ================================= ====== ====== ====== ====== =========
 Bus                               Metal2 Metal3 Metal4 Metal5 TopMetal1
 ================================= ====== ====== ====== ====== =========
-cube                              0.64   0.60   2.39   0.56   0
-link and credit, P0               0.07   0.94   0.23   0.59   0
-link and credit, P1               0.42   1.82   0.67   0.26   0
-link and credit, P2               0.47   1.60   0.79   0.38   0
-link and credit, P3               38.05  1.93   31.78  1.77   1.03
-result, P0                        0.05   1.00   0.96   10.79  0.04
-result, P1                        0.01   0.09   0.76   0.47   0
-result, P2                        0.20   0.19   2.13   0.43   0
-result, P3                        7.81   0.18   10.89  0.77   0
-AXI4-Lite, zone stream, zone_irq  7.59   79.07  20.12  103.68 1.16
-reset, configuration and scan, P0 0.50   4.03   2.47   11.11  0
-reset, configuration and scan, P1 6.71   1.41   15.35  5.81   0
-reset, configuration and scan, P2 8.83   1.09   20.25  2.98   1.47
-reset, configuration and scan, P3 9.88   0.74   24.30  2.03   1.47
+cube                              0.79   0.58   0.62   0.17   0
+link and credit, P0               0.57   7.68   1.07   9.58   0
+link and credit, P1               1.11   2.99   0.89   0.20   0
+link and credit, P2               0.95   3.04   2.12   0.47   0
+link and credit, P3               26.19  1.88   29.03  1.78   0
+result, P0                        0.06   3.36   0.09   0.99   0.01
+result, P1                        0.12   0.32   0.21   0.03   0
+result, P2                        0.06   0.82   1.21   0.60   0
+result, P3                        1.85   0.54   13.47  1.04   0
+AXI4-Lite, zone stream, zone_irq  0.53   3.34   0.78   6.53   0.07
+reset, configuration and scan, P0 0.35   0.92   3.50   14.52  0
+reset, configuration and scan, P1 1.02   1.21   7.17   7.60   0
+reset, configuration and scan, P2 3.47   1.31   11.93  4.23   0
+reset, configuration and scan, P3 8.84   0.59   11.83  1.11   1.30
 ================================= ====== ====== ====== ====== =========
 
 The buses follow the layers that the plan gives them. The cube bus leaves its
-Metal2 and Metal4 pins mostly on Metal4, south to its register. P0's, P1's and
-P2's links run east or west to their partitions mostly on Metal3, with Metal5
-the other pin layer of the partitions. P3's buses climb Cv on Metal2 and
-Metal4, with a few nets on TopMetal1, and turn onto Metal3 and Metal5 only
-near the pins, for about 55 um a net. The west bus runs along Ch on Metal3 and Metal5. The
-router keeps TopMetal1 off the partitions, whose grid uses it.
+Metal2 and Metal4 pins on all four layers, south to its register. P0's, P1's
+and P2's links run east or west to their partitions mostly on Metal3 and
+Metal5, the partitions' pin layers. P3's buses climb Cv on Metal2 and Metal4
+and turn onto Metal3 and Metal5 only near the pins. The nets through Ch run
+on Metal3 and Metal5. The router keeps TopMetal1 off the partitions, whose
+grid uses it.
 
 Channels
 --------
@@ -155,73 +165,73 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
    * - Ch
      - AXI4-Lite, zone stream, ``zone_irq``
      - Metal3
-     - 109
-     - 57
+     - 108
+     - 56
      - 52%
    * -
      -
      - Metal5
-     - 109
-     - 81
-     - 74%
+     - 108
+     - 83
+     - 77%
    * -
      -
      - both
-     - 218
+     - 216
      - 139
      - 64%
    * - Cv
      - P3's link, result, reset, configuration and scan, and its clock
      - Metal2
      - 91
-     - 51
-     - 56%
+     - 45
+     - 49%
    * -
      -
      - Metal4
      - 91
-     - 56
-     - 62%
+     - 62
+     - 68%
    * -
      -
      - TopMetal1
-     - 11 of 19
+     - 12 of 19
      - 2
-     - 18%
+     - 17%
    * -
      -
      - all
-     - 193
+     - 194
      - 109
      - 56%
    * - Tf
      - P2's and P3's buses north, the west bus, the stations' feeds
      - Metal2
      - 301
-     - 63
-     - 21%
+     - 52
+     - 17%
    * -
      -
      - Metal4
      - 301
-     - 105
-     - 35%
+     - 119
+     - 40%
    * -
      -
      - TopMetal1
-     - 37 of 63
-     - 5
-     - 14%
+     - 53 of 64
+     - 7
+     - 13%
    * -
      -
      - all
-     - 639
-     - 173
+     - 655
+     - 178
      - 27%
 
-Ch carries the 139 routed west signals at every cut, 64% of its 218 tracks,
+Ch carries the 139 routed west signals at every cut, 64% of its 216 tracks,
 against the 149 of 216 (69%) that we sized it for. The router put more of them
-on Metal5 than on Metal3, which takes Metal5 alone to 74%. The channel as a
+on Metal5 than on Metal3, which takes Metal5 alone to 77%. The channel as a
 whole stays under the 70% at which the plan would move a bus, and the global
 route shows no overflow in Ch, so we leave the bus where it is. Should a later
 netlist fill Ch further, the pins' order on the west edge can even out the
@@ -230,49 +240,31 @@ two layers before anything else moves.
 Cv carries 109 of P3's signals (67 link, 17 result, 24 reset, configuration and
 scan, and the clock) against the 126 of the netlist estimate, because the 16
 open result bits and the two scan links between P3's own chains never leave
-P3's pins. The 24 include the 18 configuration and ``test_mode`` nets that P3
-shares with P2, and most of them with P1 as well. Cv is at 56% of its free tracks, or 59% on Metal2
-and Metal4 alone, against the 70% it was sized for. Its two supply straps
-take 8 of the 19 TopMetal1 tracks.
+P3's pins. The 24 include the configuration and ``test_mode`` nets that P3
+shares with P1 and P2.
+Cv is at 56% of its free tracks, against the 70% it was sized for. Its two
+supply straps take 7 of the 19 TopMetal1 tracks.
 
 Tf holds the P2 and P3 stations in a strip of rows, so most of the buses that
-pass through it end there. Its busiest cut, at y = 1399 um, crosses 173 nets,
-of which 114 reach no partition or port, such as the stations' feeds through
-repair buffers and the clock tree. That is 27% of Tf's tracks, well under the 233 signals that the
-netlist count gave, because those were counted for the whole of both vertical
-buses.
+pass through it end there. Its busiest cut, at y = 1186 um, crosses 178 nets,
+of which 125 reach no partition or port, such as the stations' feeds and the
+nets from the port strip. That is 27% of Tf's tracks.
 
 Global route
 ------------
 
-The global route of the same run ends with 10 gcell edges over their adjusted
-capacity, by one track each, and every one of them has free tracks left. The
-detailed route finishes with no violation. The report lists 7 gcells, all
-vertical congestion in T.
+Both global routes of run 005, before and after the repairs on the global
+routes, end with no gcell edge over its adjusted capacity, and the detailed
+route finishes with no violation. The router names T's north-west corner,
+x 2347 to 2376 and y 864 to 893 um, as its tightest area, at 113% of what
+detailed routing can fill. That is where the west bus turns south past P1's
+pins.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 34 10 12 44
-
-   * - Place
-     - Gcells
-     - Tracks over
-     - Nets through them
-   * - T, north-west corner, x 1281.6 to 1332.0, y 1080.0 to 1101.6
-     - 6
-     - 9
-     - west bus 47, configuration nets of P1 to P3 12, other top nets 11
-   * - T, west side, x 1296.0 to 1303.2, y 842.4 to 849.6
-     - 1
-     - 1
-     - west bus 10, configuration nets of all four partitions, P1's link 1,
-       other top nets 12
-
-The corner is where the west bus turns south out of Tf towards the bus slave
-and the zone stream, and where the shared configuration nets turn north
-towards Tf. Nothing overflows in Ch, Cv or Tf. The router names the mouth of
-Ch, x 0 to 28.8 and y 1108.8 to 1137.6, as its tightest area, at 100% of what
-detailed routing can fill, since the 149 west pins sit one track apart there.
+The corner took three changes to clear, all in the flow scripts. The rails
+meet the TopMetal1 straps through four cuts a row instead of a stack the
+strap's width, there are no TopMetal1 straps along P1's pins and over Tf's
+bus part, and Metal2 keeps back a quarter of its tracks for pin access
+instead of 30%. Before them the same route ended 1 to 16 tracks over.
 
 Feedthroughs
 ------------
@@ -291,21 +283,19 @@ Reproducing the figures
         build/presence_engine/reports/4_route_congestion.rpt
 
 The script takes any routed DEF of the top, the partition's LEF for its size,
-and optionally the congestion report. It works out the regions from the die
-outline and the partitions' places, and exits non-zero on a DEF that it can't
-read or that has no routed nets. It was run on run 002's DEF and report, since
-the flow's own ``build/presence_engine`` had not been routed when this was
-written.
+and optionally the congestion report, which the router writes only when some
+gcell overflows. It works out the regions from the die outline and the
+partitions' places, and exits non-zero on a DEF that it can't read or that
+has no routed nets. For run 005 it ran without the report, since there was
+none.
 
 Open points
 -----------
 
-* Every figure comes from one run on the partition's trial abstract with
-  stand-in timing views, before the real partition was laid out. The counts of
-  nets and tracks do not depend on the partition's timing, but the stations'
-  places and the repair buffers do, so the tables must be measured again on the
-  first top built on the partition's own views.
 * ``result_data[15:0]`` of every partition is open at the top. If the SoC is
   ever to read the frame power, these 64 nets add 16 signals to Cv and bring it
   to about 65%.
 * The zone stream's output register sits in T rather than in Tf.
+* The nets from the port strip to T cross Ch with no repeater. Sign-off's
+  slew and capacitance checks pass on run 005 with their drivers sized, but a
+  longer partition would need repeater rows along Ch.
