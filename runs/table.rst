@@ -15,3 +15,4 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "004", "clutter_partition", "routed and filled, grid at 20 um, sign-off timing", "+0.408", "0", "+0.089", "", "0", "2.05", "004-clutter_partition-grid"
    "005", "clutter_partition", "whole sign-off run, SIGNOFF PASS", "+0.312", "0", "+0.065", "", "0", "2.05", "005-signoff-partition-and-routed-top"
    "005", "presence_engine", "routed and filled on the partition's views, flow figures", "+0.461", "0", "+0.081", "1 track", "0", "own area 0.94", "005-signoff-partition-and-routed-top"
+   "006", "clutter_partition", "metal fill and GDS, first whole sign-off run, SIGNOFF FAIL (structure, record); SRAM pairs set apart for the second", "+0.408", "0", "+0.089", "", "0", "2.05", "006-clutter_partition-signoff"
