@@ -6,7 +6,7 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 THREADS ?= 4
 CHECKS_BUILD ?= build/own-checks
 
-.PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry
+.PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures
 
 own-checks: flat-timing clock-report check-tm2-spacing check-ir-total
 
@@ -86,6 +86,14 @@ IR_REPORTS ?= build/signoff/clutter_partition/report.json build/signoff/presence
 check-ir-total:
 	$(CHECK_PYTHON) scripts/check_ir_total.py $(IR_REPORTS)
 
+# Outline figures of both levels
+# Synthesis reports and netlists, routed DEFs and the partition's LEF from
+# one build folder
+OUTLINE_BUILD ?= build
+
+outline-figures:
+	$(CHECK_PYTHON) scripts/outline_figures.py --build $(OUTLINE_BUILD)
+
 # Good and bad inputs
 # Every check must pass its good case and fail its bad one for the reason
 # the case was made for.
@@ -116,4 +124,8 @@ own-checks-test:
 	grep -q '^VDD .* over$$' $(CASE_RESULTS)/ir_over.log
 	! $(CHECK_PYTHON) scripts/check_ir_total.py $(CASES)/check_ir_total_partition.json $(CASES)/check_ir_total_top_unmeasured.json > $(CASE_RESULTS)/ir_unmeasured.log 2>&1
 	grep -q 'has no ir check' $(CASE_RESULTS)/ir_unmeasured.log
-	@echo "own checks: 4 passed their good cases and failed their bad ones"
+	$(CHECK_PYTHON) scripts/outline_figures.py --build $(CASES)/outline_figures > $(CASE_RESULTS)/outline_good.log
+	! $(CHECK_PYTHON) scripts/outline_figures.py --build $(CASES)/outline_figures \
+	  --def clutter_partition=$(CASES)/outline_figures_no_diearea.def > $(CASE_RESULTS)/outline_no_diearea.log
+	grep -q 'outline_figures_no_diearea.def: no DIEAREA$$' $(CASE_RESULTS)/outline_no_diearea.log
+	@echo "own checks: 5 passed their good cases and failed their bad ones"
