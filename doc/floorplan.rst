@@ -343,3 +343,83 @@ Here ``PDK`` stands for ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The file
 ``tests/cases/floorplan_bad_top.def`` has a rotated P1, a cube pin and a zone
 pin on the wrong edges, a cell in Ch, two TopMetal2 straps 3 um apart and no
 scan chains, and the check fails it with seven misses.
+
+Outlines at RTL freeze
+----------------------
+
+These are the outlines frozen with the RTL. ``scripts/outline_figures.py``
+(``make outline-figures``) measured them on the routed layouts in
+``build/clutter_partition`` and ``build/presence_engine``, whose stamped
+inputs (RTL, constraints and flow scripts) are those of commit 387d760. The
+RTL itself last changed in commit e38828c.
+
+Utilization is counted as the floorplan check counts it. Cells are every
+standard cell but fill and decap, so taps and antenna diodes count, but the
+kit has no tap cell. SRAMs count at their LEF outline. The placeable area is
+the partition's core, or the top's L less its four partitions with the
+channels included, and neither SRAMs nor their halos are taken off it. The
+synthesized row swaps every flip-flop for its scan twin, as the floorplan
+does before global placement, and the routed row adds the clock tree and all
+repair. The plan counts cells at global placement, which lies between the
+two. Areas are in um2.
+
+================================ ======================= ===============================
+Figure                           ``clutter_partition``   ``presence_engine``
+================================ ======================= ===============================
+Synthesized cells                47,491                  6,464
+Synthesized cell area            701,239                 152,693
+Same with scan flip-flops        789,854                 186,235
+Routed cells, fill left out      54,530                  9,037
+Routed cell area                 859,744                 210,830
+SRAMs                            5, 465,903              2, 121,308
+Placeable area                   2,049,822 (core)        944,972 (L less partitions)
+Area at 62%, synthesized         2,025,413               496,037
+Area at 62%, routed              2,138,140               535,705
+Outline at 62%, synthesized      2,299.68 x 892.08 um    T 301.71 um wide
+Outline at 62%, routed           2,427.36 x 892.08 um    T 346.18 um wide
+Chosen outline                   2,327.04 x 892.08 um    L with T 804.96 um wide
+Die area                         2,075,906               9,248,596
+Bounding box                     2,075,906               14,857,323
+Utilization, synthesized         61.3%                   32.5%
+Utilization, routed              64.7%                   35.1%
+================================ ======================= ===============================
+
+The synthesized cell area is the synthesis report's. Summed over the same
+netlist with LEF outlines it is 246 um2 larger in the partition, because the
+Liberty area of ``sg13g2_a22oi_1`` is below its outline. The routed cells
+split as follows (count, area):
+
+================== ================= =================
+Routed cells       Partition         Top
+================== ================= =================
+From synthesis     44,450, 765,584   6,089, 183,586
+Clock tree         1,050, 19,652     532, 6,590
+Repair buffers     7,255, 58,825     2,223, 19,213
+Other added cells  1,775, 15,684     191, 1,430
+Antenna diodes     0                 2, 11
+Fill, not counted  65,365, 660,763   32,185, 403,417
+================== ================= =================
+
+Repair buffers include the hold buffers and the port buffers. Other added
+cells are the tie cells that repair adds where one tie cell held too many
+pins, the gates that timing repair remaps in the partition, and the top's two
+lockup latches with their tie cells.
+
+The partition's core lies between the area that 62% needs with the
+synthesized cells and with the routed ones. At global placement the flow
+reported 62.7%, and the routed layout reaches 64.7%, the same cell area that
+the partition's sign-off run recorded.
+
+The top stays far below 62%, at 32.5% as it enters global placement and
+35.1% routed. Its logic synthesizes to 6,464 cells, a third of the 20,000
+that the plan estimated, so its cells and SRAMs need only 0.50 to 0.54 mm2 at
+62%. The outline can't shrink to that. T can be no narrower than the presence
+map with its halo (804.96 um) and no lower than a partition, so T alone takes
+718,089 um2, and Ch runs the partition's whole width to the west edge. At 62%
+T would have to be 302 to 346 um wide, far narrower than the 784.48 um SRAM it
+holds, so no L reaches 62%, and ``signoff/pending`` lists the miss. The L
+covers 9.25 mm2 of a 14.86 mm2 bounding box.
+
+The top's whole sign-off run had not finished when these figures were taken,
+so they rest on the flow's own layout of the top, routed on the partition's
+abstract.
