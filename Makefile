@@ -21,6 +21,10 @@ include tools/flow.mk
 -include tools/scan.mk
 -include scripts/checks.mk
 
+# Every test step, as CI runs it
+ci:
+	bash scripts/ci_steps.sh
+
 # Model and lane unit tests
 model-test:
 	$(MAKE) -C tests/model
@@ -29,7 +33,8 @@ lane-test:
 	$(MAKE) -C tests/lane
 
 # Sign-off function checks of each level
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Coverage joined at RTL freeze
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 SIGNOFF_CORES ?= 6
 
 ci-function-%:

@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Test steps of make ci, each with its log in build/ci
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name="$1"
+  shift
+  local started=$SECONDS
+  if "$@" > "build/ci/$name.log" 2>&1; then
+    passed=$((passed + 1))
+    echo "pass  $name  ($((SECONDS - started)) s)"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAIL  $name  ($((SECONDS - started)) s)"
+    tail -25 "build/ci/$name.log" | sed 's/^/      /'
+  fi
+}
+
+# The layout flow runs beside the function checks.
+( make ci-flow > build/ci/flow.log 2>&1; echo $? > build/ci/flow.status ) &
+flow_job=$!
+
+step model-test make model-test
+step lane-test make lane-test
+step latency make latency
+step latency-bad make latency-bad
+step own-checks-test make own-checks-test
+step function-clutter_partition make ci-function-clutter_partition
+step function-presence_engine make ci-function-presence_engine
+
+wait $flow_job
+if [ "$(cat build/ci/flow.status 2>/dev/null)" = 0 ]; then
+  passed=$((passed + 1))
+  echo "pass  flow"
+else
+  failed=$((failed + 1))
+  failures="$failures flow"
+  echo "FAIL  flow"
+  tail -40 build/ci/flow.log | sed 's/^/      /'
+fi
+
+step early-clutter_partition make ci-early-clutter_partition
+step early-presence_engine make ci-early-presence_engine
+step floorplan make ci-floorplan
+step xcheck make xcheck
+step xcheck-bad make xcheck-bad
+step scan make scan
+step scan-bad make scan-bad
+step flow-results make ci-flow-results
+step equivalence make equivalence
+step equivalence-bad make equivalence-bad
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
