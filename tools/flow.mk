@@ -112,7 +112,7 @@ $(FLOW_BUILD)/$(1)/reports/%.png: $(FLOW_BUILD)/$(1)/%.odb
 
 # The views come from the latest layout: placed until a routed one exists.
 $(FLOW_BUILD)/$(1)/stamps/abstract.sha: FORCE
-	$$(call content_stamp,$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) $(call flow_common,$(1)))
+	$$(call content_stamp,$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) $(call flow_common,$(1)) flow/common/abstract.tcl)
 
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.sha
 	@test -n "$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb))" \
