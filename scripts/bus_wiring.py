@@ -166,10 +166,6 @@ def bus_of(owner, pin):
     return None
 
 
-def inside(box, x, y, margin=0.0):
-    return box[0] - margin <= x <= box[2] + margin and box[1] - margin <= y <= box[3] + margin
-
-
 def free_tracks(tracks, straps, layer, low, high, cut, flow):
     """Preferred-direction tracks of a layer between low and high, less those under a strap at the cut."""
     axis = "Y" if layer in HORIZONTAL else "X"
@@ -236,9 +232,12 @@ def report(argv):
                 bus_nets[bus].add(name)
                 net_buses[name].add(bus)
 
+    # A cell's origin is its lower-left corner, so a region owns its west and
+    # south edges but not its east and north ones.
     def region(x, y):
         for key in ("Ch", "Cv", "Tf", "T") + tuple(PARTITIONS):
-            if inside(boxes[key], x, y):
+            x1, y1, x2, y2 = boxes[key]
+            if x1 <= x < x2 and y1 <= y < y2:
                 return key
         return "outside"
 
