@@ -8,9 +8,10 @@ link, result, configuration, reset and scan pins sit at the north end of their
 east edges, which the mirroring turns to face T (P0 and P1), Tf (P2) or Cv
 (P3). No bus crosses a partition, so the plan has no feedthroughs.
 
-The figures below are measured on run 005, the top routed and filled in
-``build/presence_engine`` on the routed partition of 2,327.04 x 892.08 um and
-its own timing views. They come from its routed DEF, counted by
+The figures below are measured on the top routed and filled in
+``build/presence_engine`` at commit ``a0240c1``, on the routed partition of
+2,327.04 x 892.08 um with timing views written from its extracted wires. They
+come from its routed DEF, counted by
 ``scripts/bus_wiring.py`` as shown at the end. The first estimates, from the
 netlist, are in the Floorplan document.
 
@@ -34,7 +35,7 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
      - Stations
    * - cube
      - 67
-     - T's north edge (x 2742 to 2869 um), then up to 147 um south to the
+     - T's north edge (x 2742 to 2869 um), then up to 91 um south to the
        cube input register in T's north half
      - none, the cube input register sits at the pins
    * - link and credit, P0
@@ -53,7 +54,7 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
    * - link and credit, P3
      - 67
      - T's north-west corner into Tf, station in Tf, then north in Cv to P3's
-       pins (y 1830 to 2142 um)
+       pins (y 1842 to 2142 um)
      - one, in Tf
    * - result, P0 to P3
      - 33 (17 routed)
@@ -73,24 +74,23 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
 
 Each partition has one register station on its link, credit and result path,
 so all four links have the same latency. The stations sit where the plan puts
-them: P0's and P1's in T, P2's and P3's in Tf (one of P2's 84 registers lies
-just south of Tf's edge, in T).
+them: P0's and P1's in T, P2's and P3's in Tf.
 
 =================== ========= ========================================
 Unit                Registers Placed
 =================== ========= ========================================
-cube input          65        T, x 2472 to 2869, y 745 to 881
-link station, P0    84        T, x 2791 to 2909, y 548 to 748
-link station, P1    84        T, x 2337 to 2392, y 552 to 726
-link station, P2    84        Tf and T, x 2337 to 2420, y 824 to 1217
-link station, P3    84        Tf, x 2337 to 2415, y 1092 to 1304
-reset pipeline      8         4 in T and 4 in Tf, y 820 to 1096
-bus slave           154       120 in T and 34 in Tf, y 696 to 964
-zone stream         72        T, x 2399 to 2621, y 438 to 748
+cube input          65        T, x 2494 to 2868, y 801 to 881
+link station, P0    84        T, x 2611 to 2939, y 529 to 752
+link station, P1    84        T, x 2337 to 2389, y 533 to 741
+link station, P2    84        Tf, x 2337 to 2415, y 930 to 1213
+link station, P3    84        Tf, x 2338 to 2421, y 1108 to 1304
+reset pipeline      8         2 in T and 6 in Tf, y 843 to 1115
+bus slave           154       114 in T and 40 in Tf, y 726 to 975
+zone stream         72        T, x 2382 to 2619, y 431 to 764
 =================== ========= ========================================
 
 The plan put the zone stream's output register in Tf. The placer put it in T,
-up to 454 um south of Tf, and the path to the west pins runs on through the
+up to 461 um south of Tf, and the path to the west pins runs on through the
 port strip. That stretch is short next to the 2.3 mm through Ch, so we keep
 it as placed.
 
@@ -98,13 +98,16 @@ The west pins are a partition's width from T, so each has a buffer at its
 pin, in the strip of rows at the mouth of Ch that the Floorplan document
 describes. The 139 nets through Ch therefore run from those buffers to T and
 Tf, and ``bus_wiring.py`` counts them as other top nets. The strip is fenced,
-so nothing but the 138 port buffers stands in Ch (``axi_clk`` goes to its
-tree unbuffered).
+so nothing but buffers stands in Ch. These are the 138 port buffers and three
+more that timing repair put in the strip behind the buffers of ``axi_rst_n``
+(two) and ``s_axi_wvalid`` (one). ``axi_clk`` crosses Ch unbuffered, to a
+delay cell at T's north-west corner ahead of its tree.
 
-The configuration pins (17 of them) and ``test_mode`` hang on nets that two or
-three partitions share, one buffered net for each group of partitions. Such a
-net runs from the control registers in T through Tf and up Cv, so it shows in
-Cv and in the routed length of every partition that it reaches. The settings
+The configuration pins (17 of them) and ``test_mode`` hang on nets that two,
+three or all four partitions share, one buffered net for each group of
+partitions. Such a net runs from the control registers in T through Tf and up
+Cv, so it shows in Cv and in the routed length of every partition that it
+reaches. The settings
 change only while the engine is stopped, and ``test_mode`` is static.
 
 Layers
@@ -119,20 +122,20 @@ port buffers.
 ================================= ====== ====== ====== ====== =========
 Bus                               Metal2 Metal3 Metal4 Metal5 TopMetal1
 ================================= ====== ====== ====== ====== =========
-cube                              0.79   0.58   0.62   0.17   0
-link and credit, P0               0.57   7.68   1.07   9.58   0
-link and credit, P1               1.11   2.99   0.89   0.20   0
-link and credit, P2               0.95   3.04   2.12   0.47   0
-link and credit, P3               26.19  1.88   29.03  1.78   0
-result, P0                        0.06   3.36   0.09   0.99   0.01
-result, P1                        0.12   0.32   0.21   0.03   0
-result, P2                        0.06   0.82   1.21   0.60   0
-result, P3                        1.85   0.54   13.47  1.04   0
-AXI4-Lite, zone stream, zone_irq  0.53   3.34   0.78   6.53   0.07
-reset, configuration and scan, P0 0.35   0.92   3.50   14.52  0
-reset, configuration and scan, P1 1.02   1.21   7.17   7.60   0
-reset, configuration and scan, P2 3.47   1.31   11.93  4.23   0
-reset, configuration and scan, P3 8.84   0.59   11.83  1.11   1.30
+cube                              0.57   0.52   0.36   0.15   0
+link and credit, P0               0.64   7.95   0.93   7.49   0
+link and credit, P1               1.18   2.59   0.95   0.28   0
+link and credit, P2               1.06   2.98   0.83   0.24   0
+link and credit, P3               30.97  2.05   24.18  1.68   0
+result, P0                        0.15   2.71   0.49   3.09   0.02
+result, P1                        0.12   0.35   0.44   0.03   0
+result, P2                        0.01   1.06   1.36   0.24   0
+result, P3                        1.40   0.38   13.96  1.11   0
+AXI4-Lite, zone stream, zone_irq  0.52   3.09   0.53   5.35   0
+reset, configuration and scan, P0 0.39   1.72   4.19   14.02  0.69
+reset, configuration and scan, P1 1.44   1.40   8.38   5.07   0.70
+reset, configuration and scan, P2 2.81   0.71   13.34  4.76   0
+reset, configuration and scan, P3 4.54   0.39   16.56  1.78   0
 ================================= ====== ====== ====== ====== =========
 
 The buses follow the layers that the plan gives them. The cube bus leaves its
@@ -166,14 +169,14 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - AXI4-Lite, zone stream, ``zone_irq``
      - Metal3
      - 108
-     - 56
-     - 52%
+     - 50
+     - 46%
    * -
      -
      - Metal5
      - 108
-     - 83
-     - 77%
+     - 89
+     - 82%
    * -
      -
      - both
@@ -184,20 +187,20 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - P3's link, result, reset, configuration and scan, and its clock
      - Metal2
      - 91
-     - 45
-     - 49%
+     - 48
+     - 53%
    * -
      -
      - Metal4
      - 91
-     - 62
-     - 68%
+     - 60
+     - 66%
    * -
      -
      - TopMetal1
      - 12 of 19
-     - 2
-     - 17%
+     - 1
+     - 8%
    * -
      -
      - all
@@ -208,63 +211,76 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - P2's and P3's buses north, the west bus, the stations' feeds
      - Metal2
      - 301
-     - 52
-     - 17%
+     - 39
+     - 13%
    * -
      -
      - Metal4
      - 301
-     - 119
-     - 40%
+     - 150
+     - 50%
    * -
      -
      - TopMetal1
      - 53 of 64
-     - 7
-     - 13%
+     - 14
+     - 26%
    * -
      -
      - all
      - 655
-     - 178
-     - 27%
+     - 204
+     - 31%
 
 Ch carries the 139 routed west signals at every cut, 64% of its 216 tracks,
 against the 149 of 216 (69%) that we sized it for. The router put more of them
-on Metal5 than on Metal3, which takes Metal5 alone to 77%. The channel as a
+on Metal5 than on Metal3, which takes Metal5 alone to 82%. The channel as a
 whole stays under the 70% at which the plan would move a bus, and the global
-route shows no overflow in Ch, so we leave the bus where it is. Should a later
+route's one overflowing gcell edge lies in T's north-west corner, where the
+bus leaves Ch (see below), so we leave the bus where it is. Should a later
 netlist fill Ch further, the pins' order on the west edge can even out the
 two layers before anything else moves.
 
 Cv carries 109 of P3's signals (67 link, 17 result, 24 reset, configuration and
 scan, and the clock) against the 126 of the netlist estimate, because the 16
 open result bits and the two scan links between P3's own chains never leave
-P3's pins. The 24 include the configuration and ``test_mode`` nets that P3
-shares with P1 and P2.
+P3's pins. The 24 include 13 configuration and ``test_mode`` nets that P3
+shares with P2. Three of them also reach P1, and one of these
+(``cfg_chirps[7]``) reaches P0 as well.
 Cv is at 56% of its free tracks, against the 70% it was sized for. Its two
 supply straps take 7 of the 19 TopMetal1 tracks.
 
 Tf holds the P2 and P3 stations in a strip of rows, so most of the buses that
-pass through it end there. Its busiest cut, at y = 1186 um, crosses 178 nets,
-of which 125 reach no partition or port, such as the stations' feeds and the
-nets from the port strip. That is 27% of Tf's tracks.
+pass through it end there. Its busiest cut, at y = 934 um just north of T,
+crosses 204 nets, of which 183 reach no partition or port, such as the
+stations' feeds, the bus slave's own nets and the nets from the port strip.
+That is 31% of Tf's tracks.
 
 Global route
 ------------
 
-Both global routes of run 005, before and after the repairs on the global
-routes, end with no gcell edge over its adjusted capacity, and the detailed
-route finishes with no violation. The router names T's north-west corner,
-x 2347 to 2376 and y 864 to 893 um, as its tightest area, at 113% of what
-detailed routing can fill. That is where the west bus turns south past P1's
-pins.
+Both global routes, before and after the repairs on the global routes, end
+with one gcell edge one track over its adjusted capacity on Metal2, and the
+router notes that the edge still has free tracks, since Metal2 keeps back a
+quarter of its tracks for pin access. The congestion report keeps the second
+route's edge. It lies at T's north-west corner on the edge with Tf and Ch, at
+x 2325.6 to 2332.8 um and y 885.6 to 892.8 um, with 17 wires on 16 tracks.
+Seven of its nets cross Ch from the port strip and five carry the bus slave's
+address registers. The others are ``axi_clk`` and the shared ``test_mode`` and
+``cfg_chirps[7]`` nets. The detailed route
+finishes with no violation.
 
-The corner took three changes to clear, all in the flow scripts. The rails
-meet the TopMetal1 straps through four cuts a row instead of a stack the
-strap's width, there are no TopMetal1 straps along P1's pins and over Tf's
-bus part, and Metal2 keeps back a quarter of its tracks for pin access
-instead of 30%. Before them the same route ended 1 to 16 tracks over.
+The router names x 2376 to 2405 and y 878 to 907 um as its tightest area, at
+116% of what detailed routing can fill after the first global route and 114%
+after the second. The area spans T's north edge into Tf among the bus slave's
+registers, where most of the nets from the port strip end.
+
+The corner took three changes to clear on the earlier layout, all in the flow
+scripts. The rails meet the TopMetal1 straps through four cuts a row instead
+of a stack the strap's width, there are no TopMetal1 straps along P1's pins
+and over Tf's bus part, and Metal2 keeps back a quarter of its tracks for pin
+access instead of 30%. Before them the route ended 1 to 16 tracks over, and
+after them with none. On this layout one track remains.
 
 Feedthroughs
 ------------
@@ -286,8 +302,8 @@ The script takes any routed DEF of the top, the partition's LEF for its size,
 and optionally the congestion report, which the router writes only when some
 gcell overflows. It works out the regions from the die outline and the
 partitions' places, and exits non-zero on a DEF that it can't read or that
-has no routed nets. For run 005 it ran without the report, since there was
-none.
+has no routed nets. For the figures above it ran with the report, which
+places the overflowing gcell edge and sorts its nets by bus.
 
 Open points
 -----------
@@ -297,5 +313,6 @@ Open points
   to about 65%.
 * The zone stream's output register sits in T rather than in Tf.
 * The nets from the port strip to T cross Ch with no repeater. Sign-off's
-  slew and capacitance checks pass on run 005 with their drivers sized, but a
-  longer partition would need repeater rows along Ch.
+  slew and capacitance checks passed on run 005 with their drivers sized, and
+  their result on this layout is still to be read. A longer partition would
+  need repeater rows along Ch.
