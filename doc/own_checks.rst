@@ -114,50 +114,47 @@ sets ``set_max_transition -clock_path``.
 Last runs
 ---------
 
-No level has been through a complete sign-off run with extraction yet, so the
-timing checks have only had dry runs on a routed trial of the top that was
-placed on an earlier abstract of the partition. Its parasitics were
-extracted by OpenROAD with the platform's rules, one nominal set for both
-corners. The partition came first from the flow's own ``4_route.def``,
-extracted the same way (run A), and then from its sign-off run, with that
-run's netlist and its slow and fast SPEF files (run B).
+The flat runs below read the sign-off runs' own netlists and SPEF files of
+both levels: the partition's from its passing whole run, and the top's from
+its whole run of record 009. Run C used the top as first routed on the
+partition's views. Those views had been written without the extracted wires,
+so their clock tree path was about 0.6 ns short of the partition's insertion,
+and the top's tree clocked its own registers too early. Run D used the top
+built again on views that carry the wires (record 009).
 
 === ===== ====== ============== ================= ============= =================
 Run Mode  Corner Setup WNS (ns) Setup failing     Hold WNS (ns) Hold failing
                                 (at ports)                      (at ports)
 === ===== ====== ============== ================= ============= =================
-A   func  slow   -1.433         22,080 (22,080)   -0.648        172 (32)
-A   func  fast   1.045          0                 -0.407        221 (35)
-A   shift slow   16.793         0                 -0.648        172 (32)
-A   shift fast   18.507         0                 -0.407        218 (35)
-B   func  slow   -1.038         16,168 (16,168)   -0.854        198 (35)
-B   func  fast   1.241          0                 -0.432        250 (35)
-B   shift slow   16.669         0                 -0.854        195 (35)
-B   shift fast   18.517         0                 -0.432        247 (35)
+C   func  slow   -0.160         5 (5)             0.175         0
+C   func  fast   1.879          0                 -0.019        7 (0)
+C   shift slow   16.718         0                 0.175         0
+C   shift fast   18.730         0                 -0.019        7 (0)
+D   func  slow   0.258          0                 0.186         0
+D   func  fast   2.027          0                 0.040         0
+D   shift slow   16.966         0                 0.186         0
+D   shift fast   18.837         0                 0.040         0
 === ===== ====== ============== ================= ============= =================
 
-The clock report of run B explains most of it. At the slow corner the top's
-port registers see ``clk`` at 1.41 to 1.49 ns and the partitions' clock pins
-at 1.36 to 1.45 ns, but the partitions add 1.62 to 1.84 ns inside, so their
-registers are clocked at 2.97 to 3.29 ns. At the fast corner the same gap is
-about 0.75 ns (top registers 0.63 to 0.68 ns, partition registers 1.31 to
-1.56 ns). Run A gave the same picture within 0.2 ns. Every setup failure
-lies on a path to or from a top port, and the worst are ``scan_en`` paths
-into the partitions. A port's budget counts from the mean arrival over all registers,
-which moves about 1.5 ns later once the partitions' registers are in it. The same shift fails hold at the output ports. The worst hold
-failures inside the block are the link stations into the partitions' input
-registers (-0.40 ns at fast in run B), which is the gap between the levels
-itself. The top's tree has to allow for the partition's own insertion as its
-final views give it.
+In run C the setup misses were ``scan_en`` paths into the partitions' clock
+gates, timed against a mean arrival that the partitions' later registers
+pulled 0.5 ns later, and the hold misses were link stations into
+``u_partition_2``'s input registers, clocked 0.37 ns apart. The clock report
+shows what the new views changed (late rising edge of ``clk``, mean arrival
+in ns).
 
-Two nets of the top stay partly annotated in every run: the tie nets of the
-scan lockup latches, ``scan_lockup_tie_2`` and ``scan_lockup_tie_4``. The
-scan stitching gives the tie cell and its net the same name, and the SPEF
-reader then takes the net's inner nodes for pins of the cell. Naming the net
-apart from the cell will clear it.
+========================== ============= ============= ============= =============
+Registers                  C slow        C fast        D slow        D fast
+========================== ============= ============= ============= =============
+Top port registers (clk)   1.677         0.695         2.205         0.912
+Top registers (axi_clk)    1.915         0.731         2.205         0.870
+Partition registers        2.201         0.978         2.191         0.976
+========================== ============= ============= ============= =============
 
-The TopMetal2 check has run on a layout that KLayout read from the trial
-top's routed DEF, since no GDS of the top exists yet. Its grid has 167
-TopMetal2 shapes, all wider than 5 um, and no place under 5 um. The IR check
-has run on its test reports only, because neither level's sign-off report
-has a measured ``ir`` check yet.
+Inside each partition the insertion is 1.75 ns at the slow corner and
+0.78 ns at the fast one, with 0.17 ns and 0.14 ns of skew. Every net of both
+levels was annotated in every run. Run D is the one of record, and it passes
+in both modes at both corners.
+
+``make check-tm2-spacing`` on the assembled top GDS of record 009 found 136
+TopMetal2 shapes, all wider than 5 um, and no place under 5 um beside them.
