@@ -43,7 +43,10 @@ First review
        P2 and P3 and the zone stream register. Cv carries only the buses of
        P3 (55%) and Ch the west-edge bus (61%).
      - Bus plan with track counts per channel, and a global route of the top
-       with no overflow in Tf, Ch and Cv.
+       with no overflow in Tf, Ch and Cv. Run 009 has the track counts (Ch
+       64%, Cv 56%, Tf 31% at the worst cut), but both global routes leave
+       one Metal2 edge one track over at T's north-west corner, where Tf
+       and Ch meet. Detailed routing clears it with no violation.
      - open
    * - 3
      - A fixed step on a 12-bit basis stops the tracker in weak cells. A cell
@@ -124,8 +127,10 @@ First review
        about the x axis). Presence map along T's south edge, zone table above
        it, both with pins facing north.
      - Top floorplan picture and a placement run without SRAM pin-access
-       faults or overflow.
-     - open
+       faults or overflow. Run 009: picture in the record, no pin-access
+       fault at either SRAM, no overflow near them, and no router
+       violation.
+     - closed
    * - 11
      - 147 pins at the 50 um mouth of Ch exceed the pin placer's default
        spacing.
@@ -225,5 +230,7 @@ Second review
        of both levels, with lower and wider partitions considered, so that
        the bottom arm loses height rather than T losing width.
      - First synthesis of both levels and the floorplan check's utilization
-       figure for the top.
+       figure for the top. Both exist, and the top reaches 34.1% (32.5% at
+       global placement). The miss stays listed, because no L narrower than
+       the presence map reaches 62% with 6,464 top cells.
      - open
