@@ -89,7 +89,7 @@ signoff-top: signoff-partition
 	$(SIGNOFF) run signoff/presence_engine.toml -j 8
 
 signoff: signoff-top
-	$(MAKE) own-checks scan xcheck equivalence
+	$(MAKE) own-checks outline-figures scan xcheck equivalence
 
 # Hand-off views, copied from the layouts and the sign-off run
 VIEWS := build/views
