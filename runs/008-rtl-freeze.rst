@@ -5,11 +5,11 @@ This record freezes the RTL of both levels and the outlines measured on the
 layouts built from it. The RTL is ``rtl/`` as of commit e38828c, the last
 commit that touched it, with the partition at one lane (``LANES = 1``). The
 layouts are the ones in ``build/clutter_partition`` and
-``build/presence_engine``, whose stamped inputs match the files of commit
-387d760. The partition's routed DEF is the one that passed its whole sign-off
-run in record 006, and that run's RTL, bench and constraints are the frozen
-ones. The top's layout is the flow's own, routed on the partition's
-abstract.
+``build/presence_engine``. The partition's stamped inputs match the files of
+commit 387d760, and its routed DEF is the one that passed its whole sign-off
+run in record 006, whose RTL, bench and constraints are the frozen ones. The
+top's layout is the one of record 009, built at commit a0240c1 on the
+partition's views written with their extracted wires.
 
 ::
 
@@ -27,22 +27,22 @@ in um2.
 ================================ ======================= ===============================
 Figure                           ``clutter_partition``   ``presence_engine``
 ================================ ======================= ===============================
-Synthesized cells                47,491                  6,464
-Synthesized cell area            701,239                 152,693
-Same with scan flip-flops        789,854                 186,235
+Synthesized cells                47,491                  6,455
+Synthesized cell area            701,239                 152,661
+Same with scan flip-flops        789,854                 186,203
 Routed cells, fill left out      54,530                  9,037
-Routed cell area                 859,744                 210,830
+Routed cell area                 859,744                 211,739
 SRAMs                            5, 465,903              2, 121,308
 Placeable area                   2,049,822 (core)        944,972 (L less partitions)
-Area at 62%, synthesized         2,025,413               496,037
-Area at 62%, routed              2,138,140               535,705
-Outline at 62%, synthesized      2,299.68 x 892.08 um    T 301.71 um wide
-Outline at 62%, routed           2,427.36 x 892.08 um    T 346.18 um wide
+Area at 62%, synthesized         2,025,413               495,985
+Area at 62%, routed              2,138,140               537,171
+Outline at 62%, synthesized      2,299.68 x 892.08 um    T 301.66 um wide
+Outline at 62%, routed           2,427.36 x 892.08 um    T 347.83 um wide
 Chosen outline                   2,327.04 x 892.08 um    L with T 804.96 um wide
 Die area                         2,075,906               9,248,596
 Bounding box                     2,075,906               14,857,323
 Utilization, synthesized         61.3%                   32.5%
-Utilization, routed              64.7%                   35.1%
+Utilization, routed              64.7%                   35.2%
 ================================ ======================= ===============================
 
 The script prints the routed cells by kind as well. In the partition the
@@ -53,9 +53,9 @@ same 859,744 um2 that its sign-off run recorded.
 
 The partition meets the plan's 62% at global placement (62.7% in the flow's
 log), and its core lies between what 62% needs with the synthesized and with
-the routed cells. The top does not. Its logic is 6,464 cells, a third of the
+the routed cells. The top does not. Its logic is 6,455 cells, a third of the
 20,000 planned, while T can be no narrower than the presence map with its
-halo and no lower than a partition. At 62% T would be 302 to 346 um wide,
+halo and no lower than a partition. At 62% T would be 302 to 348 um wide,
 less than half the 784.48 um SRAM it holds, so no L reaches 62%. The miss
 stays listed in ``signoff/pending`` with its cause, and the chosen L is the
 outline that is frozen.
@@ -72,7 +72,9 @@ checks it runs on each level.
 Not run or not checked
 ----------------------
 
-The top's whole sign-off run had not finished, so its figures here are the
-flow's. The coverage check was not run for this record. The outline figures
+The top's figures here are the flow's, measured before its whole sign-off
+run. Coverage ran with CI's function checks in a clean clone at commit
+b89a4ec and passed at both levels, 98.6% of lines and 93.7% of branches in
+the partition and 98.9% and 96.7% at the top. The outline figures
 rest on one build of each level, and the script checks that the synthesis
 report and netlist agree, but not that the routed DEF came from that netlist.
