@@ -154,11 +154,13 @@ foreach item [lsort -integer -decreasing -index 1 $ranked] {
 }
 
 # Segments
-# Chain k runs from scan_in[k] through its segment of top flops into
-# partition k/2, through that partition's chains 2(k mod 2) and 2(k mod 2)+1,
-# and out at scan_out[k]. A partition's flops split by height between its two
-# chains, the lower half to the chain whose pin lies lower. Within a segment
-# the axi_clk flops come first, then a lockup latch, then the clk flops.
+# Chain k enters partition k/2 at scan_in[k], as the RTL connects it, runs
+# through that partition's chains 2(k mod 2) and 2(k mod 2)+1, and then
+# through its segment of top flops to scan_out[k]. The partition's scan pins
+# thus keep the drivers they have in the RTL. A partition's flops split by
+# height between its two chains, the lower half to the chain whose pin lies
+# lower. Within a segment the clk flops come first, then a lockup latch, then
+# the axi_clk flops.
 set tie_high [$db findMaster [lindex $tie_high_cell 0]]
 set lockup [$db findMaster sg13g2_dllrq_1]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -168,7 +170,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set half [expr {[llength $group] / 2}]
   set lower [expr {[lindex $entries $chain 1] <= [lindex $entries $sibling 1]}]
   set segment [expr {$lower ? [lrange $group 0 [expr {$half - 1}]] : [lrange $group $half end]}]
-  set entry_y [lindex $entries $chain 1]
+
+  set partition [$block findInst u_partition_$p]
+  set first_chain [expr {2 * ($chain % 2)}]
+  set second_chain [expr {$first_chain + 1}]
+  set first_in [$partition findITerm "scan_in\[$first_chain\]"]
+  set first_out [$partition findITerm "scan_out\[$first_chain\]"]
+  set second_in [$partition findITerm "scan_in\[$second_chain\]"]
+  set second_out [$partition findITerm "scan_out\[$second_chain\]"]
+  set exit_y [lindex [center [$second_out getBBox]] 1]
 
   set axi_flops {}
   set clk_flops {}
@@ -179,17 +189,58 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       default {error "[[lindex $flop 0] getName] is on [lindex $flop 3], not on clk or axi_clk"}
     }
   }
-  set axi_order [safe_end [serpentine $axi_flops $entry_y $strip_height]]
-  set clk_order [safe_end [serpentine $clk_flops $entry_y $strip_height]]
+  set clk_order [safe_end [lreverse [serpentine $clk_flops $exit_y $strip_height]]]
+  set axi_order [safe_end [lreverse [serpentine $axi_flops $exit_y $strip_height]]]
 
+  # Into the partition's two chains
   set input_port [$block findBTerm "scan_in\[$chain\]"]
   set net [$input_port getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in\[$chain\]"]
     $input_port connect $net
   }
-  foreach iterm [$net getITerms] {
+  foreach iterm [list {*}[$net getITerms] $first_in $first_out $second_in $second_out] {
     detach $iterm
+  }
+  $first_in connect $net
+  set link [odb::dbNet_create $block "scan_link_$chain"]
+  $first_out connect $link
+  $second_in connect $link
+  set net [odb::dbNet_create $block "scan_return_$chain"]
+  $second_out connect $net
+
+  foreach inst $clk_order {
+    [$inst findITerm SCD] connect $net
+    set net [output_net $block $inst]
+  }
+
+  # Lockup latch
+  # The latch holds the last clk bit, from a top flop or from the partition,
+  # through the high phase of clk, so skew between the two trees cannot lose
+  # it.
+  set latches 0
+  if {[llength $axi_order]} {
+    if {[llength $clk_order]} {
+      set clock_net [[[lindex $clk_order end] findITerm CLK] getNet]
+      set anchor [[lindex $clk_order end] getBBox]
+    } else {
+      set clock_net [[$partition findITerm clk] getNet]
+      set anchor [[lindex $axi_order 0] getBBox]
+    }
+    set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
+    set high [odb::dbInst_create $block $tie_high "scan_lockup_tie_$chain"]
+    set high_net [odb::dbNet_create $block "scan_lockup_reset_$chain"]
+    [$high findITerm [lindex $tie_high_cell 1]] connect $high_net
+    [$latch findITerm RESET_B] connect $high_net
+    [$latch findITerm GATE_N] connect $clock_net
+    [$latch findITerm D] connect $net
+    set net [odb::dbNet_create $block "scan_lockup_q_$chain"]
+    [$latch findITerm Q] connect $net
+    foreach inst [list $latch $high] {
+      $inst setLocation [$anchor xMin] [$anchor yMin]
+      $inst setPlacementStatus PLACED
+    }
+    set latches 1
   }
 
   foreach inst $axi_order {
@@ -197,59 +248,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [output_net $block $inst]
   }
 
-  # Lockup latch
-  # The latch holds the last axi_clk flop's bit through the high phase of
-  # that flop's own clock, so skew between the two trees cannot lose it.
-  set latches 0
-  if {[llength $axi_order] && [llength $clk_order]} {
-    set last [lindex $axi_order end]
-    set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
-    set high [odb::dbInst_create $block $tie_high "scan_lockup_tie_$chain"]
-    set high_net [odb::dbNet_create $block "scan_lockup_reset_$chain"]
-    [$high findITerm [lindex $tie_high_cell 1]] connect $high_net
-    [$latch findITerm RESET_B] connect $high_net
-    [$latch findITerm GATE_N] connect [[$last findITerm CLK] getNet]
-    [$latch findITerm D] connect $net
-    set net [odb::dbNet_create $block "scan_lockup_q_$chain"]
-    [$latch findITerm Q] connect $net
-    foreach inst [list $latch $high] {
-      $inst setLocation [[$last getBBox] xMin] [[$last getBBox] yMin]
-      $inst setPlacementStatus PLACED
-    }
-    set latches 1
-  }
-
-  foreach inst $clk_order {
-    [$inst findITerm SCD] connect $net
-    set net [output_net $block $inst]
-  }
-
-  # Through the partition's two chains
-  set partition [$block findInst u_partition_$p]
-  set first_chain [expr {2 * ($chain % 2)}]
-  set second_chain [expr {$first_chain + 1}]
-  set first_in [$partition findITerm "scan_in\[$first_chain\]"]
-  set first_out [$partition findITerm "scan_out\[$first_chain\]"]
-  set second_in [$partition findITerm "scan_in\[$second_chain\]"]
-  set second_out [$partition findITerm "scan_out\[$second_chain\]"]
-  foreach iterm [list $first_in $first_out $second_in $second_out] {
-    detach $iterm
-  }
-  $first_in connect $net
-  set link [odb::dbNet_create $block "scan_link_$chain"]
-  $first_out connect $link
-  $second_in connect $link
-
+  # Out at the port
   set output_port [$block findBTerm "scan_out\[$chain\]"]
   set out_net [$output_port getNet]
-  if {$out_net eq "NULL"} {
-    set out_net [odb::dbNet_create $block "scan_out\[$chain\]"]
-    $output_port connect $out_net
+  if {$out_net ne "NULL"} {
+    foreach iterm [$out_net getITerms] {
+      detach $iterm
+    }
+    $output_port disconnect
+    if {[llength [$out_net getITerms]] == 0 && [llength [$out_net getBTerms]] == 0} {
+      odb::dbNet_destroy $out_net
+    }
   }
-  foreach iterm [$out_net getITerms] {
-    detach $iterm
-  }
-  $second_out connect $out_net
+  $output_port connect $net
 
-  puts "scan chain $chain: [llength $axi_order] axi_clk and [llength $clk_order] clk flops, $latches lockup latch, then u_partition_$p chains $first_chain and $second_chain"
+  puts "scan chain $chain: u_partition_$p chains $first_chain and $second_chain, then [llength $clk_order] clk flops, $latches lockup latch and [llength $axi_order] axi_clk flops"
 }
