@@ -64,7 +64,9 @@ level_inc = $(if $(call design_json,$(1)),$(call design_key,$(1),$(call design_j
 
 block_views = $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).lef $(foreach c,slow fast typ,$(FLOW_BUILD)/$(b)/$(b)_$(c).lib))
 
-flow_common = $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc))
+# Helper scripts of a level, such as the top's scan stitching, count for every stage.
+level_helpers = $(filter-out $(foreach s,config floorplan pdn place cts route finish,flow/$(1)/$(s).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
+flow_common = $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
 
 define level_rules
 
