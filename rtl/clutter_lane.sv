@@ -371,8 +371,19 @@ module clutter_lane
     end
   end
 
+  // The partition registers its reset port without a reset of its own, so
+  // the lane can start out of reset with random state. The checks wait for
+  // the first reset.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(update_start & busy_q[step_cell]))
         else $error("cell %0d sampled before its basis was written", step_cell);
       assert (!(preload & busy_q[preload_cell]))
