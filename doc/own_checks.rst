@@ -116,11 +116,12 @@ Last runs
 
 The flat runs below read the sign-off runs' own netlists and SPEF files of
 both levels: the partition's from its passing whole run, and the top's from
-its whole run of record 009. Run C used the top as first routed on the
+its sign-off runs of record 009. Run C used the top as first routed on the
 partition's views. Those views had been written without the extracted wires,
 so their clock tree path was about 0.6 ns short of the partition's insertion,
 and the top's tree clocked its own registers too early. Run D used the top
-built again on views that carry the wires (record 009).
+built again on views that carry the wires, with its scan chains stitched
+after the partitions (record 009).
 
 === ===== ====== ============== ================= ============= =================
 Run Mode  Corner Setup WNS (ns) Setup failing     Hold WNS (ns) Hold failing
@@ -130,10 +131,10 @@ C   func  slow   -0.160         5 (5)             0.175         0
 C   func  fast   1.879          0                 -0.019        7 (0)
 C   shift slow   16.718         0                 0.175         0
 C   shift fast   18.730         0                 -0.019        7 (0)
-D   func  slow   0.258          0                 0.186         0
-D   func  fast   2.027          0                 0.040         0
-D   shift slow   16.966         0                 0.186         0
-D   shift fast   18.837         0                 0.040         0
+D   func  slow   0.251          0                 0.186         0
+D   func  fast   1.975          0                 0.040         0
+D   shift slow   17.609         0                 0.186         0
+D   shift fast   18.971         0                 0.040         0
 === ===== ====== ============== ================= ============= =================
 
 In run C the setup misses were ``scan_en`` paths into the partitions' clock
@@ -146,13 +147,16 @@ in ns).
 ========================== ============= ============= ============= =============
 Registers                  C slow        C fast        D slow        D fast
 ========================== ============= ============= ============= =============
-Top port registers (clk)   1.677         0.695         2.205         0.912
-Top registers (axi_clk)    1.915         0.731         2.205         0.870
-Partition registers        2.201         0.978         2.191         0.976
+Top port registers (clk)   1.677         0.695         2.559         1.018
+Top registers (axi_clk)    1.915         0.731         2.393         0.955
+Partition registers        2.201         0.978         2.478         1.056
 ========================== ============= ============= ============= =============
 
-Inside each partition the insertion is 1.75 ns at the slow corner and
-0.78 ns at the fast one, with 0.17 ns and 0.14 ns of skew. Every net of both
+Inside each partition the insertion is 1.76 ns at the slow corner and
+0.78 ns at the fast one, with 0.17 ns and 0.14 ns of skew. The top's port
+registers now sit 0.08 ns after the partitions' mean at the slow corner and
+0.04 ns before it at the fast one, against 0.52 ns and 0.28 ns before them
+in run C. Every net of both
 levels was annotated in every run. Run D is the one of record, and it passes
 in both modes at both corners.
 
