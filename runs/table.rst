@@ -17,6 +17,6 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "005", "presence_engine", "routed and filled on the partition's views, flow figures", "+0.461", "0", "+0.081", "1 track", "0", "own area 0.94", "005-signoff-partition-and-routed-top"
    "006", "clutter_partition", "metal fill and GDS, first whole sign-off run, SIGNOFF FAIL (structure, record); SRAM pairs set apart for the second", "+0.408", "0", "+0.089", "", "0", "2.05", "006-clutter_partition-signoff"
    "008", "clutter_partition", "RTL freeze, outline measured (64.7% routed)", "", "", "", "", "", "2.05", "008-rtl-freeze"
-   "008", "presence_engine", "RTL freeze, outline measured (35.2% routed)", "", "", "", "", "", "own area 0.94", "008-rtl-freeze"
+   "008", "presence_engine", "RTL freeze, outline measured (35.1% routed)", "", "", "", "", "", "own area 0.94", "008-rtl-freeze"
    "009", "clutter_partition", "whole sign-off run on the lane's changed assertions, SIGNOFF PASS", "+0.312", "0", "+0.065", "", "0", "2.05", "009-presence_engine-signoff"
    "009", "presence_engine", "views with wires, scan after the partitions, every check run in groups; flat timing passes", "+0.269", "0", "+0.072", "1 track", "0", "own area 0.94", "009-presence_engine-signoff"
