@@ -54,6 +54,18 @@ set lower [[$block findInst u_partition_1] getBBox]
 set upper [[$block findInst u_partition_2] getBBox]
 odb::dbBox_create $strip 0 [$lower yMax] [expr {round($port_strip_length * $dbu)}] [$upper yMin]
 
+# Mouth of Ch
+# The west bus leaves Ch at T's north-west corner and turns south into T
+# beside P1's corner, whose gcells P1 half covers. With the bus slave's
+# registers placed hard against that corner, both global routes ended one
+# Metal2 track over on its gcell edge. No cell stands within 20 um east of
+# P1's edge, from 20 um below its corner to Ch's north edge, so the turn has
+# the corner's tracks to itself.
+set corner [[$block findInst u_partition_1] getBBox]
+set above [[$block findInst u_partition_2] getBBox]
+odb::dbBlockage_create $block [$corner xMax] [expr {[$corner yMax] - round(20 * $dbu)}] \
+  [expr {[$corner xMax] + round(20 * $dbu)}] [$above yMin]
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
