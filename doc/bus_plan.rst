@@ -9,7 +9,7 @@ east edges, which the mirroring turns to face T (P0 and P1), Tf (P2) or Cv
 (P3). No bus crosses a partition, so the plan has no feedthroughs.
 
 The figures below are measured on the top routed and filled in
-``build/presence_engine`` at commit ``a0240c1``, on the routed partition of
+``build/presence_engine`` at commit ``d894d36``, on the routed partition of
 2,327.04 x 892.08 um with timing views written from its extracted wires. They
 come from its routed DEF, counted by
 ``scripts/bus_wiring.py`` as shown at the end. The first estimates, from the
@@ -79,18 +79,18 @@ them: P0's and P1's in T, P2's and P3's in Tf.
 =================== ========= ========================================
 Unit                Registers Placed
 =================== ========= ========================================
-cube input          65        T, x 2494 to 2868, y 801 to 881
-link station, P0    84        T, x 2611 to 2939, y 529 to 752
-link station, P1    84        T, x 2337 to 2389, y 533 to 741
-link station, P2    84        Tf, x 2337 to 2415, y 930 to 1213
-link station, P3    84        Tf, x 2338 to 2421, y 1108 to 1304
-reset pipeline      8         2 in T and 6 in Tf, y 843 to 1115
-bus slave           154       114 in T and 40 in Tf, y 726 to 975
-zone stream         72        T, x 2382 to 2619, y 431 to 764
+cube input          65        T, x 2491 to 2870, y 794 to 881
+link station, P0    84        T, x 2817 to 2946, y 563 to 733
+link station, P1    84        T, x 2337 to 2385, y 544 to 741
+link station, P2    84        Tf, x 2337 to 2411, y 1051 to 1225
+link station, P3    84        Tf, x 2337 to 2425, y 1108 to 1304
+reset pipeline      8         2 in T and 6 in Tf, y 816 to 1119
+bus slave           154       108 in T and 46 in Tf, y 737 to 1074
+zone stream         72        T, x 2396 to 2640, y 427 to 745
 =================== ========= ========================================
 
 The plan put the zone stream's output register in Tf. The placer put it in T,
-up to 461 um south of Tf, and the path to the west pins runs on through the
+up to 465 um south of Tf, and the path to the west pins runs on through the
 port strip. That stretch is short next to the 2.3 mm through Ch, so we keep
 it as placed.
 
@@ -98,9 +98,10 @@ The west pins are a partition's width from T, so each has a buffer at its
 pin, in the strip of rows at the mouth of Ch that the Floorplan document
 describes. The 139 nets through Ch therefore run from those buffers to T and
 Tf, and ``bus_wiring.py`` counts them as other top nets. The strip is fenced,
-so nothing but buffers stands in Ch. These are the 138 port buffers and three
-more that timing repair put in the strip behind the buffers of ``axi_rst_n``
-(two) and ``s_axi_wvalid`` (one). ``axi_clk`` crosses Ch unbuffered, to a
+so nothing but buffers stands in Ch. Placement puts 138 port buffers there.
+Timing repair then rebuilds some of the write-data and address nets at their
+source end, so the routed strip holds 146 buffers, 101 of the port buffers and
+45 from the repairs, each driving one of the nets that cross Ch. ``axi_clk`` crosses Ch unbuffered, to a
 delay cell at T's north-west corner ahead of its tree.
 
 The configuration pins (17 of them) and ``test_mode`` hang on nets that two,
@@ -122,24 +123,24 @@ port buffers.
 ================================= ====== ====== ====== ====== =========
 Bus                               Metal2 Metal3 Metal4 Metal5 TopMetal1
 ================================= ====== ====== ====== ====== =========
-cube                              0.57   0.52   0.36   0.15   0
-link and credit, P0               0.64   7.95   0.93   7.49   0
-link and credit, P1               1.18   2.59   0.95   0.28   0
-link and credit, P2               1.06   2.98   0.83   0.24   0
-link and credit, P3               30.97  2.05   24.18  1.68   0
-result, P0                        0.15   2.71   0.49   3.09   0.02
-result, P1                        0.12   0.35   0.44   0.03   0
-result, P2                        0.01   1.06   1.36   0.24   0
-result, P3                        1.40   0.38   13.96  1.11   0
-AXI4-Lite, zone stream, zone_irq  0.52   3.09   0.53   5.35   0
-reset, configuration and scan, P0 0.39   1.72   4.19   14.02  0.69
-reset, configuration and scan, P1 1.44   1.40   8.38   5.07   0.70
-reset, configuration and scan, P2 2.81   0.71   13.34  4.76   0
-reset, configuration and scan, P3 4.54   0.39   16.56  1.78   0
+cube                              0.56   0.61   0.29   0      0
+link and credit, P0               0.53   6.94   1.11   8.21   0.00
+link and credit, P1               1.02   2.51   1.04   0.35   0
+link and credit, P2               0.83   2.36   0.82   0.84   0
+link and credit, P3               32.37  2.19   23.57  1.47   0
+result, P0                        0.03   2.87   0.15   1.12   0.01
+result, P1                        0.20   0.34   0.23   0.03   0
+result, P2                        0.05   0.79   0.68   0.60   0
+result, P3                        0.59   0.43   14.17  1.20   0
+AXI4-Lite, zone stream, zone_irq  0.53   2.45   0.83   4.49   0.03
+reset, configuration and scan, P0 1.45   2.58   3.46   13.33  0
+reset, configuration and scan, P1 2.37   1.55   5.41   3.79   0
+reset, configuration and scan, P2 4.90   1.58   11.09  3.25   0.00
+reset, configuration and scan, P3 7.20   0.99   14.75  1.76   0
 ================================= ====== ====== ====== ====== =========
 
 The buses follow the layers that the plan gives them. The cube bus leaves its
-Metal2 and Metal4 pins on all four layers, south to its register. P0's, P1's
+Metal2 and Metal4 pins on Metal2 to Metal4, south to its register. P0's, P1's
 and P2's links run east or west to their partitions mostly on Metal3 and
 Metal5, the partitions' pin layers. P3's buses climb Cv on Metal2 and Metal4
 and turn onto Metal3 and Metal5 only near the pins. The nets through Ch run
@@ -169,14 +170,14 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - AXI4-Lite, zone stream, ``zone_irq``
      - Metal3
      - 108
-     - 50
-     - 46%
+     - 57
+     - 53%
    * -
      -
      - Metal5
      - 108
-     - 89
-     - 82%
+     - 82
+     - 76%
    * -
      -
      - both
@@ -187,14 +188,14 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - P3's link, result, reset, configuration and scan, and its clock
      - Metal2
      - 91
-     - 48
-     - 53%
+     - 47
+     - 52%
    * -
      -
      - Metal4
      - 91
-     - 60
-     - 66%
+     - 61
+     - 67%
    * -
      -
      - TopMetal1
@@ -211,76 +212,73 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - P2's and P3's buses north, the west bus, the stations' feeds
      - Metal2
      - 301
-     - 39
-     - 13%
+     - 77
+     - 26%
    * -
      -
      - Metal4
      - 301
-     - 150
-     - 50%
+     - 126
+     - 42%
    * -
      -
      - TopMetal1
      - 53 of 64
-     - 14
-     - 26%
+     - 10
+     - 19%
    * -
      -
      - all
      - 655
-     - 204
-     - 31%
+     - 213
+     - 33%
 
 Ch carries the 139 routed west signals at every cut, 64% of its 216 tracks,
 against the 149 of 216 (69%) that we sized it for. The router put more of them
-on Metal5 than on Metal3, which takes Metal5 alone to 82%. The channel as a
+on Metal5 than on Metal3, which takes Metal5 alone to 76%. The channel as a
 whole stays under the 70% at which the plan would move a bus, and the global
-route's one overflowing gcell edge lies in T's north-west corner, where the
-bus leaves Ch (see below), so we leave the bus where it is. Should a later
+route has no overflow in it, so we leave the bus where it is. Should a later
 netlist fill Ch further, the pins' order on the west edge can even out the
 two layers before anything else moves.
 
 Cv carries 109 of P3's signals (67 link, 17 result, 24 reset, configuration and
 scan, and the clock) against the 126 of the netlist estimate, because the 16
 open result bits and the two scan links between P3's own chains never leave
-P3's pins. The 24 include 13 configuration and ``test_mode`` nets that P3
-shares with P2. Three of them also reach P1, and one of these
-(``cfg_chirps[7]``) reaches P0 as well.
+P3's pins. Of the 24, 13 configuration and ``test_mode`` nets are shared with P2,
+two of these also reach P1, and one reaches P0.
 Cv is at 56% of its free tracks, against the 70% it was sized for. Its two
 supply straps take 7 of the 19 TopMetal1 tracks.
 
 Tf holds the P2 and P3 stations in a strip of rows, so most of the buses that
-pass through it end there. Its busiest cut, at y = 934 um just north of T,
-crosses 204 nets, of which 183 reach no partition or port, such as the
+pass through it end there. Its busiest cut, at y = 976 um, 84 um north of T,
+crosses 213 nets, of which 191 reach no partition or port, such as the
 stations' feeds, the bus slave's own nets and the nets from the port strip.
-That is 31% of Tf's tracks.
+That is 33% of Tf's tracks.
 
 Global route
 ------------
 
-Both global routes, before and after the repairs on the global routes, end
-with one gcell edge one track over its adjusted capacity on Metal2, and the
-router notes that the edge still has free tracks, since Metal2 keeps back a
-quarter of its tracks for pin access. The congestion report keeps the second
-route's edge. It lies at T's north-west corner on the edge with Tf and Ch, at
-x 2325.6 to 2332.8 um and y 885.6 to 892.8 um, with 17 wires on 16 tracks.
-Seven of its nets cross Ch from the port strip and five carry the bus slave's
-address registers. The others are ``axi_clk`` and the shared ``test_mode`` and
-``cfg_chirps[7]`` nets. The detailed route
-finishes with no violation.
+Both global routes, before and after the repairs, end with no overflow on
+any layer, so the router writes no congestion report. The detailed route
+finishes with no violation. The router names x 0 to 28.8 um and y 907 to
+936 um as its tightest area, at 110% of what detailed routing can fill after
+the first global route and 107% after the second, with no part of the die
+above 100%. That area is the west end of Ch, where the west pins meet their
+buffers in the port strip. Run record 010 has the congestion map.
 
-The router names x 2376 to 2405 and y 878 to 907 um as its tightest area, at
-116% of what detailed routing can fill after the first global route and 114%
-after the second. The area spans T's north edge into Tf among the bus slave's
-registers, where most of the nets from the port strip end.
+Until commit ``d894d36`` both global routes left one Metal2 gcell edge one
+track over at T's north-west corner (x 2325.6 to 2332.8 um, y 885.6 to
+892.8 um, 17 wires on 16 tracks). The bus slave's address registers were
+placed hard against P1's corner, whose gcells P1 half covers, and the west
+bus turned south into T right there. The placement now keeps cells out of
+a strip 20 um wide along P1's east edge, from 20 um below its corner up to
+P2, and the turn spreads over the next gcells.
 
-The corner took three changes to clear on the earlier layout, all in the flow
-scripts. The rails meet the TopMetal1 straps through four cuts a row instead
-of a stack the strap's width, there are no TopMetal1 straps along P1's pins
-and over Tf's bus part, and Metal2 keeps back a quarter of its tracks for pin
-access instead of 30%. Before them the route ended 1 to 16 tracks over, and
-after them with none. On this layout one track remains.
+The corner had taken three earlier changes, all in the flow scripts. The
+rails meet the TopMetal1 straps through four cuts a row instead of a stack
+the strap's width, there are no TopMetal1 straps along P1's pins and over
+Tf's bus part, and Metal2 keeps back a quarter of its tracks for pin access
+instead of 30%. Before them the route ended 1 to 16 tracks over.
 
 Feedthroughs
 ------------
@@ -295,15 +293,14 @@ Reproducing the figures
 ::
 
     python3 scripts/bus_wiring.py build/presence_engine/5_final.def \
-        build/clutter_partition/clutter_partition.lef \
-        build/presence_engine/reports/4_route_congestion.rpt
+        build/clutter_partition/clutter_partition.lef
 
 The script takes any routed DEF of the top, the partition's LEF for its size,
 and optionally the congestion report, which the router writes only when some
 gcell overflows. It works out the regions from the die outline and the
 partitions' places, and exits non-zero on a DEF that it can't read or that
-has no routed nets. For the figures above it ran with the report, which
-places the overflowing gcell edge and sorts its nets by bus.
+has no routed nets. Given the report, it places each overflowing gcell edge
+and sorts its nets by bus. The figures above needed none.
 
 Open points
 -----------

@@ -175,7 +175,11 @@ pins, which comes to 419.58 um in whole rows.
 
 Rows stop one row short of every die edge, so that no rail hangs over the
 outline, and ``cut_rows`` keeps them 10.08 um off the partitions and both
-SRAMs. Cv gets no rows at all, and Ch only a strip at its mouth.
+SRAMs. Cv gets no rows at all, and Ch only a strip at its mouth. Placement keeps
+cells out of the 20 um along P1's east edge, from 20 um below P1's corner up
+to P2, where the west bus leaves Ch and turns south into T. With the bus
+slave's registers against that corner, the global route ran one Metal2 track
+over there.
 
 Port strip
 ~~~~~~~~~~
@@ -351,7 +355,7 @@ These are the outlines frozen with the RTL. ``scripts/outline_figures.py``
 (``make outline-figures``) measured them on the routed layouts in
 ``build/clutter_partition`` and ``build/presence_engine``. The partition's
 stamped inputs (RTL, constraints and flow scripts) are those of commit
-387d760, and the top's those of commit a3db977, whose partition views carry
+387d760, and the top's those of commit d894d36, whose partition views carry
 the extracted wires. The RTL itself last changed in commit e38828c.
 
 Utilization is counted as the floorplan check counts it. Cells are every
@@ -370,19 +374,19 @@ Figure                           ``clutter_partition``   ``presence_engine``
 Synthesized cells                47,491                  6,455
 Synthesized cell area            701,239                 152,661
 Same with scan flip-flops        789,854                 186,203
-Routed cells, fill left out      54,530                  8,919
-Routed cell area                 859,744                 210,078
+Routed cells, fill left out      54,530                  9,116
+Routed cell area                 859,744                 212,820
 SRAMs                            5, 465,903              2, 121,308
 Placeable area                   2,049,822 (core)        944,972 (L less partitions)
 Area at 62%, synthesized         2,025,413               495,985
-Area at 62%, routed              2,138,140               534,494
+Area at 62%, routed              2,138,140               538,916
 Outline at 62%, synthesized      2,299.68 x 892.08 um    T 301.66 um wide
-Outline at 62%, routed           2,427.36 x 892.08 um    T 344.82 um wide
+Outline at 62%, routed           2,427.36 x 892.08 um    T 349.78 um wide
 Chosen outline                   2,327.04 x 892.08 um    L with T 804.96 um wide
 Die area                         2,075,906               9,248,596
 Bounding box                     2,075,906               14,857,323
 Utilization, synthesized         61.3%                   32.5%
-Utilization, routed              64.7%                   35.1%
+Utilization, routed              64.7%                   35.4%
 ================================ ======================= ===============================
 
 The synthesized cell area is the synthesis report's. Summed over the same
@@ -393,12 +397,12 @@ split as follows (count, area):
 ================== ================= =================
 Routed cells       Partition         Top
 ================== ================= =================
-From synthesis     44,450, 765,584   6,076, 183,376
-Clock tree         1,050, 19,652     500, 7,020
-Repair buffers     7,255, 58,825     2,138, 18,131
-Other added cells  1,775, 15,684     204, 1,546
+From synthesis     44,450, 765,584   6,084, 183,519
+Clock tree         1,050, 19,652     588, 8,116
+Repair buffers     7,255, 58,825     2,247, 19,699
+Other added cells  1,775, 15,684     196, 1,481
 Antenna diodes     0                 1, 5
-Fill, not counted  65,365, 660,763   32,035, 404,168
+Fill, not counted  65,365, 660,763   31,964, 400,512
 ================== ================= =================
 
 Repair buffers include the hold buffers and the port buffers. Other added
@@ -412,12 +416,12 @@ reported 62.7%, and the routed layout reaches 64.7%, the same cell area that
 the partition's sign-off run recorded.
 
 The top stays far below 62%, at 32.5% as it enters global placement and
-35.1% routed. Its logic synthesizes to 6,455 cells, a third of the 20,000
+35.4% routed. Its logic synthesizes to 6,455 cells, a third of the 20,000
 that the plan estimated, so its cells and SRAMs need only 0.50 to 0.54 mm2 at
 62%. The outline can't shrink to that. T can be no narrower than the presence
 map with its halo (804.96 um) and no lower than a partition, so T alone takes
 718,089 um2, and Ch runs the partition's whole width to the west edge. At 62%
-T would have to be 302 to 345 um wide, far narrower than the 784.48 um SRAM it
+T would have to be 302 to 350 um wide, far narrower than the 784.48 um SRAM it
 holds, so no L reaches 62%, and ``signoff/pending`` lists the miss. The L
 covers 9.25 mm2 of a 14.86 mm2 bounding box.
 
