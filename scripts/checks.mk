@@ -6,7 +6,8 @@ CHECK_PYTHON ?= $(or $(PYTHON_EXE),python3)
 THREADS ?= 4
 CHECKS_BUILD ?= build/own-checks
 
-.PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures
+.PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures \
+  congestion-map
 
 own-checks: flat-timing clock-report check-tm2-spacing check-ir-total
 
@@ -94,6 +95,24 @@ OUTLINE_BUILD ?= build
 outline-figures:
 	$(CHECK_PYTHON) scripts/outline_figures.py --build $(OUTLINE_BUILD)
 
+# Congestion map of the top's global route
+# Estimated from the guides kept in the routed database, with the DEF written
+# beside it. An edge over CONGESTION_FAIL_OVER percent fails.
+CONGESTION_DB ?= build/presence_engine/4_route.odb
+CONGESTION_LEF ?= build/clutter_partition/clutter_partition.lef
+CONGESTION_OUT ?= $(CHECKS_BUILD)/congestion
+CONGESTION_FAIL_OVER ?= 100
+
+congestion-map:
+	@mkdir -p $(CONGESTION_OUT)
+	LEVEL=presence_engine BUILD_DIR=build/presence_engine THREADS=$(THREADS) STAGE_IN=$(CONGESTION_DB) \
+	  GUIDES_OUT=$(CONGESTION_OUT)/presence_engine.guide \
+	  $(LAYOUT) -threads $(THREADS) -exit tools/write_guides.tcl > $(CONGESTION_OUT)/write_guides.log 2>&1 \
+	  || { tail -20 $(CONGESTION_OUT)/write_guides.log; exit 1; }
+	$(CHECK_PYTHON) scripts/congestion_map.py $(CONGESTION_OUT)/presence_engine.guide $(basename $(CONGESTION_DB)).def \
+	  $(CONGESTION_LEF) --fail-over $(CONGESTION_FAIL_OVER) --png $(CONGESTION_OUT)/presence_engine_congestion.png \
+	  --text $(CONGESTION_OUT)/presence_engine_congestion.txt
+
 # Good and bad inputs
 # Every check must pass its good case and fail its bad one for the reason
 # the case was made for.
@@ -128,4 +147,9 @@ own-checks-test:
 	! $(CHECK_PYTHON) scripts/outline_figures.py --build $(CASES)/outline_figures \
 	  --def clutter_partition=$(CASES)/outline_figures_no_diearea.def > $(CASE_RESULTS)/outline_no_diearea.log
 	grep -q 'outline_figures_no_diearea.def: no DIEAREA$$' $(CASE_RESULTS)/outline_no_diearea.log
-	@echo "own checks: 5 passed their good cases and failed their bad ones"
+	$(CHECK_PYTHON) scripts/congestion_map.py $(CASES)/congestion_map_good.guide $(CASES)/congestion_map_top.def \
+	  $(CASES)/congestion_map_partition.lef --fail-over 100 > $(CASE_RESULTS)/congestion_good.log
+	! $(CHECK_PYTHON) scripts/congestion_map.py $(CASES)/congestion_map_bad.guide $(CASES)/congestion_map_top.def \
+	  $(CASES)/congestion_map_partition.lef --fail-over 100 > $(CASE_RESULTS)/congestion_bad.log
+	grep -q '^  Metal3 .* 108% (14 of 13) at x 7.2, y 900.0 to 907.2$$' $(CASE_RESULTS)/congestion_bad.log
+	@echo "own checks: 6 passed their good cases and failed their bad ones"
