@@ -145,6 +145,11 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
+# Guides of a routed layout's global route
+# $(call write_guides,LEVEL,DATABASE,GUIDES,LOG)
+write_guides = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) STAGE_IN=$(2) GUIDES_OUT=$(3) \
+  $(LAYOUT) -threads $(THREADS) -exit tools/write_guides.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
 # LEVEL=name with a bare stage name
 ifdef LEVEL
 synth floorplan place cts route finish abstract gds: %: %-$(LEVEL)
