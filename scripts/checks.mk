@@ -105,10 +105,7 @@ CONGESTION_FAIL_OVER ?= 100
 
 congestion-map:
 	@mkdir -p $(CONGESTION_OUT)
-	LEVEL=presence_engine BUILD_DIR=build/presence_engine THREADS=$(THREADS) STAGE_IN=$(CONGESTION_DB) \
-	  GUIDES_OUT=$(CONGESTION_OUT)/presence_engine.guide \
-	  $(LAYOUT) -threads $(THREADS) -exit tools/write_guides.tcl > $(CONGESTION_OUT)/write_guides.log 2>&1 \
-	  || { tail -20 $(CONGESTION_OUT)/write_guides.log; exit 1; }
+	$(call write_guides,presence_engine,$(CONGESTION_DB),$(CONGESTION_OUT)/presence_engine.guide,$(CONGESTION_OUT)/write_guides.log)
 	$(CHECK_PYTHON) scripts/congestion_map.py $(CONGESTION_OUT)/presence_engine.guide $(basename $(CONGESTION_DB)).def \
 	  $(CONGESTION_LEF) --fail-over $(CONGESTION_FAIL_OVER) --png $(CONGESTION_OUT)/presence_engine_congestion.png \
 	  --text $(CONGESTION_OUT)/presence_engine_congestion.txt
