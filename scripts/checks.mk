@@ -9,7 +9,7 @@ CHECKS_BUILD ?= build/own-checks
 .PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures \
   congestion-map
 
-own-checks: flat-timing clock-report check-tm2-spacing check-ir-total
+own-checks: flat-timing clock-report check-tm2-spacing check-ir-total congestion-map
 
 # Flat timing and clock report
 # Sign-off's final netlists and parasitics by default. The SPEF folders may
