@@ -43,11 +43,12 @@ First review
        P2 and P3 and the zone stream register. Cv carries only the buses of
        P3 (55%) and Ch the west-edge bus (61%).
      - Bus plan with track counts per channel, and a global route of the top
-       with no overflow in Tf, Ch and Cv. Run 009 has the track counts (Ch
-       64%, Cv 56%, Tf 31% at the worst cut), but both global routes leave
-       one Metal2 edge one track over at T's north-west corner, where Tf
-       and Ch meet. Detailed routing clears it with no violation.
-     - open
+       with no overflow in Tf, Ch and Cv. The bus plan gives the track
+       counts on the top of record 010 (Ch 64%, Cv 56%, Tf 33% at the worst
+       cut). Both global routes of that top end with no overflow, and the
+       record holds the congestion map estimated from the router's guides,
+       with no edge over its tracks.
+     - closed
    * - 3
      - A fixed step on a 12-bit basis stops the tracker in weak cells. A cell
        30 dB below the strongest, 0.5 rad off, moves less than half an LSB per
