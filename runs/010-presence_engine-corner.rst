@@ -98,7 +98,9 @@ Flat timing passes in both modes at both corners (run E in the Own checks
 document). The scan shift simulation passes on the routed netlists of both
 levels and still catches a swapped chain. TopMetal2 spacing is clean, and
 the bus plan's channel figures were measured again (Ch 64%, Cv 56%, Tf 33%
-at the worst cuts).
+at the worst cuts). The kit's antenna deck, made stricter so that no diode
+counts (the command in the sign-off help on closing), found no marker on the
+top GDS of this record in 51 minutes on one core.
 
 Not run or not checked
 ----------------------
