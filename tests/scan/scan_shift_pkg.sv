@@ -36,4 +36,13 @@ package scan_shift_pkg;
     return {{LEAD_BITS{1'b0}}, pattern_word(chain)};
   endfunction
 
+  // A chain or segment length from the netlist, given as +NAME=LENGTH
+  function automatic int length_plusarg(string name);
+    int length;
+    if (!$value$plusargs({name, "=%d"}, length)) begin
+      $fatal(1, "SCAN FAIL: no +%s", name);
+    end
+    return length;
+  endfunction
+
 endpackage

@@ -3,49 +3,14 @@
 
 module presence_engine_xcheck;
   import presence_pkg::*;
+  import xcheck_pkg::*;
 
-  localparam real CLK_HALF_NS = 3.3335;
-  localparam int CORE_RESET_CYCLES = 4;
   localparam int BUS_RESET_CYCLES = 2;
   localparam int CHECK_CYCLES = 900;
   localparam logic [11:0] STATUS_ADDRESS = 12'h004;
   localparam logic [11:0] THRESHOLD_ADDRESS = 12'h018;
 
-  logic                  clk;
-  logic                  rst_n;
-  logic                  axi_clk;
-  logic                  axi_rst_n;
-  logic                  cube_valid;
-  logic                  cube_first;
-  logic [63:0]           cube_data;
-  logic                  cube_ready;
-  logic                  zone_valid;
-  logic [31:0]           zone_data;
-  logic                  zone_ready;
-  logic                  zone_irq;
-  logic [11:0]           s_axi_awaddr;
-  logic [2:0]            s_axi_awprot;
-  logic                  s_axi_awvalid;
-  logic                  s_axi_awready;
-  logic [31:0]           s_axi_wdata;
-  logic [3:0]            s_axi_wstrb;
-  logic                  s_axi_wvalid;
-  logic                  s_axi_wready;
-  logic [1:0]            s_axi_bresp;
-  logic                  s_axi_bvalid;
-  logic                  s_axi_bready;
-  logic [11:0]           s_axi_araddr;
-  logic [2:0]            s_axi_arprot;
-  logic                  s_axi_arvalid;
-  logic                  s_axi_arready;
-  logic [31:0]           s_axi_rdata;
-  logic [1:0]            s_axi_rresp;
-  logic                  s_axi_rvalid;
-  logic                  s_axi_rready;
-  logic                  test_mode;
-  logic                  scan_en;
-  logic [TOP_CHAINS-1:0] scan_in;
-  logic [TOP_CHAINS-1:0] scan_out;
+  `include "../common/presence_engine_ports.svh"
 
   presence_engine u_dut (.*);
 
@@ -186,44 +151,30 @@ module presence_engine_xcheck;
 
   // Output checks, in the middle of each clk cycle
   int cycle;
-  int errors;
-  int checks;
   int first_ready;
 
-  task automatic expect_known(input string name, input logic [63:0] value, input bit unknown);
-    checks++;
-    if (unknown) begin
-      errors++;
-      if (errors <= 20) begin
-        $error("XCHECK %s is %0b in cycle %0d after reset release", name, value, cycle);
-      end
-    end
-  endtask
-
   initial begin
-    errors = 0;
-    checks = 0;
     first_ready = -1;
     wait (core_released && bus_released);
 
     for (cycle = 0; cycle < CHECK_CYCLES; cycle++) begin
-      expect_known("cube_ready", 64'(cube_ready), $isunknown(cube_ready));
-      expect_known("zone_valid", 64'(zone_valid), $isunknown(zone_valid));
-      expect_known("zone_irq", 64'(zone_irq), $isunknown(zone_irq));
-      expect_known("s_axi_awready", 64'(s_axi_awready), $isunknown(s_axi_awready));
-      expect_known("s_axi_wready", 64'(s_axi_wready), $isunknown(s_axi_wready));
-      expect_known("s_axi_bvalid", 64'(s_axi_bvalid), $isunknown(s_axi_bvalid));
-      expect_known("s_axi_arready", 64'(s_axi_arready), $isunknown(s_axi_arready));
-      expect_known("s_axi_rvalid", 64'(s_axi_rvalid), $isunknown(s_axi_rvalid));
+      expect_known("cube_ready", cube_ready, cycle);
+      expect_known("zone_valid", zone_valid, cycle);
+      expect_known("zone_irq", zone_irq, cycle);
+      expect_known("s_axi_awready", s_axi_awready, cycle);
+      expect_known("s_axi_wready", s_axi_wready, cycle);
+      expect_known("s_axi_bvalid", s_axi_bvalid, cycle);
+      expect_known("s_axi_arready", s_axi_arready, cycle);
+      expect_known("s_axi_rvalid", s_axi_rvalid, cycle);
       if (zone_valid === 1'b1) begin
-        expect_known("zone_data", 64'(zone_data), $isunknown(zone_data));
+        expect_known("zone_data", zone_data, cycle);
       end
       if (s_axi_bvalid === 1'b1) begin
-        expect_known("s_axi_bresp", 64'(s_axi_bresp), $isunknown(s_axi_bresp));
+        expect_known("s_axi_bresp", s_axi_bresp, cycle);
       end
       if (s_axi_rvalid === 1'b1) begin
-        expect_known("s_axi_rresp", 64'(s_axi_rresp), $isunknown(s_axi_rresp));
-        expect_known("s_axi_rdata", 64'(s_axi_rdata), $isunknown(s_axi_rdata));
+        expect_known("s_axi_rresp", s_axi_rresp, cycle);
+        expect_known("s_axi_rdata", s_axi_rdata, cycle);
       end
       if (cube_ready === 1'b1 && first_ready < 0) begin
         first_ready = cycle;
@@ -233,21 +184,15 @@ module presence_engine_xcheck;
 
     // The run must reach the end of initialization and both bus responses
     if (first_ready < 0) begin
-      errors++;
-      $error("XCHECK cube_ready never rose in %0d cycles", CHECK_CYCLES);
+      missing_event($sformatf("cube_ready never rose in %0d cycles", CHECK_CYCLES));
     end
     if (bus_responses != 2) begin
-      errors++;
-      $error("XCHECK %0d of 2 bus responses in %0d cycles", bus_responses, CHECK_CYCLES);
+      missing_event($sformatf("%0d of 2 bus responses in %0d cycles", bus_responses, CHECK_CYCLES));
     end
 
     $display("XCHECK %0d cycles, %0d checks, cube_ready first high in cycle %0d, %0d bus responses",
              CHECK_CYCLES, checks, first_ready, bus_responses);
-    if (errors == 0) begin
-      $display("XCHECK PASS");
-    end else begin
-      $display("XCHECK FAIL %0d unknown outputs or missing events", errors);
-    end
+    verdict();
     $finish;
   end
 
