@@ -15,7 +15,7 @@ scan_files := +define+FUNCTIONAL --timescale 1ns/1ps \
               $(scan_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
               $(scan_kit)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               tb/cells/sg13g2_slgcp_1.v $(SCAN_BUILD)/cells.v \
-              rtl/presence_pkg.sv tests/scan/scan_shift_pkg.sv
+              rtl/presence_pkg.sv tests/scan/scan_shift_pkg.sv tests/scan/scan_shift_rig.sv
 
 # A level's netlists, its hardened blocks first
 presence_engine_BLOCKS ?= clutter_partition

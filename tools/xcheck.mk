@@ -21,7 +21,7 @@ xcheck_models := +define+FUNCTIONAL --timescale 1ns/1ps \
                  $(xcheck_sram)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
                  $(xcheck_sram)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                  tb/cells/sg13g2_slgcp_1.v
-xcheck_bench = tests/xcheck/$(1)_xcheck.sv
+xcheck_bench = tests/xcheck/xcheck_pkg.sv tests/xcheck/$(1)_xcheck.sv
 xcheck_netlists = $(XCHECK_NETLISTS)/$(1)/synth.v $(foreach block,$($(1)_BLOCKS),$(XCHECK_NETLISTS)/$(block)/synth.v)
 
 .PHONY: xcheck xcheck-bad $(foreach level,$(XCHECK_LEVELS),xcheck-$(level) xcheck-$(level)-rtl xcheck-$(level)-netlist)
