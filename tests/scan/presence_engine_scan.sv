@@ -39,9 +39,10 @@ module presence_engine_scan;
   endfunction
 
   // Expected arrivals
-  // Chain k runs through its top segment into partition k/2 at chain
-  // 2(k mod 2), then through chain 2(k mod 2)+1 and out at scan_out[k]. Its
-  // pattern must reach those pins after the cycles below and no other pin.
+  // Chain k passes the top flops ahead of partition k/2, if any, enters it
+  // at chain 2(k mod 2), then runs through chain 2(k mod 2)+1 and its top
+  // segment to scan_out[k]. Its pattern must reach those pins after the
+  // cycles below and no other pin.
   int chain_length [CHAINS];
   int segment_length [CHAINS];
   int block_length [PARTITION_CHAINS];
