@@ -8,6 +8,7 @@
 #   make finish-LEVEL     build/LEVEL/5_final.odb
 #   make abstract-LEVEL   build/LEVEL/LEVEL.lef and LEVEL_{slow,fast,typ}.lib
 #   make gds-LEVEL        build/LEVEL/LEVEL.gds, with cells, SRAMs and blocks merged
+#   make cdl-LEVEL        build/LEVEL/LEVEL.cdl, the final layout's netlist for LVS
 #   make clean-LEVEL      removes build/LEVEL
 #
 # A step reruns when the content of its inputs changes, not their dates.
@@ -66,11 +67,11 @@ block_views = $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).lef $(foreach c
 
 # Helper scripts of a level, such as the top's scan stitching, count for every stage.
 level_helpers = $(filter-out $(foreach s,config floorplan pdn place cts route finish,flow/$(1)/$(s).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
-flow_common = $(filter-out flow/common/abstract.tcl flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
+flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
 
 define level_rules
 
-.PHONY: synth-$(1) clean-$(1) abstract-$(1) gds-$(1) $(foreach s,$(FLOW_STAGES),$(s)-$(1))
+.PHONY: synth-$(1) clean-$(1) abstract-$(1) gds-$(1) cdl-$(1) $(foreach s,$(FLOW_STAGES),$(s)-$(1))
 
 $(FLOW_BUILD)/$(1)/stamps/synth.sha: FORCE
 	$$(call content_stamp,$(call level_rtl,$(1)) tools/synth.tcl flow/common/cells.tcl flow/$(1)/config.tcl flow/$(1)/$(1).sdc $(call block_views,$(1)))
@@ -138,6 +139,18 @@ $(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/stamps/gds.sha
 
 gds-$(1): $(FLOW_BUILD)/$(1)/$(1).gds
 
+$(FLOW_BUILD)/$(1)/stamps/cdl.sha: $(FLOW_BUILD)/$(1)/5_final.odb $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).cdl) FORCE
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_final.odb $(call flow_common,$(1)) flow/common/cdl.tcl $(call block_views,$(1)) $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).cdl))
+
+$(FLOW_BUILD)/$(1)/$(1).cdl: $(FLOW_BUILD)/$(1)/stamps/cdl.sha
+	@mkdir -p $(FLOW_BUILD)/$(1)/logs
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) STAGE_IN=$(FLOW_BUILD)/$(1)/5_final.odb CDL_OUT=$$@ \
+	  BLOCK_CDL="$(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).cdl)" \
+	  $(LAYOUT) -threads $(THREADS) -exit flow/common/cdl.tcl > $(FLOW_BUILD)/$(1)/logs/cdl.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/cdl.log; exit 1)
+
+cdl-$(1): $(FLOW_BUILD)/$(1)/$(1).cdl
+
 clean-$(1):
 	rm -rf $(FLOW_BUILD)/$(1)
 
@@ -152,6 +165,6 @@ write_guides = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) STAGE_
 
 # LEVEL=name with a bare stage name
 ifdef LEVEL
-synth floorplan place cts route finish abstract gds: %: %-$(LEVEL)
-.PHONY: synth floorplan place cts route finish abstract gds
+synth floorplan place cts route finish abstract gds cdl: %: %-$(LEVEL)
+.PHONY: synth floorplan place cts route finish abstract gds cdl
 endif
