@@ -119,12 +119,13 @@ SRAM_CDL := $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_
 DECKS_GDS ?= build/presence_engine/presence_engine.gds
 DECKS_CDL ?= build/clutter_partition/clutter_partition.cdl build/presence_engine/presence_engine.cdl
 DECKS_OUT ?= $(CHECKS_BUILD)/decks
+DECKS_THREADS ?= 8
 decks_standin = $(CHECK_PYTHON) scripts/decks_standin.py
 
 decks-standin: decks-standin-drc decks-standin-lvs
 
 decks-standin-drc:
-	$(decks_standin) $(DECKS_GDS) --top presence_engine --run-dir $(DECKS_OUT) --processes $(THREADS) --drc
+	$(decks_standin) $(DECKS_GDS) --top presence_engine --run-dir $(DECKS_OUT) --threads $(DECKS_THREADS) --drc
 
 decks-standin-lvs:
 	$(decks_standin) $(DECKS_GDS) --top presence_engine --run-dir $(DECKS_OUT) --lvs $(KIT_CDL) $(SRAM_CDL) $(DECKS_CDL)
@@ -139,7 +140,7 @@ case_flat = FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(CASE_RESULTS) CLOCK_OUT=$
   FLAT_PARTITION_SPEF=$(CASES)/flat_timing_spef_partition
 case_sta = $(STA) -no_init -no_splash -threads 1 -exit
 # One process and the Metal1 table alone keep each layout case to seconds.
-decks_case = $(decks_standin) --run-dir $(CASE_RESULTS)/decks/run --processes 1 --table metal1
+decks_case = $(decks_standin) --run-dir $(CASE_RESULTS)/decks/run --threads 1 --table metal1
 
 own-checks-test:
 	@mkdir -p $(CASE_RESULTS)

@@ -66,19 +66,30 @@ def markers(report):
     return count
 
 
-def drc(gds, top, run_dir, processes, tables):
+# The deck runs in one KLayout process, in tiles on several threads. The
+# kit's runner starts a process per table in deep mode, and each of them
+# spent half an hour on the top's well derivations alone.
+def drc(gds, top, run_dir, threads, tables):
     folder = fresh(run_dir / "drc")
-    status = run("drc/run_drc.py", [
-        f"--path={gds}", f"--topcell={top}", f"--mp={processes}", "--density_thr=1", "--run_mode=deep",
-        "--disable_extra_rules", "--no_density", f"--run_dir={folder}"] + [f"--table={table}" for table in tables],
-        folder / "runner.log")
+    deck = RUNNERS / "drc"
+    switches = {
+        "input": gds, "topcell": top, "report": folder / "drc.lyrdb", "log": folder / "drc.log",
+        "run_mode": "tiling", "threads": threads, "tables": " ".join(tables or ["main"]),
+        "drc_json": RUNNERS.parent / "python/sg13g2_pycell_lib/sg13g2_tech_mod.json",
+        "drc_json_default": deck / "rule_decks/sg13g2_tech_default.json",
+        "precheck_drc": "false", "disable_extra_rules": "true", "density": "false", "density_sanity": "false",
+        "no_offgrid": "false", "no_angle": "false", "no_recommended": "false"}
+    for group in ("no_feol", "no_beol", "no_forbidden", "no_pin"):
+        switches[group] = "true" if tables else "false"
+    command = ["klayout", "-b", "-r", str(deck / "ihp-sg13g2.drc")]
+    for name, value in switches.items():
+        command += ["-rd", f"{name}={value}"]
+    with open(folder / "klayout.log", "w") as output:
+        status = subprocess.run(command, stdout=output, stderr=subprocess.STDOUT).returncode
 
-    # A table whose run broke is only logged by the runner when it runs tables side by side.
     faults = []
     if status:
-        faults.append(f"runner exit {status}")
-    if "generated an exception" in (folder / "runner.log").read_text(errors="replace"):
-        faults.append("a table did not run")
+        faults.append(f"KLayout exit {status}")
     reports = sorted(folder.glob("*.lyrdb"))
     if not reports:
         faults.append("no .lyrdb written")
@@ -122,7 +133,7 @@ parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("gds", type=Path)
 parser.add_argument("--top", required=True, help="top cell")
 parser.add_argument("--run-dir", type=Path, required=True)
-parser.add_argument("--processes", type=int, default=1, help="DRC tables run side by side")
+parser.add_argument("--threads", type=int, default=1, help="DRC threads")
 parser.add_argument("--table", action="append", default=[], help="DRC table, such as metal1 (all by default)")
 parser.add_argument("--drc", action="store_true")
 parser.add_argument("--lvs", nargs="+", metavar="CDL", help="netlists to merge and compare with")
@@ -136,7 +147,7 @@ run_dir = args.run_dir.resolve()
 
 verdicts = []
 if args.drc:
-    verdicts.append(report("DRC", drc, gds, args.top, run_dir, args.processes, args.table))
+    verdicts.append(report("DRC", drc, gds, args.top, run_dir, args.threads, args.table))
 if args.lvs:
     verdicts.append(report("LVS", lvs, gds, args.top, run_dir, [Path(netlist).resolve() for netlist in args.lvs]))
 sys.exit(0 if all(verdicts) else 1)
