@@ -108,15 +108,17 @@ DRC and LVS of the top, standing in
 
 The sign-off command's DRC and LVS of the top gave no result within a
 session. Until they do, ``make decks-standin`` runs the kit's own KLayout
-runners directly on ``build/presence_engine/presence_engine.gds`` through
+decks directly on ``build/presence_engine/presence_engine.gds`` through
 ``scripts/decks_standin.py``, and writes into ``build/own-checks/decks/``. It
 is not part of ``make own-checks``, because it needs the CDL of both levels
 first (``make cdl-clutter_partition cdl-presence_engine``).
 
-DRC runs the kit's tables in deep mode, spread over ``THREADS`` processes.
-The check fails on any marker in a result database the runner writes, and
-also when it writes none, when one of its tables breaks off or when it exits
-with an error.
+DRC runs the kit's main deck, every table, in one KLayout process, in tiles
+of 500 um on ``DECKS_THREADS`` threads (8 by default). The kit's runner
+starts one process per table in deep mode instead, and each of those spent
+about half an hour on the well derivations of the 5.5 x 2.7 mm die before
+its first rule. The check fails on any marker in the result database, and
+also when none is written or KLayout exits with an error.
 
 LVS compares the GDS with one netlist, merged from the kit's cell CDL, the
 CDL of both SRAMs and the CDL that ``flow/common/cdl.tcl`` writes from the
@@ -125,8 +127,8 @@ their bit-array subcircuits, and KLayout stops on a subcircuit defined
 twice, so the merge keeps the first definition of each and fails if a later
 one differs. Fill cells hold no devices and get no line in the CDL. The
 check passes only when KLayout's log closes the comparison with
-``Congratulations! Netlists match.``, since the runner's own summary says
-PASS even when KLayout stopped with an error.
+``Congratulations! Netlists match.``, since the kit's LVS runner's own
+summary says PASS even when KLayout stopped with an error.
 
 The check does not run the extra rules, as in the top's sign-off
 configuration (``extra_rules = false``), nor the density rules. It does not
