@@ -102,8 +102,36 @@ at the worst cuts). The kit's antenna deck, made stricter so that no diode
 counts (the command in the sign-off help on closing), found no marker on the
 top GDS of this record in 51 minutes on one core.
 
+Clean checkout
+--------------
+
+``make signoff`` ran from a clean clone of commit 6d1c78f. It rebuilt both
+levels to GDS bit for bit as in the working build (the same MD5 sums of both
+GDS files), and the partition's whole sign-off run passed again:
+
+::
+
+    PASS  drc          3 of 3 items passed, 3801 s
+    PASS  record       14 of 14 items passed, 0 s
+    SIGNOFF PASS clutter_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its whole run of the top then stalled as described below and was stopped.
+
 Not run or not checked
 ----------------------
 
-The decks group and the whole run were still running when this record was
-first written.
+No whole sign-off run of the top finished, and DRC and LVS of the top gave
+no result. The decks group started at 22:54 and was still in its first step
+(holding the top GDS to the layout database, one core busy and no file
+written since its first four seconds) three and a half hours later. The
+whole run started at the same time and had passed 7 of its checks in that
+time, the others waiting behind the same step. ``signoff/pending`` lists
+both decks as items of the sign-off tool.
+
+The kit's own decks, run directly on the same GDS, stand in (``make
+decks-standin``, Own checks document). They ran by hand with the same
+settings as the target, since the target's CDL step was added while sign-off
+was reading the build. The kit's DRC runner, one process per table in deep
+mode, spent about 30 minutes per table on the well derivations, and was
+replaced by one KLayout process in tiles on eight threads. Neither that run
+nor the LVS comparison had finished when this record was written.
