@@ -105,7 +105,7 @@ top GDS of this record in 51 minutes on one core.
 Clean checkout
 --------------
 
-``make signoff`` ran from a clean clone of commit 6d1c78f. It rebuilt both
+``make signoff`` ran from a clean clone of commit d894d36. It rebuilt both
 levels to GDS bit for bit as in the working build (the same MD5 sums of both
 GDS files), and the partition's whole sign-off run passed again:
 
