@@ -310,6 +310,6 @@ Open points
   to about 65%.
 * The zone stream's output register sits in T rather than in Tf.
 * The nets from the port strip to T cross Ch with no repeater. Sign-off's
-  slew and capacitance checks passed on run 005 with their drivers sized, and
-  their result on this layout is still to be read. A longer partition would
-  need repeater rows along Ch.
+  slew and capacitance checks (``electrical``) pass on the top of run record
+  010 with their drivers sized. A longer partition would need repeater rows
+  along Ch.
