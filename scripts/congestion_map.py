@@ -18,7 +18,7 @@ import sys
 import zlib
 from collections import defaultdict
 
-from bus_wiring import DefError, regions_of
+from bus_wiring import DefError, partition_size, regions_of
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 HORIZONTAL = {"Metal1", "Metal3", "Metal5", "TopMetal2"}
@@ -72,12 +72,13 @@ def read_settings(path):
 
 def read_lef(path):
     with open(path) as handle:
-        text = handle.read()
-    macro = re.search(r"^\s*MACRO\s+(\S+)", text, re.MULTILINE)
-    size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)\s*;", text, re.MULTILINE)
-    if not macro or not size:
-        raise InputError(f"{path}: no MACRO or SIZE")
-    return macro.group(1), float(size.group(1)), float(size.group(2))
+        macro = re.search(r"^\s*MACRO\s+(\S+)", handle.read(), re.MULTILINE)
+    if not macro:
+        raise InputError(f"{path}: no MACRO")
+    try:
+        return (macro.group(1), *partition_size(path))
+    except DefError as error:
+        raise InputError(str(error))
 
 
 def read_def(path, master):
