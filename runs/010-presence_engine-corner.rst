@@ -133,5 +133,10 @@ decks-standin``, Own checks document). They ran by hand with the same
 settings as the target, since the target's CDL step was added while sign-off
 was reading the build. The kit's DRC runner, one process per table in deep
 mode, spent about 30 minutes per table on the well derivations, and was
-replaced by one KLayout process in tiles on eight threads. Neither that run
-nor the LVS comparison had finished when this record was written.
+replaced by one KLayout process in tiles on eight threads. That run was
+still reading its layers two hours later. A third run, the Metal1 to
+TopMetal2, via, passivation and slit tables in one deep-mode process, passed
+the well derivations in 24 minutes and every Metal1 to Metal5 rule in the
+next 20, and was in the Metal1 fill rules when this record was written. Its
+markers are written only at the end, so no DRC figure of the top exists yet.
+The kit's LVS in deep mode was still extracting after two and a half hours.
