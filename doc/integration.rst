@@ -1,0 +1,469 @@
+Presence engine integration notes
+=================================
+
+The presence engine (``presence_engine``) is a hard block of the 60 GHz
+in-cabin radar SoC, built in IHP SG13G2. It takes the radar cube from the
+front end, removes the static returns of seats and trim in four clutter
+partitions, and sends 16 seat-zone sums per frame to the safety MCU, with an
+interrupt and an AXI4-Lite slave for software. The block is an L that wraps
+the front end at the antenna corner, and the front end's cube port sits right
+across the block's inner edge. What is seen at the ports and in the registers
+is given in the Presence engine interface document, and the arithmetic and
+the order of beats in the Presence engine specification.
+
+Figures that depend on the layout stand in tables, each with the run that
+made it. Most are those of run 010, and all are taken again from the
+release build, whose outline and metal fill can differ a little.
+
+Outline
+-------
+
+Coordinates are in um in the block's own frame, with the origin at the outer
+corner in the south-west and the notch to the north-east. The bottom arm runs
+east along the south edge and the vertical arm north along the west edge. The
+SoC places the block with the front end in the notch.
+
+The bottom arm holds ``u_partition_1`` in the elbow, the top's own region T
+under the notch, and ``u_partition_0`` at the east end. T holds the top logic
+and its two SRAMs, and its north edge carries the cube port. The vertical arm
+holds ``u_partition_2`` and ``u_partition_3``, with a short region of top
+logic (Tf) at its foot beside the notch. A plain channel (Ch) between
+``u_partition_1`` and ``u_partition_2`` carries the AXI4-Lite and zone stream
+bus from T to the west edge. The Floorplan document (Top level) gives every
+region.
+
+================ ================================================ ====
+Figure           Value                                            Run
+================ ================================================ ====
+Die polygon      (0, 0) (5459.04, 0) (5459.04, 892.08)            010
+                 (2471.04, 892.08) (2471.04, 1311.66)
+                 (2370.24, 1311.66) (2370.24, 2721.60)
+                 (0, 2721.60)
+Bounding box     5,459.04 x 2,721.60 um, 14.86 mm2                010
+Die area (the L) 9.25 mm2                                         010
+Notch            37.8% of the bounding box                        010
+Bottom arm       5,459.04 x 892.08 um                             010
+Vertical arm     2,370.24 um wide above y = 1,311.66 and          010
+                 2,471.04 um wide below it, where Tf stands
+================ ================================================ ====
+
+The edges face the following, with the pins that each carries:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Edge
+     - Faces
+     - Pins
+   * - West, x = 0, the outer edge of both arms
+     - the SoC's AXI4-Lite interconnect and the safety MCU
+     - AXI4-Lite, zone stream, ``zone_irq``, ``axi_clk`` and ``axi_rst_n`` at
+       the mouth of Ch, and a supply pin at the west end of each TopMetal2
+       strap
+   * - South, y = 0
+     - the SoC
+     - none
+   * - East end of the bottom arm, x = 5459.04
+     - the SoC's supply ring
+     - a supply pin at the east end of each TopMetal2 strap of the bottom arm
+   * - North edge of the bottom arm, y = 892.08
+     - the notch and the front end
+     - cube port, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
+       and ``scan_out``, on T's part of the edge
+   * - East and north edges of Tf, and the inner edge of the vertical arm
+       (x = 2370.24)
+     - the notch
+     - none
+   * - North end of the vertical arm, y = 2721.60
+     - the SoC
+     - none
+
+The block's wiring takes all the layers from Metal1 to TopMetal2 (signals up
+to TopMetal1, the supply grid on TopMetal2). The SoC routes nothing across
+it.
+
+Pins
+----
+
+The block has 236 signal pins on two edges. On the north edge of the bottom
+arm, which faces the notch, 87 pins carry the cube port, ``clk``, ``rst_n`` and
+the test pins. They alternate between Metal2 and Metal4, 1.92 um apart, each
+0.20 x 0.72 um, with their centres at y = 891.48 and their north ends 0.24 um
+short of the edge. All of them are fixed. The table gives them from west to
+east. The Cube port pin order document lists the 67 cube pins one by one with
+x and layer, as generated from the routed layout. The positions of the other
+north pins follow from the same pitch.
+
+========= ================================== ===================== =========== ====
+Order     Pins                               x of centres (um)     First layer Run
+========= ================================== ===================== =========== ====
+1, 2      ``test_mode``, ``scan_en``         2719.20, 2721.12      Metal2      010
+3 to 10   ``scan_in[0]`` to ``scan_in[7]``   2723.04 to 2736.48    Metal2      010
+11, 12    ``rst_n``, ``clk``                 2738.40, 2740.32      Metal2      010
+13 to 79  ``cube_valid``, ``cube_first``,    2742.24 to 2868.96    Metal2      010
+          ``cube_data[0]`` to
+          ``cube_data[63]``, ``cube_ready``
+80 to 87  ``scan_out[0]`` to ``scan_out[7]`` 2870.88 to 2884.32    Metal4      010
+========= ================================== ===================== =========== ====
+
+On the west edge, 149 pins sit in the middle of the mouth of Ch, which spans
+y = 892.08 to 937.44. They alternate between Metal3 and Metal5, two on each
+0.42 um track, and take 31.5 um of the edge. From the south they run
+``axi_clk``, ``axi_rst_n``, the ``s_axi_`` ports and then the ``zone_`` ports,
+each group in dictionary order of the names, with the first pin of each track
+on Metal3. ``zone_valid`` is the northernmost. The exact shapes of both edges
+are those of the layout views (see Views).
+
+Each switching port has a buffer beside its pin, so the SoC sees a buffer's
+input at each input pin and a buffer's output at each output pin.
+
+Supplies
+--------
+
+One supply pair, VDD and VSS, feeds the whole block, the SRAMs' array supply
+included. The top grid is TopMetal2 over the whole L, in horizontal straps
+10 um wide at a 40 um pitch, with VDD and VSS 10 um apart. The four partitions
+have grids of their own on Metal5 and TopMetal1, and the top grid lands on
+their TopMetal1 straps wherever it crosses them. The supply pins are 10 um
+pieces of the TopMetal2 straps at their west ends and at their east ends in
+the bottom arm, and there are no others.
+
+==== ======================================================== ========== ====
+Net  Supply pins                                              Layer      Run
+==== ======================================================== ========== ====
+VDD  91, on the west edge and the east end of the bottom arm  TopMetal2  005
+VSS  92, on the same edges                                    TopMetal2  005
+==== ======================================================== ========== ====
+
+The SoC's ring or grid meets the block at both edges and lands on all of its
+supply pins. The drop below was measured with each pin held at the supply. A
+pin left open, or fed through a longer path than its neighbours, adds drop
+that no run has measured. A TopMetal2 line of the SoC wider than 5 um that
+runs beside one of the block's straps for more than 50 um must keep 5 um from
+it (the PDK's rule TM2.bR). The block's spacing check sees only the block.
+
+The specification allows a static drop of 3% of the supply (36 mV at 1.2 V)
+on each rail, from the shared pads to the cells. The sign-off limits give
+1.0% (12 mV) of it to the inside of a partition and 2.0% (24 mV) to the top
+grid, which is all of the 36 mV. The SoC's share is therefore what the
+block's measured drop leaves. That drop is small, because the workload makes
+one lane update every 16 cycles.
+
+==== ============== ============= ============ ================== ========
+Rail Partition (mV) Top grid (mV) Both levels  Left to the SoC    Run
+                                  (mV)         (mV)
+==== ============== ============= ============ ================== ========
+VDD  0.17           2.37          2.54         33.46              009, 010
+VSS  0.19           1.37          1.56         34.44              009, 010
+==== ============== ============= ============ ================== ========
+
+The partition's figure comes from its whole sign-off run (run 009), the top
+grid's from the top's sign-off power checks of run 010, and their sum from
+the check of both levels in run 010 (Checks beyond sign-off, IR drop of both
+levels). The drop is taken at the typical corner on the workload's activity
+and is an estimate (see What was not checked). On the same workload the block
+draws 156.9 mW with its partitions (run 010), about 131 mA at 1.2 V.
+
+Clocks
+------
+
+The SoC supplies ``clk`` at 150 MHz and ``axi_clk`` at 75 MHz from one
+source, divided 2:1, so that each rising edge of ``axi_clk`` falls on a
+rising edge of ``clk`` at the block's pins. The two clocks are timed together,
+and a transfer between them is a single-cycle path from the shared edge.
+There is no asynchronous clock. The constraints set ``clk`` to 6.6665 ns, half
+a picosecond under its 6.667 ns limit, so that two periods fit one ``axi_clk``
+period of 13.333 ns exactly. Both clocks carry 0.2 ns of setup uncertainty
+and 50 ps of hold uncertainty in both modes, with 5% derates early and late.
+The SoC's jitter and any skew between the two clock pins must fit within that
+uncertainty.
+
+Inside the block the two trees are balanced to each other from the pins.
+The ``axi_clk`` tree has delay cells at its root, which bring its registers'
+mean arrival close to that of ``clk`` at the slow corner (Floorplan, Clock
+trees). The SoC must therefore deliver the shared edges to both pins at the
+same time, although ``clk`` enters on the north edge of the bottom arm and
+``axi_clk`` on the west edge, about 2.7 mm apart.
+
+The block's port budgets count from the mean clock arrival at its registers,
+not from its pins. The SoC's registers at the cube, zone and AXI4-Lite ports
+get their full budget when they are clocked at that arrival, and the SoC's
+tree takes each clock pin as a sink with the insertion delay below. An SoC
+register clocked earlier than that by some amount loses it from the hold
+margin of the data that it sends into the block and from the setup margin of
+the data that it takes from the block. Clocked later, it loses it from the
+setup margin into the block and from the hold margin out of it.
+
+The insertion is the mean late arrival of the rising edge from the pin, in
+the flat timing of both levels (run E in Checks beyond sign-off, Last runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 14 12
+
+   * - Registers
+     - Pin
+     - Slow (ns)
+     - Fast (ns)
+     - Run
+   * - Top registers at the cube and zone ports
+     - ``clk``
+     - 2.547
+     - 1.021
+     - 010
+   * - Top registers at the AXI4-Lite ports
+     - ``axi_clk``
+     - 2.623
+     - 1.046
+     - 010
+   * - Registers of all four partitions
+     - ``clk``
+     - 2.415
+     - 1.040
+     - 010
+
+The figures assume an ``sg13g2_buf_2`` driving each clock pin, as the
+constraints assume for each input. A weaker driver adds to them.
+
+Port budgets
+------------
+
+The SoC meets the following budgets in the functional mode. A maximum input
+delay is the time after the clock edge at the block's registers by which the
+SoC's data must be at the pin. A maximum output delay is the time that the
+SoC's path from the pin to its register, setup included, may take before the
+next edge. The minimum delays are 0. An input may therefore change right at
+the edge, and an output may change right after it, so the SoC's path from an
+output pin must cover its register's hold time.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 17 17
+
+   * - Ports
+     - Direction
+     - Clock
+     - Max (ns)
+     - Min (ns)
+   * - ``cube_valid``, ``cube_first``, ``cube_data``
+     - in
+     - ``clk``
+     - 2.6
+     - 0
+   * - ``cube_ready``
+     - out
+     - ``clk``
+     - 2.6
+     - 0
+   * - ``zone_ready``
+     - in
+     - ``clk``
+     - 3.3
+     - 0
+   * - ``zone_valid``, ``zone_data``, ``zone_irq``
+     - out
+     - ``clk``
+     - 3.3
+     - 0
+   * - ``s_axi_`` inputs
+     - in
+     - ``axi_clk``
+     - 7.0
+     - 0
+   * - ``s_axi_`` outputs
+     - out
+     - ``axi_clk``
+     - 7.0
+     - 0
+   * - ``scan_en``, ``scan_in``
+     - in
+     - ``clk``
+     - 2.6
+     - 0
+   * - ``scan_out``
+     - out
+     - ``clk``
+     - 2.6
+     - 0
+   * - ``test_mode``
+     - in
+     - static
+     - held at 0
+     - held at 0
+   * - ``rst_n``, ``axi_rst_n``
+     - in
+     - none
+     - none (see Resets)
+     - none
+
+The cube port has 2.6 ns because the front end is adjacent. The zone stream
+and the interrupt have 3.3 ns, and AXI4-Lite has 7.0 ns of its 13.333 ns
+period for the far interconnect. In the functional mode ``scan_en`` is timed
+at the full ``clk`` rate, and its path into ``u_partition_0`` is the block's
+worst setup path. The SoC can take no more than its 2.6 ns. Each input is
+timed as driven by an ``sg13g2_buf_2``, and each output may drive 15 fF, about
+one buffer's input with a short stub. The SoC therefore puts a buffer close
+to each output pin.
+
+In the ``shift`` mode ``scan_in`` and ``scan_out`` get 20 ns, half the 40 ns
+period. The cube and zone ports keep 3.3 ns and AXI4-Lite 7.0 ns.
+
+With these budgets the block's timing passes in both modes at both corners.
+The table gives the worst slack over all of them.
+
+============================= ======================================= ====
+Check                         Worst slack                             Run
+============================= ======================================= ====
+Top sign-off, setup           +0.050 ns (``scan_en`` into             010
+                              ``u_partition_0``, ``func``, slow)
+Top sign-off, hold            +0.091 ns                               010
+Flat, both levels, setup      +0.086 ns (run E, ``func``, slow)       010
+Flat, both levels, hold       +0.040 ns (run E, fast)                 010
+============================= ======================================= ====
+
+The partitions' own port budgets (3.3 ns outside in the functional mode and
+20 ns in ``shift``) lie inside the block and need nothing from the SoC. The
+Partition port budgets document derives them.
+
+Interrupt
+---------
+
+``zone_irq`` is an active-high level on ``clk``, driven from a register. It is
+high while any bit of ``IRQ_STATUS`` is set together with its bit in
+``IRQ_ENABLE``, and it follows a change of either register within two ``clk``
+cycles. It goes low during a core reset. The causes are a frame whose zone
+words have all been sent, an enabled zone whose sum is above
+``ZONE_THRESHOLD``, a ``cube_first`` inside an open frame and a refused frame
+setting. Software clears each by writing 1 (Presence engine interface,
+Interrupt and Registers). Because the level comes straight from a register,
+a receiver on another clock can synchronize it directly.
+
+Resets
+------
+
+``rst_n`` resets the core, which is everything on ``clk``, and ``axi_rst_n``
+resets the AXI4-Lite slave on ``axi_clk``. Both are active low, asserted
+asynchronously and released through a two-stage synchronizer in their own
+domain, and the SoC may drive them from any clock or none. They may be
+asserted and released in any order and at any time, but both clocks must run
+while either reset is low. The lengths below are from the Presence engine
+interface document (Resets), and the testbench uses them.
+
+================= ======================= =================================================
+Reset             Minimum length          Effect on the other domain
+================= ======================= =================================================
+``rst_n``         4 ``clk`` cycles        the slave takes no new address until the core has
+                                          initialized, and an access already taken ends with
+                                          SLVERR
+``axi_rst_n``     2 ``axi_clk`` cycles    the core runs on, and only ``STATUS.FRAME_COUNT``
+                                          restarts at 0
+================= ======================= =================================================
+
+A core reset alone stops the engine at once. ``cube_ready``, ``zone_valid``
+and ``zone_irq`` go low, a zone stream in progress is cut short, and an open
+frame is lost. The partitions leave reset together, two ``clk`` cycles after
+the core. The core then clears the zone table and the presence map, each
+partition clears its memories and returns its credits, and
+``STATUS.INIT_DONE`` rises with ``cube_ready``. In simulation of the one-lane
+build that takes 284 ``clk`` cycles from the release of ``rst_n``, and the
+slave takes its first address 7 or 8 cycles later. The slave's ready outputs
+go low at the second ``axi_clk`` edge after ``rst_n`` falls. Software writes
+the zone table again after each core reset.
+
+An AXI4-Lite reset alone clears the slave at once and drops a response that
+had not been taken. A write that had been taken but not answered may or may
+not take effect. The core's registers, memories and streams are not touched,
+and the slave takes its first address about six ``axi_clk`` cycles after
+``axi_rst_n`` rises.
+
+The reset ports have no budget. The constraints only bound each from its pin
+into the block by one period of its domain (40 ns in ``shift``). In
+``test_mode`` the reset ports reach the flip-flops directly, past the
+synchronizers, and the tester holds both released through each pattern.
+
+Scan
+----
+
+The block has full scan. All its flip-flops are on chains, and each clock
+gate (a wrapper on ``sg13g2_slgcp_1``) takes ``scan_en`` on its test enable,
+which lets the gated registers shift too. Each partition has four chains, and
+the top has eight, from ``scan_in[k]`` to ``scan_out[k]``. As stitched since
+run 009, chain ``k`` enters partition ``k/2`` at its chain ``2(k mod 2)``,
+leaves it through chain ``2(k mod 2)+1``, and then runs through a segment of
+top flip-flops to ``scan_out[k]``. The segment takes its ``clk`` flip-flops
+first, then a lockup latch wherever ``axi_clk`` flip-flops follow, and then
+those. The latch (``sg13g2_dllrq_1`` on the last ``clk`` leaf) holds the last
+``clk`` bit through the high phase of ``clk``, so that skew between the two
+trees cannot lose it. The Test sections of the Presence engine specification
+and of the Presence engine interface document give the earlier order, with
+the top segment first.
+
+In ``shift``, ``test_mode`` and ``scan_en`` are high, both clocks run at
+25 MHz with shared rising edges, and both resets are held released. In
+functional use ``test_mode`` and ``scan_en`` are 0. The scan ports' budgets
+are given under Port budgets.
+
+============================== ======================================== ====
+Figure                         Value                                    Run
+============================== ======================================== ====
+Top chains                     8                                        010
+Partition chains               4 in each partition, 1,522 flip-flops    010
+                               each (6,088 in all)
+Top segments                   288 or 289 flip-flops (2,307 in all)     010
+Chain length                   3,332 or 3,333 flip-flops                010
+Lockup latches                 2                                        010
+============================== ======================================== ====
+
+The chain lengths are those that the scan shift simulation read from the
+routed netlists of both levels and shifted through in run 010. All chains
+passed, and the same simulation with two chains swapped failed. The
+partitions' 20 SRAMs and the top's two have their BIST inputs tied off. The
+zone table and the presence map can be written and read over AXI4-Lite, but
+the partitions' SRAMs are reachable only through the engine.
+
+What was not checked
+--------------------
+
+The block is not signed off. The following is open or rests on models:
+
+* No whole sign-off run of the top has finished, and the top has no verdict.
+  Its checks ran in groups on the layout of run 010 and passed, except DRC
+  and LVS. The partition's whole run passes (run 009, and again from a clean
+  checkout in run 010).
+* DRC and LVS of the top are not judged. The pending list holds both as items
+  of the sign-off tool, whose first step gave no result in hours. The PDK's
+  own decks run directly on the top's GDS stand in (Checks beyond sign-off,
+  DRC and LVS of the top, standing in), but they had not finished in run 010,
+  and no DRC or LVS figure of the top exists.
+* The top's sign-off timing and its clock tree read the partitions through
+  their LEF and Liberty views. Only the flat timing reads both levels'
+  netlists and extracted wires, and the insertion delays above come from it.
+* The SRAMs are timed by the PDK's Liberty at the slow, typical and fast
+  corners. Their fast view is at -55 C, where the cells' is at -40 C.
+  Placement, routing and extraction see the SRAMs only as LEF abstracts, and
+  only the stand-in LVS, which did not finish, compares their insides.
+* The power and the static drop are taken at the typical corner only, with
+  the SRAMs' typical models and the partitions at the power of their own run.
+  Both are estimates.
+* No mode times the capture cycle with ``test_mode`` high and ``scan_en``
+  low. The functional mode covers it with ``test_mode`` at 0, which differs
+  only in the reset path.
+* No test patterns have been generated and no fault coverage has been
+  measured. Only the shift through the chains was simulated.
+* The constraints set no slew limit on the clock paths. Sign-off reads the
+  slew at the registers' clock pins at the typical corner only (69 ps, run
+  010).
+* How much skew between ``clk`` and ``axi_clk`` at the pins the transfers
+  between them can take was not measured beyond the uncertainty that they
+  were timed with.
+* The pending list also holds two floorplan misses of the top, its
+  utilization and the port buffers in Ch, which change nothing at the
+  boundary.
+
+Views
+-----
+
+This section holds the table of hand-off views. It lists each view with the
+command and the commit that made it, and it is written from the release
+build.
