@@ -58,7 +58,12 @@ FLOORPLAN_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_LE
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py clutter_partition build/clutter_partition/2_place.def $(FLOORPLAN_LEFS)
 	$(PYTHON) scripts/check_floorplan.py presence_engine build/presence_engine/2_place.def $(FLOORPLAN_LEFS) build/clutter_partition/clutter_partition.lef
-	! $(PYTHON) scripts/check_floorplan.py presence_engine tests/cases/floorplan_bad_top.def $(FLOORPLAN_LEFS) tests/cases/floorplan_partition.lef
+	mkdir -p build/ci
+	! $(PYTHON) scripts/check_floorplan.py presence_engine tests/cases/floorplan_bad_top.def $(FLOORPLAN_LEFS) tests/cases/floorplan_partition.lef \
+	  > build/ci/floorplan_bad_top.log
+	grep -q "^MISS  port strip cells inside their fence: 1 of 2 \['input2'\]" build/ci/floorplan_bad_top.log
+	grep -q "^MISS  port strip holds only its repeaters: 1 of 2 \['_00001_'\]" build/ci/floorplan_bad_top.log
+	grep -q "^MISS  Ch outside the port strip .* 1 cells \['u_zone_stream.valid_q'\], 1 rows" build/ci/floorplan_bad_top.log
 
 # Cube-port pin order, generated from the top's latest layout
 TOP_LAYOUT_DEF = $(firstword $(wildcard build/presence_engine/5_final.def build/presence_engine/4_route.def build/presence_engine/3_cts.def build/presence_engine/2_place.def) build/presence_engine/2_place.def)

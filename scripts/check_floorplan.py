@@ -32,6 +32,7 @@ WEST_LAYERS = {"Metal3", "Metal5"}
 LOCKUP_MASTER = "sg13g2_dllrq_1"
 CLOCK_GATE_MASTER = "sg13g2_slgcp_1"
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)")
+PORT_STRIP = "port_strip"
 
 
 class Unreadable(Exception):
@@ -119,13 +120,26 @@ def read_def(path):
             continue
         name, master = unescape(words[1]), words[2]
         place = re.search(r"\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        region = re.search(r"\+\s+REGION\s+(\S+)", entry)
         instances[name] = {
             "master": master,
             "placed": bool(place),
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "orient": place.group(4) if place else None,
+            "region": region.group(1) if region else None,
         }
+
+    regions = {}
+    for entry in (section(text, "REGIONS") or "").split(";"):
+        words = entry.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        boxes = [int(v) / scale for pair in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry) for v in pair]
+        kind = re.search(r"\+\s+TYPE\s+(\S+)", entry)
+        rects = [boxes[i:i + 4] for i in range(0, len(boxes) - 3, 4)]
+        rects = [(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)) for x0, y0, x1, y1 in rects]
+        regions[words[1]] = rects, kind.group(1) if kind else None
 
     ports = {}
     for entry in pins.split(";"):
@@ -167,7 +181,7 @@ def read_def(path):
             head = entry.split("+")[0]
             connections[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
             routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
-    return points, rows, instances, ports, connections, routed_layers, special
+    return points, rows, instances, ports, connections, routed_layers, special, regions
 
 
 # Geometry
@@ -186,6 +200,14 @@ def placed_box(instance, macro):
 
 def overlap(a, b, margin=0.0):
     return a[0] < b[2] + margin and b[0] < a[2] + margin and a[1] < b[3] + margin and b[1] < a[3] + margin
+
+
+def within(a, b, margin=1e-3):
+    return a[0] >= b[0] - margin and a[1] >= b[1] - margin and a[2] <= b[2] + margin and a[3] <= b[3] + margin
+
+
+def corners(box):
+    return f"{box[0]:.2f},{box[1]:.2f} to {box[2]:.2f},{box[3]:.2f}"
 
 
 def read_settings(level):
@@ -282,7 +304,7 @@ def top_regions(points, boxes):
     return channel_h, channel_v
 
 
-def keepouts(report, level, points, rows, instances, macros, settings, boxes):
+def keepouts(report, level, points, rows, instances, macros, settings, boxes, regions):
     halo = [float(v) for v in settings.get("sram_halo", ["0"])]
     halo_x, halo_y = halo[0], halo[-1]
     cells = []
@@ -301,19 +323,47 @@ def keepouts(report, level, points, rows, instances, macros, settings, boxes):
     report.item(f"cells within {halo_x:g} x {halo_y:g} um of an SRAM", f"{len(in_halo)} {in_halo[:3]}", not in_halo)
 
     if level == TOP:
-        for label, channel in zip(("Ch", "Cv"), top_regions(points, boxes)):
+        channel_h, channel_v = top_regions(points, boxes)
+        strip = port_strip(report, channel_h, cells, instances, settings, regions)
+        for label, channel, room in (("Ch outside the port strip", channel_h, strip), ("channel Cv", channel_v, None)):
             if channel[2] <= channel[0] or channel[3] <= channel[1]:
-                report.item(f"channel {label}", f"no room between the partitions: {channel}", False)
+                report.item(label, f"no room between the partitions: {channel}", False)
                 continue
-            inside = [name for name, box in cells if overlap(box, channel, -1e-3)]
-            row_count = sum(1 for row in rows if overlap((row[0], row[1], row[2], row[1] + 3.78), channel, -1e-3))
+            row_boxes = [(row[0], row[1], row[2], row[1] + 3.78) for row in rows]
+            inside = [name for name, box in cells if overlap(box, channel, -1e-3) and not (room and within(box, room))]
+            row_count = sum(1 for box in row_boxes if overlap(box, channel, -1e-3) and not (room and within(box, room)))
+            width = min(channel[2] - channel[0], channel[3] - channel[1])
             report.item(
-                f"channel {label} {channel[0]:.2f},{channel[1]:.2f} to {channel[2]:.2f},{channel[3]:.2f}",
-                f"width {min(channel[2] - channel[0], channel[3] - channel[1]):.2f} um, {len(inside)} cells, {row_count} rows",
-                not inside and row_count == 0 and min(channel[2] - channel[0], channel[3] - channel[1]) <= 50.0,
+                f"{label} {corners(channel)}",
+                f"width {width:.2f} um, {len(inside)} cells {inside[:3]}, {row_count} rows",
+                not inside and row_count == 0 and width <= 50.0,
             )
     if not any(instance["placed"] for name, instance in instances.items() if name not in boxes):
         report.item("placed cells", "none placed, so cells in keep-outs are not judged", False)
+
+
+def port_strip(report, channel, cells, instances, settings, regions):
+    """The fence of the west pins' repeaters at the mouth of Ch, as long as the settings make it."""
+    length = settings.get("port_strip_length")
+    if not length:
+        raise Unreadable("no port_strip_length in the top's settings")
+    strip = (channel[0], channel[1], float(length[0]), channel[3])
+    fence = regions.get(PORT_STRIP)
+    matches = bool(fence) and fence[1] == "FENCE" and len(fence[0]) == 1 and all(
+        abs(a - b) < 1e-3 for a, b in zip(fence[0][0], strip))
+    found = f"{fence[1]} {', '.join(corners(box) for box in fence[0])}" if fence else "none"
+    report.item(f"port strip fence {corners(strip)}", f"the DEF's {PORT_STRIP}: {found}", matches)
+
+    members = [name for name, _ in cells if instances[name]["region"] == PORT_STRIP]
+    astray = [name for name, box in cells if instances[name]["region"] == PORT_STRIP and not within(box, strip)]
+    report.item("port strip cells inside their fence", f"{len(members) - len(astray)} of {len(members)} {astray[:3]}",
+                members and not astray)
+
+    held = [name for name, box in cells if overlap(box, strip, -1e-3)]
+    others = [name for name in held
+              if instances[name]["region"] != PORT_STRIP or not PASS_THROUGH.match(instances[name]["master"])]
+    report.item("port strip holds only its repeaters", f"{len(held) - len(others)} of {len(held)} {others[:3]}", not others)
+    return strip
 
 
 def orientations(report, level, instances, macros):
@@ -576,14 +626,14 @@ def main(argv):
     try:
         layers, macros = read_lef(lef_paths)
         settings, routing = read_settings(level)
-        points, rows, instances, ports, connections, routed, special = read_def(def_path)
+        points, rows, instances, ports, connections, routed, special, regions = read_def(def_path)
         for name, instance in instances.items():
             if instance["master"] not in macros:
                 raise Unreadable(f"no LEF for {instance['master']} ({name})")
         print(f"{level}: {def_path}")
         utilization(report, level, points, rows, instances, macros, settings)
         boxes = orientations(report, level, instances, macros)
-        keepouts(report, level, points, rows, instances, macros, settings, boxes)
+        keepouts(report, level, points, rows, instances, macros, settings, boxes, regions)
         if level == TOP:
             partition_pin_side(report, macros[PARTITION], PARTITION)
             top_pin_sides(report, points, ports, boxes, layers)

@@ -6,7 +6,10 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 3365280 0 ) ( 3365280 1099980 ) ( 1429920 1099980 ) ( 1429920 1542240 ) ( 1323360 1542240 ) ( 1323360 3345300 ) ( 0 3345300 ) ;
 ROW ROW_0 CoreSite 1290240 132300 N DO 1640 BY 1 STEP 480 0 ;
 ROW ROW_1 CoreSite 480 1103760 N DO 2900 BY 1 STEP 480 0 ;
-COMPONENTS 8 ;
+REGIONS 1 ;
+    - port_strip ( 0 1099980 ) ( 199680 1145340 ) + TYPE FENCE ;
+END REGIONS
+COMPONENTS 11 ;
     - u_partition_0 clutter_partition + FIXED ( 2085120 0 ) FN ;
     - u_partition_1 clutter_partition + FIXED ( 0 0 ) W ;
     - u_partition_2 clutter_partition + FIXED ( 0 1145340 ) FS ;
@@ -15,6 +18,9 @@ COMPONENTS 8 ;
     - u_zone_table.u_macro RM_IHPSG13_1P_256x16_c2_bm_bist + FIXED ( 1564320 166320 ) FS ;
     - u_cube_input.valid_q sg13g2_sdfrbpq_1 + PLACED ( 1700160 900900 ) N ;
     - u_zone_stream.valid_q sg13g2_sdfrbpq_1 + PLACED ( 600000 1103760 ) N ;
+    - input1 sg13g2_buf_1 + PLACED ( 20160 1107540 ) N + REGION port_strip ;
+    - input2 sg13g2_buf_1 + PLACED ( 1500000 600000 ) N + REGION port_strip ;
+    - _00001_ sg13g2_nand2_1 + PLACED ( 60000 1115100 ) N ;
 END COMPONENTS
 PINS 3 ;
     - cube_valid + NET cube_valid + DIRECTION INPUT + USE SIGNAL
