@@ -96,8 +96,11 @@ it as placed.
 
 The west pins are a partition's width from T, so each has a buffer at its
 pin, in the strip of rows at the mouth of Ch that the Floorplan document
-describes. The 139 nets through Ch therefore run from those buffers to T and
-Tf, and ``bus_wiring.py`` counts them as other top nets. The strip is fenced,
+describes. These buffers are repeaters that the bus needs, because the SoC's
+driver can't drive a net the length of Ch: without them, sign-off failed the
+west inputs of run 005 on capacitance and slew (Floorplan, Port strip). The
+139 nets through Ch therefore run from those buffers to T and Tf, and
+``bus_wiring.py`` counts them as other top nets. The strip is fenced,
 so nothing but buffers stands in Ch. Placement puts 138 port buffers there.
 Timing repair then rebuilds some of the write-data and address nets at their
 source end, so the routed strip holds 146 buffers, 101 of the port buffers and

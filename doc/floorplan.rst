@@ -184,18 +184,39 @@ over there.
 Port strip
 ~~~~~~~~~~
 
-The west pins sit 2,327 um of Ch away from T, since the low partition is
-that wide. On run 005 without repeaters, sign-off found the input nets at up
-to 715 fF against the 600 fF that the SoC's ``sg13g2_buf_2`` may drive, eight
-pins over the slew limit and 61 ports with no buffer. Every switching port
-now gets a buffer next to its pin. For the west pins those buffers stand in
-a strip of rows at the mouth of Ch, from x = 3.84 to 199.68 um, six rows high
-once the halo is taken off. The strip is an exclusive placement region, so
-only the 138 west port buffers may sit there, and the placer can't pull bus
-logic 2.3 mm away from the rest of the bus slave. The nets between the strip
-and T run the length of Ch with no repeater, and their drivers are sized on
-the global routes. TopMetal1 straps reach down into the strip, so that its
-rails are fed like T's.
+The port strip is a region of top logic at the west edge, in the mouth of
+Ch. It holds the repeaters of the west pins and nothing else:
+
+============== ======================================= ==========================================
+Region         Box                                     Contents
+============== ======================================= ==========================================
+port strip     0, 892.08 to 199.68, 937.44             a buffer for each switching west pin, and
+                                                       the buffers that repair adds on the nets
+                                                       between those buffers and T
+============== ======================================= ==========================================
+
+The box runs from the west edge to ``port_strip_length`` in the top's
+settings and covers Ch's full height. Its rows start one row in from the west
+edge, at x = 3.84 um, and the halo from P1 and P2 leaves six of them.
+
+The strip is there because the bus plan needs a repeater at every west pin
+(Bus plan, Buses). The pins sit 2,327 um of Ch away from T, since the low
+partition is that wide, and the SoC's driver can't drive that far. On run 005,
+which had no repeaters there, sign-off found the input nets at up to 715 fF
+against the 600 fF that the SoC's ``sg13g2_buf_2`` may drive, eight pins over
+the slew limit and 61 ports with no buffer. A channel holds cells only where
+the bus plan shows that a repeater is needed, so we count the strip as top
+logic with a box of its own, and the rest of Ch stays a plain channel with no
+rows and no cells.
+
+The strip is an exclusive placement region (the fence ``port_strip``), so
+only the cells that placement assigns to it may stand there, and the placer
+can't pull bus logic 2.3 mm away from the rest of the bus slave. On the layout
+of run record 010, placement put the 138 west port buffers into it and its
+repair added one, and the repairs on the global routes bring the routed strip
+to 146 buffers. The nets between the strip and T run the length of Ch with no
+repeater, and their drivers are sized on the global routes. TopMetal1 straps
+reach down into the strip, so that its rails are fed like T's.
 
 Utilization
 ~~~~~~~~~~~
@@ -325,15 +346,21 @@ Checking
 
 ``scripts/check_floorplan.py`` holds a placed DEF of either level and the
 level's settings to these targets: utilization within 4 points of 62%, no
-cell or row in Ch or Cv and no cell within the SRAM halo, the partition and
-top pins on their edges and layers, the planned orientations, signal layers
-up to TopMetal1 at the top and Metal5 in the partition, the 5 um spacing of
-wide TopMetal2 lines over runs longer than 50 um, and the scan chains.
-It exits non-zero on any miss and on any file it can't read. On a placed DEF
-its utilization includes the buffers of placement repair and the port
-buffers (34.1% against the 32.5% at global placement in run 005). The check
-also counts the port strip's 138 buffers and six rows as a miss in Ch,
-because it holds every channel to no cells at all.
+cell or row in Cv or in Ch outside the port strip, no cell within the SRAM
+halo, the partition and top pins on their edges and layers, the planned
+orientations, signal layers up to TopMetal1 at the top and Metal5 in the
+partition, the 5 um spacing of wide TopMetal2 lines over runs longer than
+50 um, and the scan chains. It exits non-zero on any miss and on any file it
+can't read. On a placed DEF its utilization includes the buffers of placement
+repair and the port buffers (34.1% against the 32.5% at global placement in
+run 005).
+
+The check works out the port strip's box from ``port_strip_length`` and Ch's
+height between P1 and P2, and holds the strip to it: the DEF's fence
+``port_strip`` must be exactly that box, every cell of the fence must lie
+inside it, and every cell inside it must be a buffer, inverter or delay cell
+of the fence. On the placed layout of run record 010 the fence holds 139
+cells, every one inside, and the rest of Ch holds no cell and no row.
 
 ::
 
@@ -345,8 +372,12 @@ because it holds every channel to no cells at all.
 
 Here ``PDK`` stands for ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The file
 ``tests/cases/floorplan_bad_top.def`` has a rotated P1, a cube pin and a zone
-pin on the wrong edges, a cell in Ch, two TopMetal2 straps 3 um apart and no
-scan chains, and the check fails it with seven misses.
+pin on the wrong edges, a flip-flop and a row in Ch outside the port strip, a
+buffer of the strip's fence placed in T, a gate in the strip that is not of
+the fence, two TopMetal2 straps 3 um apart and no scan chains. The check fails
+it with eight misses, and ``make ci-floorplan`` also requires the three misses
+of Ch and the strip by name. Its utilization miss shows as open, because
+``signoff/pending`` lists the same item for the real top.
 
 Outlines at RTL freeze
 ----------------------
