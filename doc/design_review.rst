@@ -128,9 +128,12 @@ First review
        about the x axis). Presence map along T's south edge, zone table above
        it, both with pins facing north.
      - Top floorplan picture and a placement run without SRAM pin-access
-       faults or overflow. Run 009: picture in the record, no pin-access
-       fault at either SRAM, no overflow near them, and no router
-       violation.
+       faults or overflow. Run records 009 and 010 hold the layout picture.
+       On the top of record 010 both global routes end with no overflow on
+       any layer, the detailed route ends with no violation, and sign-off's
+       routing check (every net routed, no open or short) passes, so every
+       pin of both SRAMs is reached. Record 009 had one Metal2 track over at
+       T's north-west corner, far from both SRAMs, which record 010 cleared.
      - closed
    * - 11
      - 147 pins at the 50 um mouth of Ch exceed the pin placer's default
@@ -231,7 +234,15 @@ Second review
        of both levels, with lower and wider partitions considered, so that
        the bottom arm loses height rather than T losing width.
      - First synthesis of both levels and the floorplan check's utilization
-       figure for the top. Both exist, and the top reaches 34.1% (32.5% at
-       global placement). The miss stays listed, because no L narrower than
-       the presence map reaches 62% with 6,464 top cells.
+       figure for the top. Run records 001 and 002 hold the first
+       syntheses of the partition and the top, and 008 the frozen figures.
+       The partition's lower and wider shape was chosen from two trial
+       outlines (Floorplan, Partition). On the top of record 010 the check
+       gives 34.1% placed and 32.5% at global placement. The Floorplan
+       document (Top level, Utilization) works out the top's own and the
+       whole L's utilization with T in the bottom arm, stacked on P1, or as
+       a strip between P1 and P2. The whole L is at about 59%, and no
+       arrangement brings the top to 62% with about 6,500 cells. Only that
+       62% at the top stays open, listed in ``signoff/pending`` with its
+       cause.
      - open
