@@ -3,7 +3,6 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-LEVELS := clutter_partition presence_engine
 
 .PHONY: all ci ci-function ci-flow ci-early ci-floorplan signoff views model-test lane-test help
 
@@ -15,6 +14,7 @@ help:
 	@echo "make views     hand-off views: GDS, LEF, Liberty, netlist, SPEF, SDC"
 
 include tools/flow.mk
+include tools/views.mk
 -include tools/sim.mk
 -include tools/equivalence.mk
 -include tools/xcheck.mk
@@ -96,19 +96,6 @@ signoff-top: signoff-partition
 signoff: signoff-top
 	$(MAKE) own-checks outline-figures scan xcheck equivalence
 
-# Hand-off views, copied from the layouts and the sign-off run
-VIEWS := build/views
-
+# Hand-off views of both levels from their final layouts (tools/views.mk)
 views: signoff-flow
-	mkdir -p $(VIEWS)
-	cp build/presence_engine/presence_engine.gds build/clutter_partition/clutter_partition.gds $(VIEWS)/
-	cp build/clutter_partition/clutter_partition.lef build/clutter_partition/clutter_partition_*.lib $(VIEWS)/
-	cp build/presence_engine/5_final.v $(VIEWS)/presence_engine.v
-	cp build/clutter_partition/5_final.v $(VIEWS)/clutter_partition.v
-	cp flow/presence_engine/*.sdc flow/clutter_partition/*.sdc $(VIEWS)/
-	for level in $(LEVELS); do \
-	  for spef in build/signoff/$$level/parasitics/*.spef; do \
-	    test -f "$$spef" || { echo "no parasitics of $$level: run make signoff first"; exit 1; }; \
-	    cp "$$spef" $(VIEWS)/$${level}_$$(basename $$spef); \
-	  done; \
-	done
+	$(MAKE) view-table

@@ -180,4 +180,11 @@ own-checks-test:
 	! $(decks_case) $(CASE_RESULTS)/decks/decks_standin_inverter.gds --top decks_standin_inverter \
 	  --lvs $(KIT_CDL) $(CASES)/decks_standin_inverter_bad.cdl > $(CASE_RESULTS)/decks_lvs_bad.log
 	grep -q "^LVS FAIL decks_standin_inverter: netlists don't match" $(CASE_RESULTS)/decks_lvs_bad.log
-	@echo "own checks: 8 passed their good cases and failed their bad ones"
+	$(call view_readback,views_case,$(CASES)/views_check.def,$(CASES)/views_check_good.lef,slow $(CASES)/views_check.lib,$(CASE_RESULTS)/views_good)
+	$(CHECK_PYTHON) scripts/check_views.py check $(CASES)/views_check.def $(CASE_RESULTS)/views_good/layout.txt \
+	  $(CASE_RESULTS)/views_good/timing.txt > $(CASE_RESULTS)/views_good.log
+	$(call view_readback,views_case,$(CASES)/views_check.def,$(CASES)/views_check_bad.lef,slow $(CASES)/views_check.lib,$(CASE_RESULTS)/views_bad)
+	! $(CHECK_PYTHON) scripts/check_views.py check $(CASES)/views_check.def $(CASE_RESULTS)/views_bad/layout.txt \
+	  $(CASE_RESULTS)/views_bad/timing.txt > $(CASE_RESULTS)/views_bad.log
+	grep -q '^FAIL pin cube_ready: missing from the LEF$$' $(CASE_RESULTS)/views_bad.log
+	@echo "own checks: 9 passed their good cases and failed their bad ones"
