@@ -18,6 +18,7 @@ FLOW_LEVELS ?= clutter_partition presence_engine
 THREADS ?= 4
 FLOW_BUILD ?= build
 PYTHON ?= python3
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 SYNTHESIS ?= gatesyn
 LAYOUT ?= laypnr
@@ -130,12 +131,18 @@ $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.sha
 abstract-$(1): $(FLOW_BUILD)/$(1)/$(1).lef
 
 $(FLOW_BUILD)/$(1)/stamps/gds.sha: $(FLOW_BUILD)/$(1)/5_final.odb $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).gds) FORCE
-	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_final.odb flow/$(1)/config.tcl tools/gds.tcl $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).gds))
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/5_final.odb flow/$(1)/config.tcl tools/gds.tcl $(if $($(1)_BLOCKS),scripts/merge_gds.py) $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).gds))
 
+# A level with blocks writes its own cells first, and the SRAMs and blocks
+# are merged in afterwards, each cell once (see tools/gds.tcl).
 $(FLOW_BUILD)/$(1)/$(1).gds: $(FLOW_BUILD)/$(1)/stamps/gds.sha
-	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) STAGE_IN=$(FLOW_BUILD)/$(1)/5_final.odb GDS_OUT=$$@ \
+	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) STAGE_IN=$(FLOW_BUILD)/$(1)/5_final.odb \
+	  GDS_OUT=$(if $($(1)_BLOCKS),$(FLOW_BUILD)/$(1)/$(1).own.gds MERGE_LIST=$(FLOW_BUILD)/$(1)/$(1).layouts,$$@) \
 	  $(LAYOUT) -threads $(THREADS) -exit tools/gds.tcl > $(FLOW_BUILD)/$(1)/logs/gds.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/gds.log; exit 1)
+	$(if $($(1)_BLOCKS),$(GDS_PYTHON) scripts/merge_gds.py $(FLOW_BUILD)/$(1)/$(1).own.gds $$@.new \
+	  $$$$(cat $(FLOW_BUILD)/$(1)/$(1).layouts) > $(FLOW_BUILD)/$(1)/logs/merge_gds.log 2>&1 \
+	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/merge_gds.log; exit 1); mv $$@.new $$@)
 
 gds-$(1): $(FLOW_BUILD)/$(1)/$(1).gds
 

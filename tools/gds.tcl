@@ -21,6 +21,22 @@ if {[llength $blocks] > 0} {
 }
 
 # The kit's SRAM layouts hold empty edge and corner cells of the bit array.
+set empty_cells {RM_IHPSG13_1P_BITKIT_16x2_.*}
+
+# write_gds adds up the shapes of every file that defines a cell. The top's
+# two SRAMs share bit cells of different content, and the partition carries
+# its own copies of the standard cells and an SRAM, so there it writes only
+# the standard cells and leaves the SRAMs and blocks empty. MERGE_LIST then
+# names the layouts that scripts/merge_gds.py adds, each cell once.
+if {[info exists ::env(MERGE_LIST)]} {
+  set list_file [open $::env(MERGE_LIST) w]
+  puts $list_file [join [lrange $layouts 1 end] \n]
+  close $list_file
+  set layouts [lrange $layouts 0 0]
+  set empty_cells [join [concat $empty_cells $macros $blocks] |]
+  set block_option {}
+}
+
 write_gds -tech $platform/sg13g2.lyt -layer_map $platform/sg13g2.map \
-  -cells $layouts -allow_empty {RM_IHPSG13_1P_BITKIT_16x2_.*} {*}$block_option \
+  -cells $layouts -allow_empty $empty_cells {*}$block_option \
   $::env(GDS_OUT)
