@@ -171,6 +171,13 @@ own-checks-test:
 	! $(CHECK_PYTHON) scripts/congestion_map.py $(CASES)/congestion_map_bad.guide $(CASES)/congestion_map_top.def \
 	  $(CASES)/congestion_map_partition.lef --fail-over 100 > $(CASE_RESULTS)/congestion_bad.log
 	grep -q '^  Metal3 .* 108% (14 of 13) at x 7.2, y 900.0 to 907.2$$' $(CASE_RESULTS)/congestion_bad.log
+	$(CHECK_PYTHON) $(CASES)/merge_gds_cases.py $(CASE_RESULTS)/merge
+	$(CHECK_PYTHON) scripts/merge_gds.py $(CASE_RESULTS)/merge/own_good.gds $(CASE_RESULTS)/merge/good.gds \
+	  $(foreach f,macro_a macro_b block,$(CASE_RESULTS)/merge/$(f).gds) > $(CASE_RESULTS)/merge_good.log
+	grep -q '^level: 3 cells filled from 3 layouts, 1 renamed$$' $(CASE_RESULTS)/merge_good.log
+	! $(CHECK_PYTHON) scripts/merge_gds.py $(CASE_RESULTS)/merge/own_missing.gds $(CASE_RESULTS)/merge/bad.gds \
+	  $(foreach f,macro_a macro_b block,$(CASE_RESULTS)/merge/$(f).gds) > $(CASE_RESULTS)/merge_bad.log 2>&1
+	grep -q "^no layout given for \['macro_c'\]" $(CASE_RESULTS)/merge_bad.log
 	$(CHECK_PYTHON) $(CASES)/decks_standin_cases.py $(CASE_RESULTS)/decks
 	$(decks_case) $(CASE_RESULTS)/decks/decks_standin_drc_good.gds --top decks_standin_drc_good --drc > $(CASE_RESULTS)/decks_drc_good.log
 	! $(decks_case) $(CASE_RESULTS)/decks/decks_standin_drc_bad.gds --top decks_standin_drc_bad --drc > $(CASE_RESULTS)/decks_drc_bad.log
