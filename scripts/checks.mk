@@ -194,4 +194,4 @@ own-checks-test:
 	! $(CHECK_PYTHON) scripts/check_views.py check $(CASES)/views_check.def $(CASE_RESULTS)/views_bad/layout.txt \
 	  $(CASE_RESULTS)/views_bad/timing.txt > $(CASE_RESULTS)/views_bad.log
 	grep -q '^FAIL pin cube_ready: missing from the LEF$$' $(CASE_RESULTS)/views_bad.log
-	@echo "own checks: 9 passed their good cases and failed their bad ones"
+	@echo "own checks: 10 passed their good cases and failed their bad ones"
