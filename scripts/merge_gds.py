@@ -126,7 +126,10 @@ def main():
     if ghosts:
         raise SystemExit(f"{len(ghosts)} cells are referenced but have no layout: {ghosts[:10]}")
 
-    target.write(args.output)
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.gds2_write_timestamps = False
+    target.write(args.output, options)
     print(f"{tops[0]}: {len(merge.filled)} cells filled from {len(args.layouts)} layouts, {len(merge.renamed)} renamed")
     for old, new, path in merge.renamed:
         print(f"  {old} from {path} differs from the cell of that name already merged, kept as {new}")
