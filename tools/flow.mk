@@ -68,7 +68,7 @@ block_views = $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).lef $(foreach c
 
 # Helper scripts of a level, such as the top's scan stitching, count for every stage.
 level_helpers = $(filter-out $(foreach s,config floorplan pdn place cts route finish,flow/$(1)/$(s).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
-flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/picture.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
+flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/picture.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
 
 define level_rules
 
