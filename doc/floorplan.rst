@@ -154,6 +154,18 @@ side, which gives 804.96 um. T would grow wider only if the cells needed more
 room at 62% than the rest of the top's area leaves, and they do not (see
 below).
 
+The limits give the die's bounding box a goal of at most 14,820,000 um2,
+worked out for a top at 62% and a 40% notch. The built box is 5,459.04 x
+2,721.60 um, or 14,857,323 um2, which is 0.25% over. Its width is two
+partitions and T, and its height three partitions and Ch, so the only slack is
+the presence map's gap to P1 and P0, which carries nothing but the SRAM's
+supply straps. A scratch build with T at 791.04 um and a 3.28 um gap on each
+side (box 14,819,439 um2) met the goal by 0.004%. Its global route, though,
+needed the partitions' clock net to give up its wide-wire rule, and the
+congestion map of its guides showed nine Metal4 edges over their tracks on
+T's west side, where the layout of run 010 has none. With no margin left and
+routing worse, T keeps its halos, and ``signoff/pending`` lists the goal.
+
 The channels are sized from the signals that cross them, at no more than 70%
 of the tracks on their two layers:
 
@@ -459,20 +471,25 @@ tree follows the smaller figure. The clock report in run 005 has the figures.
 Scan chains
 ~~~~~~~~~~~
 
-The top has eight chains. Chain ``k`` starts at ``scan_in[k]``, runs through a
-segment of top flip-flops, enters partition ``k/2`` at its chain ``2(k mod 2)``,
-leaves it into chain ``2(k mod 2)+1`` and ends at ``scan_out[k]``.
-``flow/presence_engine/scan_chains.tcl`` stitches them after global
+The top has eight chains. Chain ``k`` starts at ``scan_in[k]``, enters
+partition ``k/2`` at its chain ``2(k mod 2)``, leaves it through chain
+``2(k mod 2)+1``, runs through a segment of top flip-flops and ends at
+``scan_out[k]``. That way the partition's scan inputs keep the drivers that
+the RTL gives them. The specification's Test section puts the top segment
+first, so the as-built order is listed in ``signoff/pending`` as a departure.
+``flow/presence_engine/scan_chains.tcl`` stitches the chains after global
 placement. Each top flip-flop goes to the partition whose scan pins are
 nearest, with every partition taking a quarter, and a partition's share splits
-by height between its two chains. Within a segment the ``axi_clk`` flip-flops
-come first, then a lockup latch (``sg13g2_dllrq_1`` on that segment's
-``axi_clk`` leaf, ``RESET_B`` tied high through its own net
-``scan_lockup_reset_N``), then the ``clk`` flip-flops. A segment never ends on
-a synchronizer's first stage.
+by height between its two chains. Within a segment the ``clk`` flip-flops come
+first, then a lockup latch wherever ``axi_clk`` flip-flops follow, then those.
+The latch is an ``sg13g2_dllrq_1`` on the last ``clk`` leaf of the segment,
+with ``RESET_B`` tied high through its own net ``scan_lockup_reset_N``. It
+holds the last ``clk`` bit through the high phase of ``clk``, so skew between
+the two trees can't lose it. A segment never ends on a synchronizer's first
+stage.
 
-In run 005 each segment holds 288 or 289 flip-flops, and three of the eight
-(chains 2, 3 and 6) needed a lockup latch.
+On the layout of run 010 each segment holds 288 or 289 flip-flops, and two of
+the eight (chains 3 and 6) needed a lockup latch.
 
 Checking
 ~~~~~~~~
