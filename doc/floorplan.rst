@@ -463,10 +463,14 @@ the trees are built, ``flow/presence_engine/cts.tcl`` puts delay cells at the
 within 30 ps of ``clk``'s at the slow corner, because the transfers between
 the two clocks are single-cycle paths from the shared edge.
 
-The balance is only as good as the insertion that the views give. Run 005
-shows the partition's views of that time giving about 1.1 ns at the slow
-corner where the partition's own routed clock takes 1.62 ns, and the top's
-tree follows the smaller figure. The clock report in run 005 has the figures.
+The balance is only as good as the insertion that the views give. In run 005
+the partition's views left out the extracted wires and gave about 1.1 ns at
+the slow corner, where the partition's own routed clock takes 1.62 ns. Since
+run 009 they are written from the extracted layout. On the layout of run 010
+the flat clock report puts the mean arrival at the slow corner at 2.547 ns at
+the top's ``clk`` port registers, 2.623 ns at the ``axi_clk`` registers and
+2.415 ns at the partitions' registers, and at 1.021, 1.046 and 1.040 ns at
+the fast corner.
 
 Scan chains
 ~~~~~~~~~~~

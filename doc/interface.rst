@@ -254,7 +254,7 @@ A frame is started when its first beat is taken, and it gets the number that
 ======= ================ ====== ======= =====================================
 Bits    Field            Access Value   Meaning
 ======= ================ ====== ======= =====================================
-7:0     ``LANES``        RO     2       lanes per partition in this build
+7:0     ``LANES``        RO     1       lanes per partition in this build
 15:8    ``PARTITIONS``   RO     4       partitions
 23:16   ``ZONES``        RO     16      zones
 31:24   reserved                0
