@@ -11,6 +11,7 @@ clutter_partition,setup_slack_ns,0.311953
 clutter_partition,synth_cells,47491
 clutter_partition,timed_endpoints,31542
 clutter_partition,wire_length_um,2.65096e+06
+presence_engine,bench_update_cycles,16
 presence_engine,cell_area_um2,212820
 presence_engine,core_area_um2,3.65377e+06
 presence_engine,die_area_um2,1.48573e+07
