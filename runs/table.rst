@@ -21,3 +21,4 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "009", "clutter_partition", "whole sign-off run on the lane's changed assertions, SIGNOFF PASS", "+0.312", "0", "+0.065", "", "0", "2.05", "009-presence_engine-signoff"
    "009", "presence_engine", "views with wires, scan after the partitions, every check run in groups; flat timing passes", "+0.269", "0", "+0.072", "1 track", "0", "own area 0.94", "009-presence_engine-signoff"
    "010", "presence_engine", "corner of Ch kept clear; every check run in groups; flat timing passes", "+0.050", "0", "+0.091", "none", "0", "own area 0.94", "010-presence_engine-corner"
+   "011", "presence_engine", "GDS with each cell once; decks pass; first whole sign-off run, SIGNOFF FAIL (goals, record), both then listed or recorded", "+0.050", "0", "+0.091", "none", "0", "own area 0.94", "011-presence_engine-decks"
