@@ -427,22 +427,18 @@ What was not checked
 
 The block is not signed off. The following is open or rests on models:
 
-* No whole sign-off run of the top has finished, and the top has no verdict.
-  Its checks ran in groups on the layout of run 010 and passed, except DRC
-  and LVS. The partition's whole run passes (run 009, and again from a clean
-  checkout in run 010).
-* DRC and LVS of the top are not judged. The pending list holds both as items
-  of the sign-off tool, whose first step gave no result in hours. The PDK's
-  own decks run directly on the top's GDS stand in (Checks beyond sign-off,
-  DRC and LVS of the top, standing in), but they had not finished in run 010,
-  and no DRC or LVS figure of the top exists.
+* The top's whole sign-off run ends with SIGNOFF OPEN at best, because the
+  pending list holds its die-area goal (run 011). Every other check of the
+  top passes, DRC and LVS included, and the partition passes its whole run.
+* Sign-off's DRC and LVS take the partition as a black box that passed its
+  own decks, and the kit's SRAMs as black boxes whose pins and metal are
+  checked but not their insides.
 * The top's sign-off timing and its clock tree read the partitions through
   their LEF and Liberty views. Only the flat timing reads both levels'
   netlists and extracted wires, and the insertion delays above come from it.
 * The SRAMs are timed by the PDK's Liberty at the slow, typical and fast
   corners. Their fast view is at -55 C, where the cells' is at -40 C.
-  Placement, routing and extraction see the SRAMs only as LEF abstracts, and
-  only the stand-in LVS, which did not finish, compares their insides.
+  Placement, routing and extraction see the SRAMs only as LEF abstracts.
 * The power and the static drop are taken at the typical corner only, with
   the SRAMs' typical models and the partitions at the power of their own run.
   Both are estimates.
@@ -457,9 +453,10 @@ The block is not signed off. The following is open or rests on models:
 * How much skew between ``clk`` and ``axi_clk`` at the pins the transfers
   between them can take was not measured beyond the uncertainty that they
   were timed with.
-* The pending list also holds two floorplan misses of the top, its
-  utilization and the port buffers in Ch, which change nothing at the
-  boundary.
+* The pending list also holds the top's utilization (32.5% against 62%),
+  its die-area goal (a bounding box 0.25% over) and the scan chain order,
+  which runs each partition's chains ahead of the top segment. None of them
+  changes the boundary.
 
 Views
 -----
