@@ -139,28 +139,37 @@ show up here as a mismatch of the top.
 Hand-off views read back
 ------------------------
 
-``make views`` ends with ``view-check``, which loads the top's LEF and its
-three Liberty files as the SoC would and holds them to the top's final DEF.
-``scripts/check_views.py`` writes a wrapper (``soc_wrapper``) that wires every
-signal port of the DEF to the block by name. The layout tool reads the
-technology LEF, the kit's cells, the top's LEF and its slow Liberty, links the
-wrapper and reports the block's pins and obstructions as its database holds
-them (``scripts/views_readback_layout.tcl``). It then places the block in a
-die with a 60.48 um margin all round, puts each port of the wrapper on the die
-edge straight out from its pin, on the pin's layer, and routes every net, so
-the nets of the north pins cross the notch. The timer reads the three Liberty
-files, one library for each corner, links the same wrapper and reports the
-ports and arcs of each library (``scripts/views_readback_timing.tcl``).
+``make views`` ends with ``view-check``, which loads each level's LEF,
+Liberty and SDC views as the SoC would and holds them to the level's final
+DEF and to its committed constraints. The top's LEF is written by
+``flow/common/views.tcl``, and the partition's is the flow's own abstract.
+
+For each level ``scripts/check_views.py`` writes a wrapper (``soc_wrapper``)
+that wires every signal port of the DEF to the block by name. The layout tool
+reads the technology LEF, the kit's cells, the block's LEF and its slow
+Liberty, links the wrapper and reports the block's pins and obstructions as
+its database holds them (``scripts/views_readback_layout.tcl``). It then
+places the block in a die with a 60.48 um margin all round, puts each port of
+the wrapper on the die edge straight out from its pin, on the pin's layer,
+and routes every net, so the nets of the top's north pins cross the notch.
+The timer reads the three Liberty files, one library for each corner, links
+the same wrapper and reports the ports and arcs of each library
+(``scripts/views_readback_timing.tcl``).
 
 The check fails unless all of the following hold:
 
-- SIZE is the die's bounding box, and the OVERLAP layer holds exactly the L.
-- Every routing layer from Metal1 to TopMetal2 is blocked over the whole L
-  but for the corridors that lead each pin out to its edge, and nothing is
-  blocked over the notch.
+- SIZE is the die's bounding box, and the OVERLAP layer holds exactly the
+  outline. A rectangular block, such as the partition, may leave OVERLAP out.
+- Every routing layer that the DEF has wires on, and every layer that the
+  LEF blocks at all, is blocked over the whole outline but for the corridors
+  that lead each pin out to its edge, and nothing is blocked outside the
+  outline. The partition leaves TopMetal2 open for the top's grid.
 - The LEF has exactly the DEF's pins, each with its direction, use and
-  shapes, and nothing blocks a pin's own layer between the pin and its edge.
-  A clock pin may be marked CLOCK in the LEF.
+  shapes. The supply pins are held shape by shape to the DEF's supply pins,
+  and every shape that the LEF adds or lacks is listed. Nothing blocks a
+  signal pin's own layer between the pin and its edge. The pin itself may lie
+  under an obstruction, as in the partition's abstract, because the routing
+  trial shows that it is reached. A clock pin may be marked CLOCK in the LEF.
 - Both tools link every port of the wrapper, and every net of the routing
   trial routes with no violation.
 - Each corner's Liberty has exactly the DEF's signal ports, with their
@@ -169,15 +178,75 @@ The check fails unless all of the following hold:
   every output an arc from its own clock. The AXI4-Lite ports and
   ``axi_rst_n`` belong to ``axi_clk``, the scan ports to either clock, since
   the chains change clock through lockup latches, and the rest to ``clk``.
-  The resets need no hold check. ``test_mode``, which the functional SDC holds
-  at 0, ``s_axi_awprot``, ``s_axi_arprot`` and bits 1 and 0 of the AXI4-Lite
-  addresses, which the design leaves unused, need no arc.
+  The resets need no hold check. Inputs that no register reads need no arc:
+  ``test_mode``, which the top's functional SDC holds at 0, ``s_axi_awprot``,
+  ``s_axi_arprot`` and bits 1 and 0 of the AXI4-Lite addresses at the top,
+  and in the partition bits 15 to 12 of each 16-bit half of ``link_data``
+  (the sign extension) and bits 0 and 7 of ``cfg_chirps``.
 
-The routing trial shows that each pin can be reached from outside the L on
-its own layer, and that the notch is free for wires. It says nothing of
-placement. The layout tool's placer still takes the block's whole bounding
-box as occupied, so a movable cell in the notch is moved out of it, while
-fixed cells and blocks there stay in place.
+The routing trial shows that each pin can be reached from outside the block
+on its own layer, and that the notch is free for wires. It says nothing of
+placement. The layout tool's placer still takes the top's whole bounding box
+as occupied, so a movable cell in the notch is moved out of it, while fixed
+cells and blocks there stay in place.
+
+Note that the DEF of each level holds more supply pin shapes than the feed
+points that its grid script makes. The grid generator also makes a pin
+wherever a strap meets the die edge, as deep as the layer's minimum width
+(2 um on TopMetal2, 1.64 um on TopMetal1, 0.2 um on Metal5). At the top this
+gives a second shape at each feed point, the whole southern VSS strap, which
+lies along the south edge, and a TopMetal1 piece wherever one of T's straps
+reaches that edge. In the partition it gives Metal5 pieces on the west edge
+besides the TopMetal1 straps. The LEF views carry these shapes as the DEF
+does.
+
+Constraints read back
+---------------------
+
+The committed SDC files set their port delays through ``at_mean_arrival``, a
+procedure of the sign-off set-up that the SoC does not have. It returns
+``-clock CLOCK -reference_pin PIN`` for the register whose clock arrival is
+nearest the mean at every corner. ``make views`` therefore writes each
+level's ``func`` and ``shift`` constraints again, in one layout tool session
+per level and mode (``flow/common/views.tcl`` with ``VIEWS_WRITE=sdc``). The
+session reads the final layout, the kit's libraries at all three corners and
+each corner's SPEF view, sets ``clock_tree_built``, reads the committed file,
+propagates the clocks as the flow does after the tree, and writes the
+constraints out with ``write_sdc``. Each port delay is then a plain
+``set_input_delay`` or ``set_output_delay`` with its number and the clock pin
+of that register, which the netlist view holds. The writer names the slow
+library in every ``set_driving_cell``, so the session takes that option out
+and a timer at any corner finds the cell by name, as in the committed file.
+The committed files are copied beside them as ``LEVEL.committed.sdc`` and
+``LEVEL_shift.committed.sdc``, because only they give the reasons for the
+exceptions.
+
+For each level and mode ``view-check`` reads the netlist view, the Liberty of
+its cells, SRAMs and partitions at all three corners and the SPEF views in
+the timer, once with the committed file and once with the written one
+(``scripts/views_readback_sdc.tcl``). Each session writes the constraints out
+again, and reports the clocks, the unconstrained endpoints, and at every
+corner the arrival at each input, the required time at each output and the
+slack at each port. ``check_views.py sdc`` fails unless all of the following
+hold:
+
+- The written file holds only SDC commands, and no ``source``,
+  ``at_mean_arrival`` or ``mean_clock_arrival``.
+- Each command comes as often in the written file as in both read-backs, and
+  the two read-backs hold the same commands once their reference pins are set
+  aside. This covers the clocks, case analysis, derates, port delays, loads,
+  drivers and exceptions.
+- Both read-backs give the same clocks and the same number of unconstrained
+  endpoints on each side. Paths of the clock tree to the clock pins are left
+  out of that count.
+- Every port's arrival, required time and slack agree within 10 ps at every
+  corner.
+
+The layout tool and the timer each pick their own register nearest the mean,
+because their delays differ in the last picoseconds, and at the top they pick
+different ``clk`` registers. The port times differ by the gap between the
+two registers' arrivals, which the tolerance allows. A delay that is lost or
+changed shows up in the commands and in the port times alike.
 
 Test cases
 ----------
@@ -205,8 +274,12 @@ stand-in LVS       ``decks_standin_inverter.gds``, the kit's     the same agains
                    ``sg13g2_inv_1`` with a label on each pin,    ``decks_standin_inverter_bad.cdl``, with A
                    against ``decks_standin_inverter_good.cdl``   and Y swapped at the top's ports
 views read-back    ``views_check.def``, an L with 14 signal      ``views_check_bad.lef``, the same LEF without
-                   pins, ``views_check_good.lef`` and            ``cube_ready``
-                   ``views_check.lib``
+                   pins, ``views_check_good.lef`` and            ``cube_ready``, and
+                   ``views_check.lib``                           ``views_check_extra_supply.lef``, with the
+                                                                 southern TopMetal2 strap as a second VSS shape
+SDC read-back      ``views_sdc_case.v``, two registers behind a  ``views_sdc_bad.sdc``, the same without the
+                   clock buffer, ``views_sdc_committed.sdc``     maximum output delay
+                   against ``views_sdc_good.sdc``
 ================== ============================================= ===============================================
 
 Both TopMetal2 spacing layouts are generated by
@@ -216,8 +289,10 @@ The stand-in's layouts are generated at test time by
 inverter from the kit's cell layout. Their DRC runs the Metal1 table alone
 in one process, so each case takes seconds.
 The netlists, SPEF files and SDC files of the flat cases are stand-ins
-written by hand, as are the DEF, LEF and Liberty of the views case. Its north
-pins stand 0.24 um inside the edge, as the top's do.
+written by hand, as are the DEF, LEF and Liberty of the views case and the
+netlist and SDC files of the constraints case. The views case's north pins
+stand 0.24 um inside the edge, as the top's do. The constraints case is timed
+at the slow corner alone, without parasitics.
 
 Clock-tree slew at each pin is not checked here, because neither level's SDC
 sets ``set_max_transition -clock_path``.

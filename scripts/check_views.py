@@ -1,8 +1,13 @@
 #!/usr/bin/env python3
-"""Holds a block's LEF and Liberty, as the layout tool and the timer read them back, to its final layout.
+"""Holds a block's LEF and Liberty, as the layout tool and the timer read them back, to its final layout, and its
+written constraints, as the timer reads them back, to the committed ones.
 
 usage: check_views.py wrapper DEF OUT.v PORTS.txt
        check_views.py check DEF LAYOUT_READBACK TIMING_READBACK
+       check_views.py sdc WRITTEN.sdc READBACK_FOLDER
+
+READBACK_FOLDER holds committed.txt and written.txt, the timer's reports on the committed and the written
+constraints, and committed.sdc and written.sdc, the same constraints as the timer wrote them out again.
 """
 
 import re
@@ -11,15 +16,34 @@ from collections import Counter, defaultdict
 
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 OPEN_TOLERANCE_UM2 = 0.01
+SHAPES_LISTED = 5
 
-# Clocking of the top's ports: AXI4-Lite and its reset on axi_clk, the scan
-# chains on either clock, since they change clock through lockup latches,
-# and every other port on clk. The resets have no hold check, test_mode is
-# held at 0 by case analysis, and the AXI4-Lite protection inputs and the
-# byte offset of the word addresses are not used.
+# Clocking of the ports of both levels: AXI4-Lite and its reset on axi_clk,
+# the scan chains on either clock, since they change clock through lockup
+# latches, and every other port on clk. The resets have no hold check, and
+# test_mode is held at 0 by case analysis at the top. Inputs that no
+# register reads have no arc: at the top the AXI4-Lite protection inputs and
+# the byte offset of the word addresses, in the partition the sign extension
+# of each 16-bit half of link_data (bits 15:12) and bits 0 and 7 of
+# cfg_chirps.
 CLOCKS = {"clk", "axi_clk"}
 RESETS = {"rst_n", "axi_rst_n"}
-UNTIMED = re.compile(r"(test_mode|s_axi_a[rw]prot\[\d+\]|s_axi_a[rw]addr\[[01]\])$")
+UNTIMED = re.compile(r"(test_mode|s_axi_a[rw]prot\[\d+\]|s_axi_a[rw]addr\[[01]\]"
+                     r"|link_data\[(1[2-5]|2[89]|3[01]|4[4-7]|6[0-3])\]|cfg_chirps\[[07]\])$")
+
+# Commands that a written SDC may hold
+SDC_COMMANDS = {"current_design", "create_clock", "create_generated_clock", "set_clock_uncertainty", "set_clock_latency",
+                "set_clock_transition", "set_propagated_clock", "set_clock_groups", "set_input_delay", "set_output_delay",
+                "set_max_delay", "set_min_delay", "set_false_path", "set_multicycle_path", "set_case_analysis",
+                "set_disable_timing", "set_timing_derate", "set_load", "set_driving_cell", "set_input_transition",
+                "set_max_transition", "set_max_capacitance", "set_max_fanout"}
+REFERENCE_PIN = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
+
+# The layout tool that writes the constraints and the timer that reads them
+# back can each find another register nearest the mean clock arrival,
+# because their delays differ in the last picoseconds. Port times may differ
+# by that much.
+PORT_TIME_TOLERANCE_NS = 0.010
 
 # DEF orientation: where a shape's corner (x, y) goes
 TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
@@ -241,23 +265,44 @@ def on_boundary(outline, x, y):
 
 
 def pin_edge(outline, shape):
-    """The nearest edge that the shape faces, and the strip from the shape out to it."""
+    """The nearest edge that the shape faces, the strip from the shape out to it, and the part of that strip beyond
+    the shape."""
     _, x1, y1, x2, y2 = shape
     best = None
     for side, position, low, high in edges_of(outline):
         if side == "north" and position >= y2 and low < x2 and x1 < high:
-            gap, strip = position - y2, (x1, y1, x2, position)
+            gap, strip, beyond = position - y2, (x1, y1, x2, position), (x1, y2, x2, position)
         elif side == "south" and position <= y1 and low < x2 and x1 < high:
-            gap, strip = y1 - position, (x1, position, x2, y2)
+            gap, strip, beyond = y1 - position, (x1, position, x2, y2), (x1, position, x2, y1)
         elif side == "east" and position >= x2 and low < y2 and y1 < high:
-            gap, strip = position - x2, (x1, y1, position, y2)
+            gap, strip, beyond = position - x2, (x1, y1, position, y2), (x2, y1, position, y2)
         elif side == "west" and position <= x1 and low < y2 and y1 < high:
-            gap, strip = x1 - position, (position, y1, x2, y2)
+            gap, strip, beyond = x1 - position, (position, y1, x2, y2), (position, y1, x1, y2)
         else:
             continue
         if best is None or gap < best[0]:
-            best = (gap, f"{side} {position:g}", strip)
+            best = (gap, f"{side} {position:g}", strip, beyond)
     return best
+
+
+def wired_layers(path):
+    """The routing layers that the layout's wires use, supply grid and fill included."""
+    with open(path, "rb") as stream:
+        text = stream.read()
+    start = text.find(b"\nSPECIALNETS ")
+    start = text.find(b"\nNETS ") if start < 0 else start
+    if start < 0:
+        return set()
+    pattern = rb"\b(" + b"|".join(layer.encode() for layer in ROUTING_LAYERS) + rb")\b"
+    return {layer.decode() for layer in set(re.findall(pattern, text[start:]))}
+
+
+def rounded_shapes(shapes):
+    return Counter((layer, *(round(value, 3) for value in corners)) for layer, *corners in shapes)
+
+
+def shape_text(shape):
+    return f"{shape[0]} " + " ".join(f"{value:g}" for value in shape[1:])
 
 
 def overlaps(a, b):
@@ -276,16 +321,19 @@ def check(layout_def, layout_readback, timing_readback):
     overlap = blocked.pop("OVERLAP", [])
     if (max(xs) - min(xs), max(ys) - min(ys)) != size:
         faults.append(f"SIZE {size[0]:g} by {size[1]:g} is not the die's bounding box")
-    if not overlap:
-        faults.append("no outline on the OVERLAP layer")
-    elif abs(union_area(overlap) - die_area) > 1e-3 or not all(rect_inside(outline, rect) for rect in overlap):
+    if not overlap and len(outline) > 4:
+        faults.append("no outline on the OVERLAP layer, which a block that is not a rectangle needs")
+    elif overlap and (abs(union_area(overlap) - die_area) > 1e-3
+                      or not all(rect_inside(outline, rect) for rect in overlap)):
         faults.append(f"the OVERLAP outline covers {union_area(overlap):.1f} um2, not the die's {die_area:.1f}")
     print(f"outline: {len(outline)} vertices, {die_area:,.1f} um2 of a {size[0]:g} by {size[1]:g} um box, "
           f"{len(overlap)} OVERLAP rectangles read back")
 
     # Obstructions
-    # Each layer must be blocked over the whole outline but for the corridors
-    # that lead its pins out to their edges, one spacing wider on each side.
+    # Each layer that the layout wires on or the LEF blocks at all must be
+    # blocked over the whole outline but for the corridors that lead its pins
+    # out to their edges, one spacing wider on each side.
+    wired = wired_layers(layout_def)
     corridors = defaultdict(list)
     for name, pin in pins.items():
         for shape in pin.get("shapes", []):
@@ -298,14 +346,14 @@ def check(layout_def, layout_readback, timing_readback):
                 else:
                     y1, y2 = y1 - wide, y2 + wide
                 corridors[shape[0]].append((max(x1, min(xs)), max(y1, min(ys)), min(x2, max(xs)), min(y2, max(ys))))
-    print(f"{'layer':<11}{'blocked':>9}{'open beyond the pins':>22}{'over the notch':>16}")
+    print(f"{'layer':<11}{'wired':>6}{'blocked':>9}{'open beyond the pins':>22}{'outside':>9}")
     for layer in ROUTING_LAYERS:
         rects = blocked.get(layer, [])
         share = union_area(rects) / die_area
         uncovered = max(die_area - union_area(rects + corridors[layer]), 0.0)
         outside = sum(1 for rect in rects if not rect_inside(outline, rect))
-        print(f"{layer:<11}{share:>8.2%}{uncovered:>18.2f} um2{outside:>16}")
-        if uncovered > OPEN_TOLERANCE_UM2:
+        print(f"{layer:<11}{'yes' if layer in wired else 'no':>6}{share:>8.2%}{uncovered:>18.2f} um2{outside:>9}")
+        if (rects or layer in wired) and uncovered > OPEN_TOLERANCE_UM2:
             faults.append(f"{layer} leaves {uncovered:.2f} um2 of the outline open beyond its pins")
         if outside:
             faults.append(f"{layer} has {outside} obstructions outside the outline")
@@ -323,21 +371,31 @@ def check(layout_def, layout_readback, timing_readback):
         if want["direction"] != got["direction"] or want["use"] != use:
             faults.append(f"pin {name}: {got['direction']} {got['use']} in the LEF, "
                           f"{want['direction']} {want['use']} in the layout")
-        rounded = Counter((layer, *(round(value, 3) for value in corners)) for layer, *corners in want["shapes"])
-        if rounded != Counter((layer, *(round(value, 3) for value in corners)) for layer, *corners in got["shapes"]):
-            faults.append(f"pin {name}: its shapes in the LEF differ from the layout's")
+        laid, written = rounded_shapes(want["shapes"]), rounded_shapes(got.get("shapes", []))
+        if laid != written:
+            faults.append(f"pin {name}: {sum((written - laid).values())} shapes in the LEF that the layout's pin lacks, "
+                          f"{sum((laid - written).values())} of the layout's missing")
+            for shape in sorted((written - laid).elements())[:SHAPES_LISTED]:
+                faults.append(f"pin {name}: {shape_text(shape)} in the LEF, no shape of the layout's pin")
+            for shape in sorted((laid - written).elements())[:SHAPES_LISTED]:
+                faults.append(f"pin {name}: {shape_text(shape)} of the layout, not in the LEF")
         for shape in got.get("shapes", []):
             reach = pin_edge(outline, shape)
             if reach is None:
                 faults.append(f"pin {name}: a {shape[0]} shape faces no edge of the outline")
                 continue
-            gap, edge, strip = reach
-            shut = [rect for rect in blocked.get(shape[0], []) if overlaps(rect, strip)]
-            if shut:
+            gap, edge, _, beyond = reach
+            shut = [rect for rect in blocked.get(shape[0], []) if overlaps(rect, beyond)]
+            if shut and got["use"] not in ("POWER", "GROUND"):
                 faults.append(f"pin {name}: {shape[0]} blocked between the pin and the {edge} edge")
             table[(edge, shape[0], got["use"] if got["use"] in ("POWER", "GROUND") else "SIGNAL", name)] += 1
             worst_gap = max(worst_gap, gap)
     signal = sum(1 for pin in expected.values() if pin["use"] not in ("POWER", "GROUND"))
+    for name in sorted(name for name, pin in expected.items() if pin["use"] in ("POWER", "GROUND")):
+        layers = Counter(shape[0] for shape in expected[name]["shapes"])
+        print(f"supply pin {name}: {len(expected[name]['shapes'])} shapes in the layout ("
+              + ", ".join(f"{count} {layer}" for layer, count in sorted(layers.items()))
+              + f"), {len(pins.get(name, {}).get('shapes', []))} in the LEF")
     if not link.startswith("linked") or int(link.split()[2]) != signal:
         faults.append(f"the wrapper in the layout tool: {link}")
     routing = re.fullmatch(r"trial nets (\d+) routed (\d+) violations (\d+)", trial or "")
@@ -401,6 +459,131 @@ def check(layout_def, layout_readback, timing_readback):
     return 1 if faults else 0
 
 
+def sdc_commands(path):
+    """The commands of an SDC file, continuation lines joined, comments left out."""
+    commands, pending = [], ""
+    with open(path) as stream:
+        for line in stream:
+            line = line.rstrip("\n")
+            if line.endswith("\\"):
+                pending += line[:-1] + " "
+                continue
+            line, pending = pending + line, ""
+            if line.strip() and not line.lstrip().startswith("#"):
+                commands.append(" ".join(line.split()))
+    if pending:
+        raise ViewError(f"{path}: ends inside a command")
+    return commands
+
+
+def read_sdc_readback(path):
+    clocks, times, unconstrained, complete = [], {}, None, False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split(maxsplit=4)
+            if not words:
+                continue
+            if words[0] == "clock":
+                clocks.append(line.strip())
+            elif words[0] == "port" and len(words) == 5:
+                times[tuple(words[1:4])] = words[4].strip()
+            elif words[0] == "unconstrained":
+                unconstrained = (unconstrained or {}) | {words[1]: int(words[2])}
+            elif words[0] == "end":
+                complete = True
+    if not complete or unconstrained is None:
+        raise ViewError(f"{path}: the timer's read-back ended early")
+    return clocks, times, unconstrained
+
+
+def time_values(text):
+    """The numbers of a timing report line, and the line with each number replaced by #."""
+    values = [float(value) for value in re.findall(r"-?\d+\.\d+", text)]
+    return values, re.sub(r"-?\d+\.\d+", "#", text)
+
+
+def check_sdc(written_sdc, folder):
+    faults = []
+
+    # The written file alone
+    commands = sdc_commands(written_sdc)
+    names = Counter(command.split()[0] for command in commands)
+    for name in sorted(set(names) - SDC_COMMANDS):
+        faults.append(f"{written_sdc}: {names[name]} '{name}' commands, which are no plain SDC")
+    for word in ("at_mean_arrival", "mean_clock_arrival", "/opt/signoff"):
+        if any(word in command for command in commands):
+            faults.append(f"{written_sdc}: still names {word}")
+
+    # Both as the timer holds them
+    held = {source: sdc_commands(f"{folder}/{source}.sdc") for source in ("committed", "written")}
+    counts = {source: Counter(command.split()[0] for command in held[source]) for source in held}
+    print(f"{'command':<24}{'committed':>10}{'file':>7}{'written':>9}")
+    for name in sorted(set(names) | set(counts["committed"]) | set(counts["written"])):
+        print(f"{name:<24}{counts['committed'][name]:>10}{names[name]:>7}{counts['written'][name]:>9}")
+        if not counts["committed"][name] == names[name] == counts["written"][name]:
+            faults.append(f"{name}: {counts['committed'][name]} committed, {names[name]} in the file, "
+                          f"{counts['written'][name]} read back")
+    masked = {source: Counter(REFERENCE_PIN.sub("-reference_pin PIN", command) for command in held[source])
+              for source in held}
+    for command in sorted((masked["committed"] - masked["written"]).keys())[:10]:
+        faults.append(f"committed, not written: {command}")
+    for command in sorted((masked["written"] - masked["committed"]).keys())[:10]:
+        faults.append(f"written, not committed: {command}")
+
+    pins = {source: defaultdict(set) for source in held}
+    for source in held:
+        for command in held[source]:
+            clock = re.search(r"-clock \[get_clocks \{([^}]*)\}\]", command)
+            reference = REFERENCE_PIN.search(command)
+            if clock and reference:
+                pins[source][clock.group(1)].add(reference.group(1))
+    print(f"{'clock':<10}reference pins, committed and written")
+    for clock in sorted(set(pins["committed"]) | set(pins["written"])):
+        for source in held:
+            print(f"{clock:<10}{source:<11}{' '.join(sorted(pins[source][clock])) or 'none'}")
+
+    # Timing at the ports
+    clocks, times, unconstrained = {}, {}, {}
+    for source in held:
+        clocks[source], times[source], unconstrained[source] = read_sdc_readback(f"{folder}/{source}.txt")
+    if clocks["committed"] != clocks["written"]:
+        faults.append("the clocks differ: " + "; ".join(sorted(set(clocks["committed"]) ^ set(clocks["written"]))))
+    for side in ("max", "min"):
+        if unconstrained["committed"].get(side) != unconstrained["written"].get(side):
+            faults.append(f"{unconstrained['committed'].get(side)} unconstrained {side} endpoints committed, "
+                          f"{unconstrained['written'].get(side)} written")
+    for key in sorted(set(times["committed"]) ^ set(times["written"])):
+        faults.append(f"port {key[0]}: {key[2]} at {key[1]} in one read-back only")
+    worst = defaultdict(lambda: (0.0, None))
+    for key in sorted(set(times["committed"]) & set(times["written"])):
+        (committed, shape), (written, other) = time_values(times["committed"][key]), time_values(times["written"][key])
+        if shape != other:
+            faults.append(f"port {key[0]}: {key[2]} at {key[1]} is '{times['written'][key]}' written, "
+                          f"'{times['committed'][key]}' committed")
+            continue
+        gap = max((abs(a - b) for a, b in zip(committed, written)), default=0.0)
+        if gap > worst[key[2]][0]:
+            worst[key[2]] = (gap, key)
+        if gap > PORT_TIME_TOLERANCE_NS:
+            faults.append(f"port {key[0]}: {key[2]} at {key[1]} differs by {gap:.6f} ns")
+    ports = {key[0] for key in times["committed"]}
+    scenes = {key[1] for key in times["committed"]}
+    print(f"clocks: {len(clocks['committed'])} committed, {len(clocks['written'])} written")
+    for side in ("max", "min"):
+        print(f"unconstrained {side} endpoints: {unconstrained['committed'].get(side)} committed, "
+              f"{unconstrained['written'].get(side)} written")
+    print(f"ports: {len(ports)} at {len(scenes)} corners")
+    for kind in ("arrival", "required", "slack"):
+        gap, key = worst[kind]
+        where = f" ({key[0]} at {key[1]})" if key else ""
+        print(f"  largest {kind} difference {gap:.6f} ns{where}")
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print(f"sdc check: {'FAIL, ' + str(len(faults)) + ' faults' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
 def main(argv):
     try:
         if len(argv) == 5 and argv[1] == "wrapper":
@@ -408,6 +591,8 @@ def main(argv):
             return 0
         if len(argv) == 5 and argv[1] == "check":
             return check(argv[2], argv[3], argv[4])
+        if len(argv) == 4 and argv[1] == "sdc":
+            return check_sdc(argv[2], argv[3])
     except (OSError, ViewError, KeyError, ValueError) as error:
         print(f"views check: FAIL, {error}")
         return 1

@@ -139,6 +139,7 @@ case_flat = FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(CASE_RESULTS) CLOCK_OUT=$
   FLAT_PARTITION_NETLIST=$(CASES)/flat_timing_partition.v FLAT_TOP_SPEF=$(CASES)/flat_timing_spef_top \
   FLAT_PARTITION_SPEF=$(CASES)/flat_timing_spef_partition
 case_sta = $(STA) -no_init -no_splash -threads 1 -exit
+case_sdc_liberty = slow $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # One process and the Metal1 table alone keep each layout case to seconds.
 decks_case = $(decks_standin) --run-dir $(CASE_RESULTS)/decks/run --threads 1 --table metal1
 
@@ -194,4 +195,13 @@ own-checks-test:
 	! $(CHECK_PYTHON) scripts/check_views.py check $(CASES)/views_check.def $(CASE_RESULTS)/views_bad/layout.txt \
 	  $(CASE_RESULTS)/views_bad/timing.txt > $(CASE_RESULTS)/views_bad.log
 	grep -q '^FAIL pin cube_ready: missing from the LEF$$' $(CASE_RESULTS)/views_bad.log
-	@echo "own checks: 10 passed their good cases and failed their bad ones"
+	$(call view_readback,views_case,$(CASES)/views_check.def,$(CASES)/views_check_extra_supply.lef,slow $(CASES)/views_check.lib,$(CASE_RESULTS)/views_supply)
+	! $(CHECK_PYTHON) scripts/check_views.py check $(CASES)/views_check.def $(CASE_RESULTS)/views_supply/layout.txt \
+	  $(CASE_RESULTS)/views_supply/timing.txt > $(CASE_RESULTS)/views_supply.log
+	grep -q '^FAIL pin VSS: TopMetal2 0 0 100 10 in the LEF, no shape of the layout.s pin$$' $(CASE_RESULTS)/views_supply.log
+	$(call view_sdc_readback,views_sdc_case,$(CASES)/views_sdc_case.v,$(case_sdc_liberty),,$(CASES)/views_sdc_committed.sdc,$(CASES)/views_sdc_good.sdc,$(CASE_RESULTS)/views_sdc_good)
+	$(CHECK_PYTHON) scripts/check_views.py sdc $(CASES)/views_sdc_good.sdc $(CASE_RESULTS)/views_sdc_good > $(CASE_RESULTS)/views_sdc_good.log
+	$(call view_sdc_readback,views_sdc_case,$(CASES)/views_sdc_case.v,$(case_sdc_liberty),,$(CASES)/views_sdc_committed.sdc,$(CASES)/views_sdc_bad.sdc,$(CASE_RESULTS)/views_sdc_bad)
+	! $(CHECK_PYTHON) scripts/check_views.py sdc $(CASES)/views_sdc_bad.sdc $(CASE_RESULTS)/views_sdc_bad > $(CASE_RESULTS)/views_sdc_bad.log
+	grep -q '^FAIL set_output_delay: 2 committed, 1 in the file, 2 read back$$' $(CASE_RESULTS)/views_sdc_bad.log
+	@echo "own checks: 11 passed their good cases and failed their bad ones"

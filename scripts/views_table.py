@@ -20,12 +20,20 @@ ORDER = [".gds", ".lef", ".lib", ".v", ".spef", ".sdc"]
 
 def contents(name, levels):
     stem, kind = os.path.splitext(name)
+    committed = kind == ".sdc" and stem.endswith(".committed")
+    stem = stem.removesuffix(".committed") if committed else stem
     level = next((level for level in levels if stem == level or stem.startswith(level + "_")), None)
     if kind not in KINDS or level is None:
         raise ValueError(f"{name} is no view of a level")
     rest = stem[len(level) + 1:]
     if kind == ".sdc":
-        return level, f"{KINDS[kind]}, {'shift' if rest == 'shift' else 'func'} mode"
+        if rest not in ("", "shift"):
+            raise ValueError(f"{name}: no mode called '{rest}'")
+        mode = rest or "func"
+        if committed:
+            return level, (f"{KINDS[kind]}, {mode} mode, the committed file with its comments, for the record "
+                           "(it sources the sign-off set-up)")
+        return level, f"{KINDS[kind]}, {mode} mode, written on the final layout with every value a number"
     if rest in CORNERS and kind == ".spef":
         return level, f"SPEF for the {rest} corner, with the kit's one set of RC rules"
     if rest in CORNERS:
@@ -50,7 +58,8 @@ def main(argv):
             print(f"FAIL {fault}")
         return 1
 
-    levels = sorted({re.sub(r"_(slow|typ|fast|shift)$", "", os.path.splitext(name)[0]) for name in names},
+    levels = sorted({re.sub(r"_(slow|typ|fast|shift)$", "", os.path.splitext(name)[0].removesuffix(".committed"))
+                     for name in names},
                     key=len, reverse=True)
     rows = []
     for name in names:

@@ -1,8 +1,7 @@
-# Hand-off views of a final layout at one corner, those that VIEWS_WRITE names
-# (spef, lib, lef)
+# Hand-off views of a final layout, those that VIEWS_WRITE names (spef, lib
+# and lef at one corner, sdc at all three)
 
 set level $::env(LEVEL)
-set corner $::env(CORNER)
 set out $::env(VIEWS_OUT)
 set work $::env(VIEWS_WORK)
 set parts $::env(VIEWS_WRITE)
@@ -13,6 +12,8 @@ file mkdir $out $work
 read_db $::env(STAGE_IN)
 
 if {"spef" in $parts || "lib" in $parts} {
+  set corner $::env(CORNER)
+
   # Parasitics
   # The kit's extraction rules come from its reference extractor and hold one
   # RC corner. The kit's own flow set-up extracts every timing corner with
@@ -174,4 +175,39 @@ if {"lef" in $parts} {
   set channel [open $out/$level.lef w]
   puts $channel [join [concat [lrange $lines 0 $start-1] $obstructions [lrange $lines $end+1 end]] \n]
   close $channel
+}
+
+if {"sdc" in $parts} {
+  # Constraints of one mode with every value a number
+  # The committed files set their port delays through at_mean_arrival, a
+  # procedure of the sign-off set-up that the SoC does not have. It picks the
+  # register nearest the clock's mean arrival at every corner, so the final
+  # layout is read with each corner's SPEF of these views, as the SoC will
+  # time it, and the constraints are written back as the timer holds them.
+  set mode $::env(MODE)
+  set name [expr {$mode eq "func" ? $level : "${level}_$mode"}]
+  foreach corner $corners {
+    read_spef -corner $corner $out/${level}_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc flow/$level/$name.sdc
+  set_propagated_clock [all_clocks]
+  write_sdc -digits 6 $work/$name.sdc
+
+  # The writer names the slow library in every set_driving_cell, which a
+  # session at another corner does not load. The cell is found by name
+  # instead, as in the committed file.
+  set channel [open $work/$name.sdc]
+  set lines [split [string trimright [read $channel] \n] \n]
+  close $channel
+  set channel [open $out/$name.sdc.part w]
+  puts $channel "# $level, $mode mode, from flow/$level/$name.sdc on the final layout"
+  foreach line $lines {
+    if {[string match "set_driving_cell *" $line]} {
+      regsub { -library \S+} $line {} line
+    }
+    puts $channel $line
+  }
+  close $channel
+  file rename -force $out/$name.sdc.part $out/$name.sdc
 }
