@@ -7,7 +7,7 @@ THREADS ?= 4
 CHECKS_BUILD ?= build/own-checks
 
 .PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures \
-  congestion-map decks-standin decks-standin-drc decks-standin-lvs
+  congestion-map
 
 own-checks: flat-timing clock-report check-tm2-spacing check-ir-total congestion-map
 
@@ -110,26 +110,6 @@ congestion-map:
 	  $(CONGESTION_LEF) --fail-over $(CONGESTION_FAIL_OVER) --png $(CONGESTION_OUT)/presence_engine_congestion.png \
 	  --text $(CONGESTION_OUT)/presence_engine_congestion.txt
 
-# DRC and LVS of the top with the kit's own runners
-# Stands in for the top's sign-off decks. Extra rules and density are left
-# out, as in the top's sign-off configuration. The CDL of both levels comes
-# from make cdl-clutter_partition cdl-presence_engine.
-KIT_CDL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
-SRAM_CDL := $(foreach sram,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/$(sram).cdl)
-DECKS_GDS ?= build/presence_engine/presence_engine.gds
-DECKS_CDL ?= build/clutter_partition/clutter_partition.cdl build/presence_engine/presence_engine.cdl
-DECKS_OUT ?= $(CHECKS_BUILD)/decks
-DECKS_THREADS ?= 8
-decks_standin = $(CHECK_PYTHON) scripts/decks_standin.py
-
-decks-standin: decks-standin-drc decks-standin-lvs
-
-decks-standin-drc:
-	$(decks_standin) $(DECKS_GDS) --top presence_engine --run-dir $(DECKS_OUT) --threads $(DECKS_THREADS) --drc
-
-decks-standin-lvs:
-	$(decks_standin) $(DECKS_GDS) --top presence_engine --run-dir $(DECKS_OUT) --lvs $(KIT_CDL) $(SRAM_CDL) $(DECKS_CDL)
-
 # Good and bad inputs
 # Every check must pass its good case and fail its bad one for the reason
 # the case was made for.
@@ -140,8 +120,6 @@ case_flat = FLAT_MODE=func FLAT_CORNER=slow FLAT_OUT=$(CASE_RESULTS) CLOCK_OUT=$
   FLAT_PARTITION_SPEF=$(CASES)/flat_timing_spef_partition
 case_sta = $(STA) -no_init -no_splash -threads 1 -exit
 case_sdc_liberty = slow $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-# One process and the Metal1 table alone keep each layout case to seconds.
-decks_case = $(decks_standin) --run-dir $(CASE_RESULTS)/decks/run --threads 1 --table metal1
 
 own-checks-test:
 	@mkdir -p $(CASE_RESULTS)
@@ -179,15 +157,6 @@ own-checks-test:
 	! $(CHECK_PYTHON) scripts/merge_gds.py $(CASE_RESULTS)/merge/own_missing.gds $(CASE_RESULTS)/merge/bad.gds \
 	  $(foreach f,macro_a macro_b block,$(CASE_RESULTS)/merge/$(f).gds) > $(CASE_RESULTS)/merge_bad.log 2>&1
 	grep -q "^no layout given for \['macro_c'\]" $(CASE_RESULTS)/merge_bad.log
-	$(CHECK_PYTHON) $(CASES)/decks_standin_cases.py $(CASE_RESULTS)/decks
-	$(decks_case) $(CASE_RESULTS)/decks/decks_standin_drc_good.gds --top decks_standin_drc_good --drc > $(CASE_RESULTS)/decks_drc_good.log
-	! $(decks_case) $(CASE_RESULTS)/decks/decks_standin_drc_bad.gds --top decks_standin_drc_bad --drc > $(CASE_RESULTS)/decks_drc_bad.log
-	grep -q '^DRC FAIL decks_standin_drc_bad: 1 marker (M1.b 1)' $(CASE_RESULTS)/decks_drc_bad.log
-	$(decks_case) $(CASE_RESULTS)/decks/decks_standin_inverter.gds --top decks_standin_inverter \
-	  --lvs $(KIT_CDL) $(CASES)/decks_standin_inverter_good.cdl > $(CASE_RESULTS)/decks_lvs_good.log
-	! $(decks_case) $(CASE_RESULTS)/decks/decks_standin_inverter.gds --top decks_standin_inverter \
-	  --lvs $(KIT_CDL) $(CASES)/decks_standin_inverter_bad.cdl > $(CASE_RESULTS)/decks_lvs_bad.log
-	grep -q "^LVS FAIL decks_standin_inverter: netlists don't match" $(CASE_RESULTS)/decks_lvs_bad.log
 	$(call view_readback,views_case,$(CASES)/views_check.def,$(CASES)/views_check_good.lef,slow $(CASES)/views_check.lib,$(CASE_RESULTS)/views_good)
 	$(CHECK_PYTHON) scripts/check_views.py check $(CASES)/views_check.def $(CASE_RESULTS)/views_good/layout.txt \
 	  $(CASE_RESULTS)/views_good/timing.txt > $(CASE_RESULTS)/views_good.log
@@ -204,4 +173,4 @@ own-checks-test:
 	$(call view_sdc_readback,views_sdc_case,$(CASES)/views_sdc_case.v,$(case_sdc_liberty),,$(CASES)/views_sdc_committed.sdc,$(CASES)/views_sdc_bad.sdc,$(CASE_RESULTS)/views_sdc_bad)
 	! $(CHECK_PYTHON) scripts/check_views.py sdc $(CASES)/views_sdc_bad.sdc $(CASE_RESULTS)/views_sdc_bad > $(CASE_RESULTS)/views_sdc_bad.log
 	grep -q '^FAIL set_output_delay: 2 committed, 1 in the file, 2 read back$$' $(CASE_RESULTS)/views_sdc_bad.log
-	@echo "own checks: 11 passed their good cases and failed their bad ones"
+	@echo "own checks: 10 passed their good cases and failed their bad ones"
