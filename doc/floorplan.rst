@@ -439,7 +439,13 @@ that stretch take their supply along the Metal1 rails from the straps
 further east, at most about 80 um away.
 
 The supply pins are 10 um pieces at the west end of every TopMetal2 strap and
-at the east end of every strap in the bottom arm, 91 for VDD and 92 for VSS.
+at the east end of every strap in the bottom arm, 90 for VDD and 91 for VSS.
+The grid generator adds a pin of its own wherever a strap meets the die
+edge. Those are 2 um deep inside each of the pieces above, but they also
+make the whole southern VSS strap (0 to 10 um, the length of the bottom arm)
+and 20 TopMetal1 pieces of 6 x 1.64 um, where T's straps meet the south
+edge, into VSS pins. They are real VSS metal, so the SoC may join them, and
+the top's LEF carries them as the layout has them.
 
 Cv is plain but for one VSS and one VDD TopMetal1 strap along its west side,
 from 80 um below Tf's top to the top of the arm. The partition's supply

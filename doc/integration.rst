@@ -127,7 +127,11 @@ included. The top grid is TopMetal2 over the whole L, in horizontal straps
 have grids of their own on Metal5 and TopMetal1, and the top grid lands on
 their TopMetal1 straps wherever it crosses them. The supply pins are 10 um
 pieces of the TopMetal2 straps at their west ends and at their east ends in
-the bottom arm, and there are no others.
+the bottom arm, 90 for VDD and 91 for VSS. VSS has two more kinds of pin,
+which the grid generator made where straps meet the die edge: the whole
+southern TopMetal2 strap, 10 um wide along the bottom arm's south edge, and
+20 TopMetal1 pieces of 6 x 1.64 um on T's south edge. The top's LEF carries
+all of them.
 
 ==== ======================================================== ========== ====
 Net  Supply pins                                              Layer      Run
