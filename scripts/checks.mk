@@ -153,7 +153,7 @@ own-checks-test:
 	$(CHECK_PYTHON) $(CASES)/merge_gds_cases.py $(CASE_RESULTS)/merge
 	$(CHECK_PYTHON) scripts/merge_gds.py $(CASE_RESULTS)/merge/own_good.gds $(CASE_RESULTS)/merge/good.gds \
 	  $(foreach f,macro_a macro_b block,$(CASE_RESULTS)/merge/$(f).gds) > $(CASE_RESULTS)/merge_good.log
-	grep -q '^level: 3 cells filled from 3 layouts, 1 renamed$$' $(CASE_RESULTS)/merge_good.log
+	grep -q '^level: 3 cells filled from 3 layouts, 1 renamed, 1 placed nowhere left out$$' $(CASE_RESULTS)/merge_good.log
 	! $(CHECK_PYTHON) scripts/merge_gds.py $(CASE_RESULTS)/merge/own_missing.gds $(CASE_RESULTS)/merge/bad.gds \
 	  $(foreach f,macro_a macro_b block,$(CASE_RESULTS)/merge/$(f).gds) > $(CASE_RESULTS)/merge_bad.log 2>&1
 	grep -q "^no layout given for \['macro_c'\]" $(CASE_RESULTS)/merge_bad.log

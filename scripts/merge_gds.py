@@ -45,6 +45,8 @@ class Merge:
         self.target_signatures = Signatures(target)
         self.renamed = []
         self.filled = []
+        self.pruned = 0
+        self.keep = set()
 
     def unique_name(self, name):
         count = 1
@@ -67,6 +69,7 @@ class Merge:
     def add(self, source, path):
         signatures = Signatures(source)
         mapping = {}
+        before = {cell.cell_index() for cell in self.target.each_cell()}
         for index in source.each_cell_bottom_up():
             cell = source.cell(index)
             if cell.is_ghost_cell():
@@ -93,7 +96,22 @@ class Merge:
         for index in source.each_top_cell():
             if self.target_signatures(mapping[index]) != signatures(index):
                 raise SystemExit(f"{path}: {source.cell(index).name} differs from its source after the merge")
+        self.prune(set(mapping.values()) - before)
         return mapping
+
+    def prune(self, added):
+        # A cell added here whose parent turned out equal to a cell already
+        # merged, under other child names, is placed nowhere.
+        while True:
+            orphans = [index for index in added if self.target.cell(index).parent_cells() == 0
+                       and self.target.cell(index).name not in self.keep]
+            if not orphans:
+                return
+            for index in orphans:
+                added.discard(index)
+                self.target_signatures.known.pop(index, None)
+                self.target.delete_cell(index)
+                self.pruned += 1
 
 
 def main():
@@ -111,6 +129,7 @@ def main():
     waiting = {cell.name for cell in target.each_cell() if is_placeholder(cell) and cell.parent_cells()}
 
     merge = Merge(target)
+    merge.keep = set(tops)
     for path in args.layouts:
         source = db.Layout()
         source.read(path)
@@ -125,12 +144,15 @@ def main():
     ghosts = sorted(cell.name for cell in target.each_cell() if cell.is_ghost_cell())
     if ghosts:
         raise SystemExit(f"{len(ghosts)} cells are referenced but have no layout: {ghosts[:10]}")
+    extra_tops = sorted(target.cell(index).name for index in target.each_top_cell() if target.cell(index).name != tops[0])
+    if extra_tops:
+        raise SystemExit(f"cells placed nowhere after the merge: {extra_tops[:10]}")
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
     options.gds2_write_timestamps = False
     target.write(args.output, options)
-    print(f"{tops[0]}: {len(merge.filled)} cells filled from {len(args.layouts)} layouts, {len(merge.renamed)} renamed")
+    print(f"{tops[0]}: {len(merge.filled)} cells filled from {len(args.layouts)} layouts, {len(merge.renamed)} renamed, {merge.pruned} placed nowhere left out")
     for old, new, path in merge.renamed:
         print(f"  {old} from {path} differs from the cell of that name already merged, kept as {new}")
 

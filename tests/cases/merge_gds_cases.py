@@ -35,12 +35,13 @@ def macro(folder, name, bit_width):
     write(layout, folder, name)
 
 
-# A block that carries its own copy of macro_a, bit cell included
+# A block that carries its own copy of macro_a, with the same bit cell under
+# another name
 def block(folder):
     layout = new_layout()
     top = layout.create_cell("block")
     inner = layout.create_cell("macro_a")
-    bit = layout.create_cell("bit")
+    bit = layout.create_cell("bit_copy")
     box(bit, layout, 200)
     inner.insert(db.CellInstArray(bit.cell_index(), db.Trans(), db.Vector(1000, 0), db.Vector(0, 1000), 2, 1))
     top.insert(db.CellInstArray(inner.cell_index(), db.Trans(0, 0)))
