@@ -431,9 +431,10 @@ What was not checked
 
 The block is not signed off. The following is open or rests on models:
 
-* The top's whole sign-off run ends with SIGNOFF OPEN at best, because the
-  pending list holds its die-area goal (run 011). Every other check of the
-  top passes, DRC and LVS included, and the partition passes its whole run.
+* The top's whole sign-off run ends with SIGNOFF OPEN, because the pending
+  list holds its die-area goal, and its release run fails on that goal (run
+  012). Every other check of the top passes, DRC and LVS included, and the
+  partition passes both its whole run and its release run.
 * Sign-off's DRC and LVS take the partition as a black box that passed its
   own decks, and the kit's SRAMs as black boxes whose pins and metal are
   checked but not their insides.
@@ -457,6 +458,9 @@ The block is not signed off. The following is open or rests on models:
 * How much skew between ``clk`` and ``axi_clk`` at the pins the transfers
   between them can take was not measured beyond the uncertainty that they
   were timed with.
+* The top GDS of release 1.0 holds one unplaced via cell of the 256x16 SRAM
+  as a second top cell. It adds no shape to ``presence_engine``, so take that
+  cell by name. A GDS built from commit a1ad235 on has one top cell.
 * The pending list also holds the top's utilization (32.5% against 62%),
   its die-area goal (a bounding box 0.25% over) and the scan chain order,
   which runs each partition's chains ahead of the top segment. None of them

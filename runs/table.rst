@@ -22,3 +22,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "009", "presence_engine", "views with wires, scan after the partitions, every check run in groups; flat timing passes", "+0.269", "0", "+0.072", "1 track", "0", "own area 0.94", "009-presence_engine-signoff"
    "010", "presence_engine", "corner of Ch kept clear; every check run in groups; flat timing passes", "+0.050", "0", "+0.091", "none", "0", "own area 0.94", "010-presence_engine-corner"
    "011", "presence_engine", "GDS with each cell once; decks pass; first whole sign-off run, SIGNOFF FAIL (goals, record), both then listed or recorded", "+0.050", "0", "+0.091", "none", "0", "own area 0.94", "011-presence_engine-decks"
+   "012", "clutter_partition", "release 1.0 from a clean checkout, whole run and release run SIGNOFF PASS", "+0.312", "0", "+0.065", "", "0", "2.05", "012-release-1.0"
+   "012", "presence_engine", "release 1.0 from a clean checkout, whole run SIGNOFF OPEN (die-area goal), release run SIGNOFF FAIL on it", "+0.050", "0", "+0.091", "none", "0", "own area 0.94", "012-release-1.0"
