@@ -60,8 +60,33 @@ above it equalled one already merged under other child names. It adds no
 shape to the top, so sign-off's decks, which read the named top cell, were
 not touched, but a GDS for integration must have one top cell. The merge
 now leaves such cells out and fails on a second top cell (commit a1ad235).
-The rest of the own checks were run in the release build afterwards with
-``make -k`` (see below).
+The rest of the own checks were then run in the release build with ``make
+-k own-checks outline-figures scan xcheck equivalence``. All passed but the
+TopMetal2 check, which failed again on the same GDS:
+
+======================= ==================================================
+Check                   Result in the release build
+======================= ==================================================
+flat timing             pass, func +0.086 / +0.040 ns, shift +17.639 / +0.040 ns
+clock report            pass
+TopMetal2 spacing       fail, two top cells in the GDS
+IR drop of both levels  pass, as in record 010
+congestion map          pass, no edge over 100%
+outline figures         written, as in the floorplan document
+scan shift              pass at both levels
+four-state reset check  pass at both levels, RTL and netlist
+equivalence             equivalent at both levels
+======================= ==================================================
+
+After the merge was mended (commit a1ad235), ``make gds-presence_engine``
+wrote the top's GDS with one top cell in the working build, the TopMetal2
+check passed on it (0 places) and the top's whole run on it gave the same
+verdict:
+
+::
+
+    merge: presence_engine: 3 cells filled from 3 layouts, 65 renamed, 1 placed nowhere left out
+    SIGNOFF OPEN presence_engine (not signed off): 30 passed; open: goals; not applicable: frozen, rebuilt, faults
 
 Figures
 -------
