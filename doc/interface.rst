@@ -398,7 +398,8 @@ the simulation that checks the latencies reads them.
 
 The depths are the same for all four partitions. ``link_first`` is set on the
 first beat of a frame that each partition receives (beats 0 to 3 of the
-frame).
+frame), and it travels with that beat, so each partition sees its frame start
+in its input register with the beat latency.
 
 Resets
 ------

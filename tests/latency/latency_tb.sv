@@ -1,4 +1,5 @@
-// Link latencies of every partition and the loop of every lane, read from the internal registers
+// Link latencies, frame starts and first credits of every partition and the loop of every lane, read from
+// inside the engine
 `timescale 1ns / 1ps
 
 module latency_tb;
@@ -6,6 +7,8 @@ module latency_tb;
   import presence_pkg::LANES;
 
   localparam int SAMPLES = 16;
+  localparam int CHIRPS = 16;
+  localparam int FRAME_BEATS = 512 * CHIRPS;
 
   logic        clk = 1'b0;
   logic        axi_clk = 1'b0;
@@ -89,17 +92,22 @@ module latency_tb;
     end
   end
 
-  // Beat i of the frame goes to partition i mod 4
+  // Beat i of the frame goes to partition i mod 4, and beats 0 to 3 carry link_first
   longint beat_cycles [4][$];
+  bit     beat_first [4][$];
   longint result_cycles [4][$];
   int     beats_dealt = 0;
   int     forward [4][$];
   int     backward [4][$];
   bit     accumulator_valid [4];
+  int     beats_in [4];
+  int     frame_starts [4];
+  int     first_credits [4];
 
   always @(negedge clk) begin
     if (dut.cube_valid_q) begin
       beat_cycles[beats_dealt % 4].push_back(cycle);
+      beat_first[beats_dealt % 4].push_back(beats_dealt % FRAME_BEATS < 4);
       beats_dealt++;
     end
   end
@@ -112,8 +120,15 @@ module latency_tb;
           errors++; \
         end else begin \
           forward[N].push_back(int'(cycle - beat_cycles[N].pop_front())); \
+          if (dut.u_partition_``N.link_first_q !== beat_first[N].pop_front()) begin \
+            $display("LATENCY FAIL: partition %0d beat %0d arrived with link_first %b", N, beats_in[N], dut.u_partition_``N.link_first_q); \
+            errors++; \
+          end \
         end \
+        if (dut.u_partition_``N.link_first_q === 1'b1) frame_starts[N]++; \
+        beats_in[N]++; \
       end \
+      if (dut.u_partition_``N.link_credit && beats_in[N] == 0) first_credits[N]++; \
       if (dut.u_partition_``N.result_valid_q) result_cycles[N].push_back(cycle); \
       // The input register holds a word until its link's turn, so a result is counted where it arrives \
       if (dut.u_zone_accumulator.result_valid_q[N] && !accumulator_valid[N]) begin \
@@ -204,7 +219,7 @@ module latency_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
-    axi_write(12'h000, {16'd0, 8'd16, 8'd1});
+    axi_write(12'h000, {16'd0, 8'(CHIRPS), 8'd1});
 
     // Beats in every cycle the port takes them, the first one flagged
     cube_valid = 1'b1;
@@ -227,6 +242,12 @@ module latency_tb;
       result_latency[partition] = single("result latency", partition, backward[partition]);
       $display("u_partition_%0d: cube input to link input %0d cycles (%0d beats), result output to accumulator input %0d cycles (%0d results)",
                partition, link_latency[partition], forward[partition].size(), result_latency[partition], backward[partition].size());
+      $display("u_partition_%0d: %0d credits before the first beat, link_first on %0d beats", partition, first_credits[partition],
+               frame_starts[partition]);
+      if (first_credits[partition] != 4 || frame_starts[partition] != 1) begin
+        $display("LATENCY FAIL: partition %0d needs four credits before its first beat and one frame start", partition);
+        errors++;
+      end
       if (link_latency[partition] > bound || result_latency[partition] > bound) begin
         $display("LATENCY FAIL: partition %0d over %0d cycles", partition, bound);
         errors++;
