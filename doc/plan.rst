@@ -497,6 +497,11 @@ the fixed order above. The accumulator reads the cell's zone from the zone
 table (word ``c / 4``, bits ``4(c mod 4)+3:4(c mod 4)``) and adds the mean
 (result bits 31:16) to that zone's sum. A sum is 26 bits and cannot overflow.
 
+The zone table is enabled only in the cycles that use it: the 256 writes of
+zero that clear it after a core reset, one read for each result looked up,
+and one read or write for each AXI4-Lite access to the table window. In any
+other cycle its enable is low, so an idle engine takes no read power from it.
+
 There are two banks of 16 sums. Frames take the banks in turn from reset. A
 frame takes its bank when its first beat is taken and frees it when the zone
 stream has sent the bank's word for zone 15. While the older bank is still

@@ -1,5 +1,5 @@
-// Link latencies, frame starts and first credits of every partition and the loop of every lane, read from
-// inside the engine
+// Link latencies, frame starts and first credits of every partition, the loop of every lane and the
+// zone table's enable, read from inside the engine
 `timescale 1ns / 1ps
 
 module latency_tb;
@@ -29,6 +29,8 @@ module latency_tb;
   logic        s_axi_wready;
   logic [1:0]  s_axi_bresp;
   logic        s_axi_bvalid;
+  logic [11:0] s_axi_araddr = '0;
+  logic        s_axi_arvalid = 1'b0;
   logic        s_axi_arready;
   logic [31:0] s_axi_rdata;
   logic [1:0]  s_axi_rresp;
@@ -59,9 +61,9 @@ module latency_tb;
     .s_axi_bresp   (s_axi_bresp),
     .s_axi_bvalid  (s_axi_bvalid),
     .s_axi_bready  (1'b1),
-    .s_axi_araddr  (12'd0),
+    .s_axi_araddr  (s_axi_araddr),
     .s_axi_arprot  (3'd0),
-    .s_axi_arvalid (1'b0),
+    .s_axi_arvalid (s_axi_arvalid),
     .s_axi_arready (s_axi_arready),
     .s_axi_rdata   (s_axi_rdata),
     .s_axi_rresp   (s_axi_rresp),
@@ -170,6 +172,59 @@ module latency_tb;
   `LANE_MONITOR(2)
   `LANE_MONITOR(3)
 
+  // Zone table activity
+  wire        table_enable = dut.u_zone_accumulator.u_zone_table.u_macro.A_MEN;
+  wire        table_write = dut.u_zone_accumulator.u_zone_table.u_macro.A_WEN;
+  wire [7:0]  table_address = dut.u_zone_accumulator.u_zone_table.u_macro.A_ADDR;
+  wire [15:0] table_data = dut.u_zone_accumulator.u_zone_table.u_macro.A_DIN;
+  wire [15:0] table_mask = dut.u_zone_accumulator.u_zone_table.u_macro.A_BM;
+
+  int     table_cleared = 0;
+  bit     table_address_cleared [256];
+  longint table_results [$];
+  int     table_result_reads = 0;
+  int     table_bus_writes = 0;
+  int     table_bus_reads = 0;
+  int     table_faults = 0;
+
+  function automatic void table_fault(string message);
+    table_faults++;
+    errors++;
+    if (table_faults <= 8) $display("LATENCY FAIL: %s", message);
+  endfunction
+
+  always @(negedge clk) begin
+    for (int link = 0; link < 4; link++) begin
+      if (dut.u_zone_accumulator.result_valid[link]) table_results.push_back(cycle);
+    end
+    if (table_enable) begin
+      if (table_cleared < 256) begin
+        if (!table_write || table_data !== 16'd0 || table_mask !== 16'hFFFF || table_address_cleared[table_address]) begin
+          table_fault($sformatf("zone table access %0d after reset is no clearing write of a new address", table_cleared));
+        end
+        table_address_cleared[table_address] = 1'b1;
+        table_cleared++;
+      end else if (table_write) begin
+        if (table_bus_writes == 0) table_fault($sformatf("zone table written in cycle %0d with no bus write to serve", cycle));
+        else table_bus_writes--;
+      end else if (table_results.size() != 0) begin
+        // The engine goes ahead of the bus
+        void'(table_results.pop_front());
+        table_result_reads++;
+      end else if (table_bus_reads != 0) begin
+        table_bus_reads--;
+      end else begin
+        table_fault($sformatf("zone table enabled in cycle %0d with no result or bus access to serve", cycle));
+      end
+    end
+
+    // A result waits at most 4 cycles for its link's turn, and is looked up in the next
+    if (table_results.size() != 0 && cycle > table_results[0] + 6) begin
+      table_fault($sformatf("result of cycle %0d not looked up in the zone table", table_results[0]));
+      void'(table_results.pop_front());
+    end
+  end
+
   task automatic axi_write(logic [11:0] address, logic [31:0] data);
     @(negedge clk iff axi_clk);
     s_axi_awaddr = address;
@@ -181,6 +236,17 @@ module latency_tb;
     s_axi_awvalid = 1'b0;
     s_axi_wvalid = 1'b0;
     do @(negedge clk iff !axi_clk); while (!s_axi_bvalid);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    @(negedge clk iff axi_clk);
+    s_axi_araddr = address;
+    s_axi_arvalid = 1'b1;
+    do @(negedge clk iff !axi_clk); while (!s_axi_arready);
+    @(negedge clk iff axi_clk);
+    s_axi_arvalid = 1'b0;
+    do @(negedge clk iff !axi_clk); while (!s_axi_rvalid);
+    data = s_axi_rdata;
   endtask
 
   function automatic bit enough();
@@ -208,6 +274,7 @@ module latency_tb;
     int result_latency [4];
     int loop_worst;
     bit taken;
+    logic [31:0] data;
     void'($value$plusargs("bound=%d", bound));
     void'($value$plusargs("loop_bound=%d", loop_bound));
     for (int partition = 0; partition < 4; partition++) begin
@@ -219,6 +286,16 @@ module latency_tb;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
+
+    // One write and one read of the zone table window before the engine starts
+    table_bus_writes++;
+    axi_write(12'h4FC, 32'h0000_5A3C);
+    table_bus_reads++;
+    axi_read(12'h4FC, data);
+    if (data !== 32'h0000_5A3C) begin
+      $display("LATENCY FAIL: zone table word 63 read %08h", data);
+      errors++;
+    end
     axi_write(12'h000, {16'd0, 8'(CHIRPS), 8'd1});
 
     // Beats in every cycle the port takes them, the first one flagged
@@ -236,6 +313,14 @@ module latency_tb;
       $display("LATENCY FAIL: too few samples after %0d cycles", cycle);
       errors++;
     end
+
+    if (table_cleared != 256 || table_bus_writes != 0 || table_bus_reads != 0 || table_result_reads == 0) begin
+      $display("LATENCY FAIL: zone table had %0d clearing writes and %0d result reads, and left %0d bus writes and %0d bus reads unserved",
+               table_cleared, table_result_reads, table_bus_writes, table_bus_reads);
+      errors++;
+    end
+    $display("u_zone_accumulator.u_zone_table: %0d clearing writes, %0d reads for results, %0d accesses with nothing to serve",
+             table_cleared, table_result_reads, table_faults);
 
     for (int partition = 0; partition < 4; partition++) begin
       link_latency[partition] = single("beat latency", partition, forward[partition]);
