@@ -15,6 +15,7 @@ from check_floorplan import (PARTITION, TARGET_UTILIZATION, TOP, Unreadable, pol
 
 LEVELS = (PARTITION, TOP)
 SITE = 0.48
+GCELL = 7.2  # the router's gcell, 15 Metal2 pitches
 ROW = 3.78
 BUFFER = re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)")
 INSTANCE = re.compile(r"^\s+(\w+)\s+(\\\S+|[\w$]+)\s*\($")
@@ -290,10 +291,12 @@ def top_outline(layout, macros, settings, needed):
     t_width = bottom[1] - (bottom[0] + part_width)
     rest = placeable - t_width * part_height
     presence_map = settings.get("presence_map_master", [None])[0]
-    halo = float(settings.get("sram_halo", ["0"])[0])
+    gap = float(settings.get("presence_map_gap", ["0"])[0])
     if presence_map not in macros:
         raise Unreadable("no presence_map_master in the top's settings")
-    t_floor = snap_up(macros[presence_map]["size"][0] + 2 * halo, SITE)
+    # P0's west edge lies on the router's gcell grid, as the floorplan puts it.
+    t_floor = macros[presence_map]["size"][0] + 2 * gap
+    t_floor = snap_up(snap_up(part_width + t_floor, GCELL) - part_width, SITE)
 
     outlines = {}
     for label, area in needed.items():

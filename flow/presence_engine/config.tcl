@@ -11,6 +11,11 @@ set target_utilization 0.62
 set presence_map_master RM_IHPSG13_1P_256x64_c2_bm_bist
 set zone_table_master RM_IHPSG13_1P_256x16_c2_bm_bist
 set sram_halo 10.08
+# T is the presence map and a gap on each side. The gap carries no pins,
+# since the presence map's pins are all on its north edge, and no straps,
+# since the TopMetal1 strap next to P1 and the SRAM grid's Metal5 straps lie
+# over the SRAM.
+set presence_map_gap 3.04
 set sram_pin_channel 41.58
 
 # Channel widths come from the signals each one carries, at no more than 70%

@@ -85,14 +85,21 @@ set tf_height [snap_up [expr {$ch_width + $pin_reach + $station_margin}] $row]
 
 # T
 # T is as tall as the bottom arm and at least as wide as the presence map
-# with its halo. It grows wider only if the cells need more room at the
+# with its gaps. It grows wider only if the cells need more room at the
 # target utilization than the rest of the top's area gives.
 set arm_height [format %.3f [expr {3 * $partition_height + $ch_width}]]
 set ch_area [expr {$partition_width * $ch_width}]
 set tf_area [expr {$tf_width * $tf_height}]
 set cv_area [expr {$cv_width * ($arm_height - $partition_height - $tf_height)}]
 set needed_area [expr {($cell_area + $sram_area) / $target_utilization}]
-set t_width [expr {max($presence_map_width + 2 * $sram_halo, ($needed_area - $ch_area - $tf_area - $cv_area) / $partition_height)}]
+set t_width [expr {max($presence_map_width + 2 * $presence_map_gap, ($needed_area - $ch_area - $tf_area - $cv_area) / $partition_height)}]
+
+# P0's west edge goes onto the router's gcell grid of 15 Metal2 pitches.
+# Half a site past a gcell line, the gcells in front of P0's pins were 93%
+# covered by P0, and its link wires and the partitions' clock net overflowed
+# them.
+set gcell [expr {15 * $vertical_pitch}]
+set t_width [expr {ceil(($partition_width + $t_width) / $gcell - 1e-6) * $gcell - $partition_width}]
 set t_width [snap_up $t_width $site]
 set own_area [expr {$t_width * $partition_height + $ch_area + $tf_area + $cv_area}]
 set utilization [expr {($cell_area + $sram_area) / $own_area}]
@@ -123,11 +130,16 @@ initialize_floorplan -die_area $die_area -core_area $die_area -site CoreSite
 source flow/common/tracks.tcl
 set_routing_layers -signal Metal2-TopMetal1
 
-# Each row is clipped to T, Tf and the strip, less one row along the die's
-# west edge and its outer edges, so that no rail hangs over the outline.
+# Each row is clipped to T, Tf's station strip and the port strip, less one
+# row along the die's west edge and its outer edges, so that no rail hangs
+# over the outline. Tf's bus part keeps no rows: cells there took the
+# vertical tracks that the buses of P2 and P3 and the west bus need beside
+# P1's and P2's pins.
+set x_stations [format %.3f [expr {$x_tf - $station_strip}]]
 set top_regions [list \
   [list $x_t $row $x_p0 [expr {$partition_height - $row}]] \
-  [list $x_t [expr {$partition_height - $row}] $x_tf [expr {$y_tf - $row}]] \
+  [list $x_t [expr {$partition_height - $row}] $x_tf $partition_height] \
+  [list $x_stations $partition_height $x_tf [expr {$y_tf - $row}]] \
   [list [snap_up $row $site] $partition_height $port_strip_length [expr {$partition_height + $ch_width}]]]
 set site_width [expr {round($site * $dbu)}]
 foreach row_piece [$block getRows] {
