@@ -72,7 +72,12 @@ foreach region [list \
   lassign [lmap value $region {expr {round($value * $dbu)}}] left bottom right top
   lappend keepouts [odb::dbObstruction_create $block $topmetal1 $left $bottom $right $top]
 }
-pdngen
+
+# The grid is built without pins of its own. The generator would put one
+# wherever a strap meets the die edge, which makes the whole southern VSS
+# strap and T's TopMetal1 straps at the south edge into pins that the SoC
+# is not meant to join.
+pdngen -dont_add_pins
 foreach keepout $keepouts {
   odb::dbObstruction_destroy $keepout
 }
@@ -90,9 +95,10 @@ foreach net_name {VDD VSS} {
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} {
     set bterm [odb::dbBTerm_create $net $net_name]
-    $bterm setSigType [$net getSigType]
-    $bterm setIoType INOUT
   }
+  $bterm setSpecial
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire isVia] || [$wire getTechLayer] ne $topmetal2} {
@@ -112,5 +118,9 @@ foreach net_name {VDD VSS} {
       }
     }
   }
-  puts "$net_name fed at [llength [$bterm getBPins]] strap ends"
+  set count [llength [$bterm getBPins]]
+  if {$count == 0} {
+    error "$net_name has no TopMetal2 strap that reaches a feed edge"
+  }
+  puts "$net_name fed at $count strap ends"
 }
