@@ -105,6 +105,10 @@ if {"lef" in $parts} {
   # inside the die, where a blocked layer shuts them in and the router finds
   # no access point. Each pin therefore keeps its own layer open from the pin
   # out to the nearest die edge, one spacing wider than the pin on each side.
+  # A pin in a corner of the die is as near to two edges. The west and east
+  # edges are listed first, so that the stable sort gives them that tie. The
+  # feed points at both ends of the southern strap lie in corners, and a
+  # corridor widened along the strap would open strap metal that is no pin.
   set corridors {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     foreach bpin [$bterm getBPins] {
@@ -113,18 +117,18 @@ if {"lef" in $parts} {
         set spacing [[$box getTechLayer] getSpacing]
         lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] left bottom right top
         set reach {}
-        foreach edge $flat {
-          lassign $edge y from to
-          if {$from < $right && $left < $to} {
-            if {$y >= $top} { lappend reach [list [expr {$y - $top}] upright $left $top $right $y] }
-            if {$y <= $bottom} { lappend reach [list [expr {$bottom - $y}] upright $left $y $right $bottom] }
-          }
-        }
         foreach edge $upright {
           lassign $edge x from to
           if {$from < $top && $bottom < $to} {
             if {$x >= $right} { lappend reach [list [expr {$x - $right}] flat $right $bottom $x $top] }
             if {$x <= $left} { lappend reach [list [expr {$left - $x}] flat $x $bottom $left $top] }
+          }
+        }
+        foreach edge $flat {
+          lassign $edge y from to
+          if {$from < $right && $left < $to} {
+            if {$y >= $top} { lappend reach [list [expr {$y - $top}] upright $left $top $right $y] }
+            if {$y <= $bottom} { lappend reach [list [expr {$bottom - $y}] upright $left $y $right $bottom] }
           }
         }
         if {![llength $reach]} {
