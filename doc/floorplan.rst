@@ -484,9 +484,9 @@ Scan chains
 The top has eight chains. Chain ``k`` starts at ``scan_in[k]``, enters
 partition ``k/2`` at its chain ``2(k mod 2)``, leaves it through chain
 ``2(k mod 2)+1``, runs through a segment of top flip-flops and ends at
-``scan_out[k]``. That way the partition's scan inputs keep the drivers that
-the RTL gives them. The specification's Test section puts the top segment
-first, so the as-built order is listed in ``signoff/pending`` as a departure.
+``scan_out[k]``. This is the connection that the RTL makes. The stitching
+only adds the top segment between a partition's ``scan_out`` and the top's, so
+the partitions' scan inputs keep the drivers that the RTL gives them.
 ``flow/presence_engine/scan_chains.tcl`` stitches the chains after global
 placement. Each top flip-flop goes to the partition whose scan pins are
 nearest, with every partition taking a quarter, and a partition's share splits
@@ -499,7 +499,53 @@ the two trees can't lose it. A segment never ends on a synchronizer's first
 stage.
 
 On the layout of run 010 each segment holds 288 or 289 flip-flops, and two of
-the eight (chains 3 and 6) needed a lockup latch.
+the eight (chains 3 and 6) needed a lockup latch. Each latch sits in T
+beside the last ``clk`` flip-flop of its segment.
+
+Until run 009 the top segment came first, as the specification then had it.
+That order drives each partition's first scan inputs from top flip-flops,
+which the RTL does not have, and sign-off's equivalence and RTL checks failed
+on those eight inputs (run 009). It gains nothing that would justify an RTL
+change, as the table shows. Its column comes from the stitching log of the
+last top built that way, a working build made before run 009 changed the
+order. That build gave each partition the same share of top flip-flops as run
+010, so the two columns differ only in the order.
+
+================================ =============================== ===============================
+Figure                           Partitions first (run 010)      Top segment first
+================================ =============================== ===============================
+Chain lengths                    3,332 or 3,333 flip-flops       3,332 or 3,333 flip-flops
+Shift cycles for one load        3,333 (133.3 us at 25 MHz)      3,333 (133.3 us at 25 MHz)
+Lockup latches                   2, chains 3 and 6, on ``clk``   2, chains 3 and 6, on
+                                                                 ``axi_clk``
+Clock trees that a chain crosses partition to top in every       top to partition in every
+                                 chain, ``clk`` to ``axi_clk``   chain, ``axi_clk`` to ``clk``
+                                 in chains 3 and 6               in chains 3 and 6
+Long scan wires of a chain       ``scan_in[k]`` to the           ``scan_in[k]`` to the segment,
+                                 partition, segment to           partition to ``scan_out[k]``
+                                 ``scan_out[k]``
+================================ =============================== ===============================
+
+Test time is set by the longest chain. The 26,659 scan flip-flops (four
+partitions of 6,088 and the top's 2,307) need at least 3,333 in one of eight
+chains, and both orders reach that. The latch count follows from which
+segments hold ``axi_clk`` flip-flops, not from the order. The first routed top
+(run 002) stitched the segment first with a different share and needed five.
+
+At 25 MHz only hold matters at a change of tree. At the fast corner the
+partitions' registers are clocked 19 ps after the top's ``clk`` registers and
+the ``axi_clk`` registers 25 ps after them (run 010). Partitions first hands
+each bit from the later tree to the earlier one at the partition boundary, and
+its latch sits on the one hop where the capturing tree is the later, ``clk``
+to ``axi_clk``, where it adds half a shift period (20 ns). A flat timing
+session in ``shift``, set up as the flat timing check sets it up on the
+sign-off netlists and parasitics of run 012 (the layout of run 010) and asked
+for the paths through each junction, gives at least 0.166 ns of hold at the
+fast corner at every junction between a partition, a top segment and a latch,
+the worst being into chain 3's latch. The wiring is no different either. The
+scan ports sit together on T's north edge and each partition's scan pins
+together at its pin corner, so in either order every chain runs between the
+two twice, once out and once back.
 
 Checking
 ~~~~~~~~

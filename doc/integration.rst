@@ -392,16 +392,15 @@ Scan
 The block has full scan. All its flip-flops are on chains, and each clock
 gate (a wrapper on ``sg13g2_slgcp_1``) takes ``scan_en`` on its test enable,
 which lets the gated registers shift too. Each partition has four chains, and
-the top has eight, from ``scan_in[k]`` to ``scan_out[k]``. As stitched since
-run 009, chain ``k`` enters partition ``k/2`` at its chain ``2(k mod 2)``,
-leaves it through chain ``2(k mod 2)+1``, and then runs through a segment of
-top flip-flops to ``scan_out[k]``. The segment takes its ``clk`` flip-flops
-first, then a lockup latch wherever ``axi_clk`` flip-flops follow, and then
-those. The latch (``sg13g2_dllrq_1`` on the last ``clk`` leaf) holds the last
-``clk`` bit through the high phase of ``clk``, so that skew between the two
-trees cannot lose it. The Test sections of the Presence engine specification
-and of the Presence engine interface document give the earlier order, with
-the top segment first.
+the top has eight, from ``scan_in[k]`` to ``scan_out[k]``. Chain ``k``
+enters partition ``k/2`` at its chain ``2(k mod 2)``, leaves it through chain
+``2(k mod 2)+1``, and then runs through a segment of top flip-flops to
+``scan_out[k]``. The segment takes its ``clk`` flip-flops first, then a lockup
+latch wherever ``axi_clk`` flip-flops follow, and then those. The latch
+(``sg13g2_dllrq_1`` on the last ``clk`` leaf) holds the last ``clk`` bit
+through the high phase of ``clk``, so that skew between the two trees cannot
+lose it. The Floorplan document (Scan chains) gives the reasons for this
+order.
 
 In ``shift``, ``test_mode`` and ``scan_en`` are high, both clocks run at
 25 MHz with shared rising edges, and both resets are held released. In
@@ -416,7 +415,8 @@ Partition chains               4 in each partition, 1,522 flip-flops    010
                                each (6,088 in all)
 Top segments                   288 or 289 flip-flops (2,307 in all)     010
 Chain length                   3,332 or 3,333 flip-flops                010
-Lockup latches                 2                                        010
+Lockup latches                 2, in chains 3 and 6, on ``clk``         010
+Shift cycles for one load      3,333 (133.3 us at 25 MHz)               010
 ============================== ======================================== ====
 
 The chain lengths are those that the scan shift simulation read from the
@@ -461,10 +461,9 @@ The block is not signed off. The following is open or rests on models:
 * The top GDS of release 1.0 holds one unplaced via cell of the 256x16 SRAM
   as a second top cell. It adds no shape to ``presence_engine``, so take that
   cell by name. A GDS built from commit a1ad235 on has one top cell.
-* The pending list also holds the top's utilization (32.5% against 62%),
-  its die-area goal (a bounding box 0.25% over) and the scan chain order,
-  which runs each partition's chains ahead of the top segment. None of them
-  changes the boundary.
+* The pending list also holds the top's utilization (32.5% against 62%)
+  and its die-area goal (a bounding box 0.25% over). Neither changes the
+  boundary.
 
 Views
 -----

@@ -472,6 +472,7 @@ Test
 
 ``test_mode`` and ``scan_en`` are 0 in functional use. In test mode the
 reset ports reach the flip-flops directly, so the synchronizers and the reset
-pipeline shift like any other register. Top chain ``k`` (0 to 7) runs through
-a segment of top-level flip-flops and then through partition ``k / 2``'s
-chains ``2 (k mod 2)`` and ``2 (k mod 2) + 1``, in that order.
+pipeline shift like any other register. Top chain ``k`` (0 to 7) runs from
+``scan_in[k]`` through partition ``k / 2``'s chains ``2 (k mod 2)`` and
+``2 (k mod 2) + 1`` and then through a segment of top-level flip-flops to
+``scan_out[k]``, in that order.

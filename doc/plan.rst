@@ -593,9 +593,13 @@ Test
 
 Modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en``
 are high and both clocks run at 25 MHz. Every flip-flop is on a scan chain. The
-partition has four chains, and top chain ``k`` runs through a top segment and
-then partition ``k / 2``'s chains ``2(k mod 2)`` and ``2(k mod 2) + 1``. A
-chain that changes clock does so through a lockup latch. In ``test_mode`` the
+partition has four chains and the top has eight. Top chain ``k`` goes from
+``scan_in[k]``, with no top flip-flop on the way, into partition ``k / 2``'s
+chain ``2(k mod 2)``, then through its chain ``2(k mod 2) + 1``, and last
+through a segment of top flip-flops to ``scan_out[k]``. The partitions' scan
+inputs are thus driven from the top's ``scan_in`` ports, as the RTL connects
+them. In a segment the ``clk`` flip-flops come before the ``axi_clk`` ones, and
+a chain that changes clock does so through a lockup latch. In ``test_mode`` the
 reset wrapper passes the reset port straight to the flip-flops, so the
 synchronizers and the reset pipeline shift without clearing the chains. Clock
 gates use a wrapper on ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable.
