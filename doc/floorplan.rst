@@ -121,25 +121,25 @@ Regions
 
 The table gives the regions for the routed partition of 2,327.04 x 892.08 um,
 whose pins reach 312.16 um down its east edge, as built by the top's flow in
-``build/presence_engine`` (run 005).
+``build/presence_engine`` (run 013).
 
 ======= ========================================= ====================================================
 Region  Box                                       Contents
 ======= ========================================= ====================================================
 P1      0, 0 to 2327.04, 892.08                   ``u_partition_1``, R0
-T       2327.04, 0 to 3132.00, 892.08             top logic, presence map, zone table
-P0      3132.00, 0 to 5459.04, 892.08             ``u_partition_0``, MY
+T       2327.04, 0 to 3117.60, 892.08             top logic, presence map, zone table
+P0      3117.60, 0 to 5444.64, 892.08             ``u_partition_0``, MY
 Ch      0, 892.08 to 2327.04, 937.44              AXI4-Lite, zone stream and ``zone_irq`` bus, port strip
-Tf      2327.04, 892.08 to 2471.04, 1311.66       P2 and P3 stations, zone stream output register
+Tf      2327.04, 892.08 to 2471.04, 1311.66       buses of P2 and P3, with rows only in the station strip from x 2407.20
 P2      0, 937.44 to 2327.04, 1829.52             ``u_partition_2``, MX
 P3      0, 1829.52 to 2327.04, 2721.60            ``u_partition_3``, MX
 Cv      2327.04, 1311.66 to 2370.24, 2721.60      P3's buses, no rows
 ======= ========================================= ====================================================
 
-The die is the polygon (0, 0) (5459.04, 0) (5459.04, 892.08) (2471.04,
+The die is the polygon (0, 0) (5444.64, 0) (5444.64, 892.08) (2471.04,
 892.08) (2471.04, 1311.66) (2370.24, 1311.66) (2370.24, 2721.60) (0,
-2721.60). It covers 9.25 mm2 of a 14.86 mm2 bounding box, so the notch is
-37.8% of the box. The low, wide partition makes the bottom arm long and the
+2721.60). It covers 9.24 mm2 of a 14.82 mm2 bounding box, so the notch is
+37.7% of the box. The low, wide partition makes the bottom arm long and the
 vertical arm short, which is why the notch comes out a little under the 40%
 of the first cut.
 
@@ -149,22 +149,33 @@ Sizes and margins
 All sizes snap to the 0.48 um site in x and the 3.78 um row in y.
 
 T is as tall as the partitions, since it fills the bottom arm between P1 and
-P0. Its width is the presence map's 784.48 um plus a 10.08 um halo on each
-side, which gives 804.96 um. T would grow wider only if the cells needed more
-room at 62% than the rest of the top's area leaves, and they do not (see
-below).
+P0. Its width is the presence map's 784.48 um plus a gap of at least 3.04 um
+on each side, rounded up so that P0's west edge lies on the router's gcell
+grid of 7.2 um (15 Metal2 pitches). That gives 790.56 um, with the presence
+map 3.36 um from P1 and 2.72 um from P0 once it snaps to the site. The gaps
+carry no pins, since the presence map's pins are all on its north edge, and
+no straps, since the TopMetal1 strap beside P1 and the SRAM grid's Metal5
+straps lie over the SRAM. Rows stay 10.08 um from every SRAM and partition,
+as before. T would grow wider only if the cells needed more room at 62% than
+the rest of the top's area leaves, and they do not (see below).
 
 The limits give the die's bounding box a goal of at most 14,820,000 um2,
-worked out for a top at 62% and a 40% notch. The built box is 5,459.04 x
-2,721.60 um, or 14,857,323 um2, which is 0.25% over. Its width is two
-partitions and T, and its height three partitions and Ch, so the only slack is
-the presence map's gap to P1 and P0, which carries nothing but the SRAM's
-supply straps. A scratch build with T at 791.04 um and a 3.28 um gap on each
-side (box 14,819,439 um2) met the goal by 0.004%. Its global route, though,
-needed the partitions' clock net to give up its wide-wire rule, and the
-congestion map of its guides showed nine Metal4 edges over their tracks on
-T's west side, where the layout of run 010 has none. With no margin left and
-routing worse, T keeps its halos, and ``signoff/pending`` lists the goal.
+worked out for a top at 62% and a 40% notch. The box is two partitions and T
+wide and three partitions and Ch high, 5,444.64 x 2,721.60 um or 14,818,132
+um2, which meets the goal by 1,868 um2 (run 013). Until run 012, T kept a
+10.08 um halo on each side of the presence map (804.96 um, a box 0.25% over
+the goal). A first narrower T of 791.04 um met the goal but routed worse, and
+run 013 traces why. P0's west edge then fell 0.48 um past a gcell line, so
+the gcells in front of its pins were 93% covered by P0 and offered 10
+horizontal tracks where P0's link wires and the bottom partitions' clock net
+needed 12. The router gave up that clock net's wide-wire rule to fit. With
+the edge on the grid, the global route ends without overflow and every clock
+net keeps its rule.
+
+Tf's bus part, the 80.16 um next to P2, keeps no rows. With rows there, about
+500 cells of the P2 and P3 stations and of the bus slave were placed in it and
+took the vertical tracks that the buses need beside P1's corner and P2's pins.
+Its rows now lie only in the station strip along Tf's east side.
 
 The channels are sized from the signals that cross them, at no more than 70%
 of the tracks on their two layers:
@@ -267,12 +278,11 @@ the bounding box is larger than the die-area goal in the top's limits.
 
 .. Generated by scripts/top_arrangements.py from here to the end marker. Do not edit.
 
-On the layout of run record 010 (``build/presence_engine/2_place.def``), each
-partition holds 820,076 um2 of cells and 465,903 um2 of SRAM at global
-placement, and the top 186,203 um2 and 121,308 um2. The top's own area is T
-(718,089 um2), Tf (60,420 um2), Ch (105,555 um2) and Cv (60,909 um2), 944,972
-um2 in all, so the top is at 32.5%. The L covers 9,248,596 um2 and is at 58.9%
-as a whole.
+On the layout of run record 013, each partition holds 820,076 um2 of cells and
+465,903 um2 of SRAM at global placement, and the top 186,203 um2 and 121,308
+um2. The top's own area is T (705,243 um2), Tf (60,420 um2), Ch (105,555 um2)
+and Cv (60,909 um2), 932,126 um2 in all, so the top is at 33.0%. The L covers
+9,235,750 um2 and is at 59.0% as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -288,14 +298,14 @@ as a whole.
      - Whole L
      - Targets missed
    * - (a) T in the bottom arm, as built
-     - 804.96 x 892.08
-     - 5,459.04 x 2,721.60, 14,857,323
-     - 9,248,596
-     - 37.8%
-     - 944,972
-     - 32.5%
-     - 58.9%
-     - 62% top, 40% notch, die-area goal
+     - 790.56 x 892.08
+     - 5,444.64 x 2,721.60, 14,818,132
+     - 9,235,750
+     - 37.7%
+     - 932,126
+     - 33.0%
+     - 59.0%
+     - 62% top, 40% notch
    * - (b) T stacked on P1, a partition high
      - 2,407.20 x 892.08
      - 4,734.24 x 3,568.32, 16,893,283
@@ -330,7 +340,7 @@ Ch, Tf and Cv as measured:
 =========================================== ============ ==============
 T in arrangement (a)                        Width (um)   Area (um2)
 =========================================== ============ ==============
-as built                                          804.96        718,089
+as built                                          790.56        705,243
 at most, for the goal of 14,820,000 um2           791.25        705,855
 at most, for 62% at the top                       301.66        269,102
 at least, for a 40% notch                       1,256.05      1,120,495
@@ -376,7 +386,7 @@ of both levels, the top's settings and its limits. When the layout changes,
 it is run again and the text above and below holds, since it names no figure
 that T's width moves::
 
-    python3 scripts/top_arrangements.py --run "the layout of run record 010"
+    python3 scripts/top_arrangements.py --run "the layout of run record 013"
 
 Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
@@ -665,3 +675,25 @@ covers 9.25 mm2 of a 14.86 mm2 bounding box.
 The top's whole sign-off run had not finished when these figures were taken,
 so they rest on the flow's own layout of the top, routed on the partition's
 abstract.
+
+The top's outline changed once after the freeze, when T narrowed to meet the
+die-area goal (run 013, commit b434c65). The RTL and the partition stayed as
+they were. The same script on that layout gives these figures for the top:
+
+================================ ===============================
+Figure                           ``presence_engine``, run 013
+================================ ===============================
+Routed cells, fill left out      9,167
+Routed cell area                 211,586
+Placeable area                   932,126 (L less partitions)
+Area at 62%, routed              536,926
+Outline at 62%, routed           T 347.55 um wide
+Chosen outline                   L with T 790.56 um wide
+Die area                         9,235,750
+Bounding box                     14,818,132
+Utilization, synthesized         33.0%
+Utilization, routed              35.7%
+================================ ===============================
+
+Of the routed cells, 6,050 come from synthesis, 534 are the clock tree, 2,356
+are repair buffers and 225 other added cells, with 2 antenna diodes.
