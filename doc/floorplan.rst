@@ -448,14 +448,15 @@ P3's buses run north, and every vertical track counts there. The rows in
 that stretch take their supply along the Metal1 rails from the straps
 further east, at most about 80 um away.
 
-The supply pins are 10 um pieces at the west end of every TopMetal2 strap and
-at the east end of every strap in the bottom arm, 90 for VDD and 91 for VSS.
-The grid generator adds a pin of its own wherever a strap meets the die
-edge. Those are 2 um deep inside each of the pieces above, but they also
-make the whole southern VSS strap (0 to 10 um, the length of the bottom arm)
-and 20 TopMetal1 pieces of 6 x 1.64 um, where T's straps meet the south
-edge, into VSS pins. They are real VSS metal, so the SoC may join them, and
-the top's LEF carries them as the layout has them.
+The supply pins are the feed points, 10 um pieces at the west end of every
+TopMetal2 strap and at the east end of every strap in the bottom arm, 90 for
+VDD and 91 for VSS, and there are no others. The grid is built without the
+generator's own pins, which it puts wherever a strap meets the die edge. Those
+would make the whole southern VSS strap (0 to 10 um, the length of the bottom
+arm) and the ends of T's TopMetal1 straps at the south edge into VSS pins,
+although the SoC feeds the block at neither. The feed points at both ends of
+the southern strap lie in corners of the die, and the top's LEF opens each of
+them toward the west or east edge that it is fed from.
 
 Cv is plain but for one VSS and one VDD TopMetal1 strap along its west side,
 from 80 um below Tf's top to the top of the arm. The partition's supply

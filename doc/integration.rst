@@ -125,20 +125,24 @@ One supply pair, VDD and VSS, feeds the whole block, the SRAMs' array supply
 included. The top grid is TopMetal2 over the whole L, in horizontal straps
 10 um wide at a 40 um pitch, with VDD and VSS 10 um apart. The four partitions
 have grids of their own on Metal5 and TopMetal1, and the top grid lands on
-their TopMetal1 straps wherever it crosses them. The supply pins are 10 um
-pieces of the TopMetal2 straps at their west ends and at their east ends in
-the bottom arm, 90 for VDD and 91 for VSS. VSS has two more kinds of pin,
-which the grid generator made where straps meet the die edge: the whole
-southern TopMetal2 strap, 10 um wide along the bottom arm's south edge, and
-20 TopMetal1 pieces of 6 x 1.64 um on T's south edge. The top's LEF carries
-all of them.
+their TopMetal1 straps wherever it crosses them.
 
-==== ======================================================== ========== ====
-Net  Supply pins                                              Layer      Run
-==== ======================================================== ========== ====
-VDD  91, on the west edge and the east end of the bottom arm  TopMetal2  005
-VSS  92, on the same edges                                    TopMetal2  005
-==== ======================================================== ========== ====
+The supply pins are the feed points, 10 x 10 um pieces of the TopMetal2
+straps at their west ends and at their east ends in the bottom arm, and the
+block has no other supply pins. Every other part of the grid, the VSS strap
+along the bottom arm's south edge included, lies under the LEF's TopMetal2
+obstruction. Before commit d602221 the grid generator also made a pin of
+its own wherever a strap met the die edge: a 2 um piece inside each feed
+point, the whole southern VSS strap and 20 TopMetal1 pieces on T's south
+edge. These are gone, so the LEF now has 90 VDD and 91 VSS pin shapes where
+release 1.0 had 180 and 203.
+
+==== ========= ===================== ===== ========= =======
+Net  West edge Bottom arm's east end All   Layer     Run
+==== ========= ===================== ===== ========= =======
+VDD  68        22                    90    TopMetal2 073ca55
+VSS  68        23                    91    TopMetal2 073ca55
+==== ========= ===================== ===== ========= =======
 
 The SoC's ring or grid meets the block at both edges and lands on all of its
 supply pins. The drop below was measured with each pin held at the supply. A
@@ -154,20 +158,26 @@ grid, which is all of the 36 mV. The SoC's share is therefore what the
 block's measured drop leaves. That drop is small, because the workload makes
 one lane update every 16 cycles.
 
-==== ============== ============= ============ ================== ========
+==== ============== ============= ============ ================== ============
 Rail Partition (mV) Top grid (mV) Both levels  Left to the SoC    Run
                                   (mV)         (mV)
-==== ============== ============= ============ ================== ========
-VDD  0.17           2.37          2.54         33.46              009, 010
-VSS  0.19           1.37          1.56         34.44              009, 010
-==== ============== ============= ============ ================== ========
+==== ============== ============= ============ ================== ============
+VDD  0.17           1.97          2.14         33.86              009, 073ca55
+VSS  0.19           1.41          1.60         34.40              009, 073ca55
+==== ============== ============= ============ ================== ============
 
-The partition's figure comes from its whole sign-off run (run 009), the top
-grid's from the top's sign-off power checks of run 010, and their sum from
-the check of both levels in run 010 (Checks beyond sign-off, IR drop of both
-levels). The drop is taken at the typical corner on the workload's activity
-and is an estimate (see What was not checked). On the same workload the block
-draws 156.9 mW with its partitions (run 010), about 131 mA at 1.2 V.
+The partition's figure comes from its whole sign-off run (run 009). The top
+grid's comes from sign-off's grid, power and ir checks on the layout built
+from commit 073ca55, fed at exactly the pins above, and the sum from the
+check of both levels on the same two reports (Checks beyond sign-off, IR
+drop of both levels). The same floorplan built with the grid generator's
+pins (commit b434c65) read 1.97 mV on VDD and 1.14 mV on VSS, because
+sign-off then also fed VSS along the whole southern strap, where the SoC
+does not feed it. Release 1.0, with the wider T, read 2.37 mV and 1.37 mV
+(run 010). The drop is taken at the typical corner on the workload's
+activity and is an estimate (see What was not checked). On the same workload
+the block draws 156.1 mW with its partitions (073ca55), about 130 mA at
+1.2 V.
 
 Clocks
 ------

@@ -170,15 +170,11 @@ placement. The layout tool's placer still takes the top's whole bounding box
 as occupied, so a movable cell in the notch is moved out of it, while fixed
 cells and blocks there stay in place.
 
-Note that the DEF of each level holds more supply pin shapes than the feed
-points that its grid script makes. The grid generator also makes a pin
-wherever a strap meets the die edge, as deep as the layer's minimum width
-(2 um on TopMetal2, 1.64 um on TopMetal1, 0.2 um on Metal5). At the top this
-gives a second shape at each feed point, the whole southern VSS strap, which
-lies along the south edge, and a TopMetal1 piece wherever one of T's straps
-reaches that edge. In the partition it gives Metal5 pieces on the west edge
-besides the TopMetal1 straps. The LEF views carry these shapes as the DEF
-does.
+Note that the partition's DEF holds more supply pin shapes than its
+TopMetal1 straps. Its grid generator also makes a pin wherever a strap meets
+the die edge, which gives Metal5 pieces 0.2 um deep on the west edge, and its
+LEF carries them as the DEF does. The top's grid is built without such pins,
+so its DEF and LEF hold only the feed points, one TopMetal2 shape each.
 
 Constraints read back
 ---------------------
