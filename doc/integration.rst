@@ -35,15 +35,15 @@ region.
 ================ ================================================ ====
 Figure           Value                                            Run
 ================ ================================================ ====
-Die polygon      (0, 0) (5459.04, 0) (5459.04, 892.08)            010
+Die polygon      (0, 0) (5444.64, 0) (5444.64, 892.08)            013
                  (2471.04, 892.08) (2471.04, 1311.66)
                  (2370.24, 1311.66) (2370.24, 2721.60)
                  (0, 2721.60)
-Bounding box     5,459.04 x 2,721.60 um, 14.86 mm2                010
-Die area (the L) 9.25 mm2                                         010
-Notch            37.8% of the bounding box                        010
-Bottom arm       5,459.04 x 892.08 um                             010
-Vertical arm     2,370.24 um wide above y = 1,311.66 and          010
+Bounding box     5,444.64 x 2,721.60 um, 14.82 mm2                013
+Die area (the L) 9.24 mm2                                         013
+Notch            37.7% of the bounding box                        013
+Bottom arm       5,444.64 x 892.08 um                             013
+Vertical arm     2,370.24 um wide above y = 1,311.66 and          013
                  2,471.04 um wide below it, where Tf stands
 ================ ================================================ ====
 
@@ -64,7 +64,7 @@ The edges face the following, with the pins that each carries:
    * - South, y = 0
      - the SoC
      - none
-   * - East end of the bottom arm, x = 5459.04
+   * - East end of the bottom arm, x = 5444.64
      - the SoC's supply ring
      - a supply pin at the east end of each TopMetal2 strap of the bottom arm
    * - North edge of the bottom arm, y = 892.08
