@@ -8,8 +8,9 @@ link, result, configuration, reset and scan pins sit at the north end of their
 east edges, which the mirroring turns to face T (P0 and P1), Tf (P2) or Cv
 (P3). No bus crosses a partition, so the plan has no feedthroughs.
 
-The figures below are measured on the top routed and filled in
-``build/presence_engine`` at commit ``d894d36``, on the routed partition of
+The figures below are measured on the top of run record 013, with T
+790.56 um wide, routed and filled in ``build/presence_engine`` at commit
+``073ca55``, on the routed partition of
 2,327.04 x 892.08 um with timing views written from its extracted wires. They
 come from its routed DEF, counted by
 ``scripts/bus_wiring.py`` as shown at the end. The first estimates, from the
@@ -35,7 +36,7 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
      - Stations
    * - cube
      - 67
-     - T's north edge (x 2742 to 2869 um), then up to 91 um south to the
+     - T's north edge (x 2735 to 2862 um), then up to 83 um south to the
        cube input register in T's north half
      - none, the cube input register sits at the pins
    * - link and credit, P0
@@ -79,18 +80,18 @@ them: P0's and P1's in T, P2's and P3's in Tf.
 =================== ========= ========================================
 Unit                Registers Placed
 =================== ========= ========================================
-cube input          65        T, x 2491 to 2870, y 794 to 881
-link station, P0    84        T, x 2817 to 2946, y 563 to 733
-link station, P1    84        T, x 2337 to 2385, y 544 to 741
-link station, P2    84        Tf, x 2337 to 2411, y 1051 to 1225
-link station, P3    84        Tf, x 2337 to 2425, y 1108 to 1304
-reset pipeline      8         2 in T and 6 in Tf, y 816 to 1119
-bus slave           154       108 in T and 46 in Tf, y 737 to 1074
-zone stream         72        T, x 2396 to 2640, y 427 to 745
+cube input          65        T, x 2498 to 2864, y 809 to 881
+link station, P0    84        T, x 2850 to 2952, y 559 to 692
+link station, P1    84        T, x 2337 to 2411, y 552 to 730
+link station, P2    84        Tf, x 2407 to 2454, y 907 to 1213
+link station, P3    84        Tf, x 2407 to 2453, y 926 to 1300
+reset pipeline      8         4 in T and 4 in Tf, y 794 to 919
+bus slave           154       152 in T and 2 in Tf, y 684 to 900
+zone stream         72        T, x 2397 to 2653, y 420 to 718
 =================== ========= ========================================
 
 The plan put the zone stream's output register in Tf. The placer put it in T,
-up to 465 um south of Tf, and the path to the west pins runs on through the
+up to 472 um south of Tf, and the path to the west pins runs on through the
 port strip. That stretch is short next to the 2.3 mm through Ch, so we keep
 it as placed.
 
@@ -102,9 +103,9 @@ west inputs of run 005 on capacitance and slew (Floorplan, Port strip). The
 139 nets through Ch therefore run from those buffers to T and Tf, and
 ``bus_wiring.py`` counts them as other top nets. The strip is fenced,
 so nothing but buffers stands in Ch. Placement puts 138 port buffers there.
-Timing repair then rebuilds some of the write-data and address nets at their
-source end, so the routed strip holds 146 buffers, 101 of the port buffers and
-45 from the repairs, each driving one of the nets that cross Ch. ``axi_clk`` crosses Ch unbuffered, to a
+Timing repair then rebuilds the write-data and strobe nets at their source
+end, so the routed strip holds 141 buffers, 101 of the port buffers and 40
+from the repairs, all on the nets that cross Ch. ``axi_clk`` crosses Ch unbuffered, to a
 delay cell at T's north-west corner ahead of its tree.
 
 The configuration pins (17 of them) and ``test_mode`` hang on nets that two,
@@ -126,26 +127,28 @@ port buffers.
 ================================= ====== ====== ====== ====== =========
 Bus                               Metal2 Metal3 Metal4 Metal5 TopMetal1
 ================================= ====== ====== ====== ====== =========
-cube                              0.56   0.61   0.29   0      0
-link and credit, P0               0.53   6.94   1.11   8.21   0.00
-link and credit, P1               1.02   2.51   1.04   0.35   0
-link and credit, P2               0.83   2.36   0.82   0.84   0
-link and credit, P3               32.37  2.19   23.57  1.47   0
-result, P0                        0.03   2.87   0.15   1.12   0.01
-result, P1                        0.20   0.34   0.23   0.03   0
-result, P2                        0.05   0.79   0.68   0.60   0
-result, P3                        0.59   0.43   14.17  1.20   0
-AXI4-Lite, zone stream, zone_irq  0.53   2.45   0.83   4.49   0.03
-reset, configuration and scan, P0 1.45   2.58   3.46   13.33  0
-reset, configuration and scan, P1 2.37   1.55   5.41   3.79   0
-reset, configuration and scan, P2 4.90   1.58   11.09  3.25   0.00
-reset, configuration and scan, P3 7.20   0.99   14.75  1.76   0
+cube                              0.51   0.38   0.45   0.06   0
+link and credit, P0               0.71   7.78   0.71   5.57   0.00
+link and credit, P1               0.89   3.16   1.17   0.58   0
+link and credit, P2               0.94   6.16   3.02   1.29   0
+link and credit, P3               28.30  2.37   28.29  5.22   0
+result, P0                        0.06   1.46   0.20   1.81   0
+result, P1                        0.18   0.34   0.17   0.02   0
+result, P2                        0.13   1.46   2.87   0.41   0
+result, P3                        0.19   0.37   14.01  1.08   0
+AXI4-Lite, zone stream, zone_irq  0.57   3.37   0.60   5.54   0.14
+reset, configuration and scan, P0 1.27   3.51   6.91   11.19  0.00
+reset, configuration and scan, P1 1.59   2.44   9.83   5.74   0
+reset, configuration and scan, P2 9.29   2.32   15.03  4.70   0
+reset, configuration and scan, P3 10.04  2.49   17.89  4.51   0
 ================================= ====== ====== ====== ====== =========
 
 The buses follow the layers that the plan gives them. The cube bus leaves its
-Metal2 and Metal4 pins on Metal2 to Metal4, south to its register. P0's, P1's
-and P2's links run east or west to their partitions mostly on Metal3 and
-Metal5, the partitions' pin layers. P3's buses climb Cv on Metal2 and Metal4
+Metal2 and Metal4 pins mostly on Metal2 to Metal4, south to its register.
+P0's, P1's and P2's links run east or west to their partitions mostly on
+Metal3 and Metal5, the partitions' pin layers. P2's station stands in Tf's
+strip of rows, east of the bus part, so its link also takes Metal4 along Tf
+before it turns west. P3's buses climb Cv on Metal2 and Metal4
 and turn onto Metal3 and Metal5 only near the pins. The nets through Ch run
 on Metal3 and Metal5. The router keeps TopMetal1 off the partitions, whose
 grid uses it.
@@ -173,14 +176,14 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - AXI4-Lite, zone stream, ``zone_irq``
      - Metal3
      - 108
-     - 57
-     - 53%
+     - 53
+     - 49%
    * -
      -
      - Metal5
      - 108
-     - 82
-     - 76%
+     - 85
+     - 79%
    * -
      -
      - both
@@ -215,30 +218,30 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - P2's and P3's buses north, the west bus, the stations' feeds
      - Metal2
      - 301
-     - 77
-     - 26%
+     - 42
+     - 14%
    * -
      -
      - Metal4
      - 301
-     - 126
-     - 42%
+     - 142
+     - 47%
    * -
      -
      - TopMetal1
      - 53 of 64
-     - 10
-     - 19%
+     - 2
+     - 4%
    * -
      -
      - all
      - 655
-     - 213
-     - 33%
+     - 186
+     - 28%
 
 Ch carries the 139 routed west signals at every cut, 64% of its 216 tracks,
 against the 149 of 216 (69%) that we sized it for. The router put more of them
-on Metal5 than on Metal3, which takes Metal5 alone to 76%. The channel as a
+on Metal5 than on Metal3, which takes Metal5 alone to 79%. The channel as a
 whole stays under the 70% at which the plan would move a bus, and the global
 route has no overflow in it, so we leave the bus where it is. Should a later
 netlist fill Ch further, the pins' order on the west edge can even out the
@@ -247,27 +250,29 @@ two layers before anything else moves.
 Cv carries 109 of P3's signals (67 link, 17 result, 24 reset, configuration and
 scan, and the clock) against the 126 of the netlist estimate, because the 16
 open result bits and the two scan links between P3's own chains never leave
-P3's pins. Of the 24, 13 configuration and ``test_mode`` nets are shared with P2,
-two of these also reach P1, and one reaches P0.
+P3's pins. Of the 24, 19 are shared with P2 (the configuration nets,
+``scan_en`` and ``test_mode``), five of these also reach P1 and five reach P0.
+P2 and P3 also share one clock net.
 Cv is at 56% of its free tracks, against the 70% it was sized for. Its two
 supply straps take 7 of the 19 TopMetal1 tracks.
 
 Tf holds the P2 and P3 stations in a strip of rows, so most of the buses that
-pass through it end there. Its busiest cut, at y = 976 um, 84 um north of T,
-crosses 213 nets, of which 191 reach no partition or port, such as the
-stations' feeds, the bus slave's own nets and the nets from the port strip.
-That is 33% of Tf's tracks.
+pass through it end there. Its busiest cut, at y = 1,144 um, 252 um north of
+T, crosses 186 nets, of which 108 reach no partition or port. Nearly all of
+those are the two stations' feeds and clocks. That is 28% of Tf's tracks.
 
 Global route
 ------------
 
 Both global routes, before and after the repairs, end with no overflow on
 any layer, so the router writes no congestion report. The detailed route
-finishes with no violation. The router names x 0 to 28.8 um and y 907 to
-936 um as its tightest area, at 110% of what detailed routing can fill after
-the first global route and 107% after the second, with no part of the die
-above 100%. That area is the west end of Ch, where the west pins meet their
-buffers in the port strip. Run record 010 has the congestion map.
+finishes with no violation. The router names x 2332.8 to 2361.6 um and
+y 820.8 to 849.6 um as its tightest area, at 116% of what detailed routing
+can fill after the first global route and 115% after the second, with no part
+of the die above 100%. That area lies in T's north-west corner, beside P1's
+pins and just south of the strip kept free of cells, where the west bus turns
+south into T past the bus slave's registers. Until run record 013 it was the
+west end of Ch, at 107%. Run record 013 has the congestion map.
 
 Until commit ``d894d36`` both global routes left one Metal2 gcell edge one
 track over at T's north-west corner (x 2325.6 to 2332.8 um, y 885.6 to
@@ -314,5 +319,5 @@ Open points
 * The zone stream's output register sits in T rather than in Tf.
 * The nets from the port strip to T cross Ch with no repeater. Sign-off's
   slew and capacitance checks (``electrical``) pass on the top of run record
-  010 with their drivers sized. A longer partition would need repeater rows
+  013 with their drivers sized. A longer partition would need repeater rows
   along Ch.
