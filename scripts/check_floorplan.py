@@ -33,6 +33,18 @@ LOCKUP_MASTER = "sg13g2_dllrq_1"
 CLOCK_GATE_MASTER = "sg13g2_slgcp_1"
 PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)")
 PORT_STRIP = "port_strip"
+SUPPLY_NETS = ("VDD", "VSS")
+FEED_LAYER = "TopMetal2"
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
 
 
 class Unreadable(Exception):
@@ -93,6 +105,35 @@ def section(text, name):
     return match.group(1) if match else None
 
 
+def pin_shapes(name, entry, scale):
+    """Every shape of one DEF pin as (layer, box in um). A via, a polygon or
+    an unplaced port has no box."""
+    shapes = []
+    parts = re.split(r"\+\s+PORT\b", entry)
+    for port in parts[1:] if len(parts) > 1 else parts:
+        rects = re.findall(
+            r"\+\s+LAYER\s+(\S+)(?:\s+(?:MASK|SPACING|DESIGNRULEWIDTH)\s+\d+)*"
+            r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", port)
+        if len(rects) != len(re.findall(r"\+\s+LAYER\b", port)):
+            raise Unreadable(f"pin {name} has a LAYER shape that is not read")
+        shapes += [(f"{layer} polygon", None) for layer in re.findall(r"\+\s+POLYGON\s+(\S+)", port)]
+        shapes += [(f"via {via}", None) for via in re.findall(r"\+\s+VIA\s+(\S+)", port)]
+        place = re.findall(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", port)
+        if len(place) != 1:
+            shapes += [(f"{rect[0]} unplaced", None) for rect in rects]
+            continue
+        x, y, orient = int(place[0][0]), int(place[0][1]), place[0][2]
+        if orient not in ORIENTATIONS:
+            raise Unreadable(f"pin {name} is placed in orientation {orient}")
+        for layer, *values in rects:
+            x0, y0, x1, y1 = map(int, values)
+            a = ORIENTATIONS[orient](x0, y0)
+            b = ORIENTATIONS[orient](x1, y1)
+            box = (min(a[0], b[0]) + x, min(a[1], b[1]) + y, max(a[0], b[0]) + x, max(a[1], b[1]) + y)
+            shapes.append((layer, tuple(v / scale for v in box)))
+    return shapes
+
+
 def read_def(path):
     text = Path(path).read_text()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
@@ -141,12 +182,16 @@ def read_def(path):
         rects = [(min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1)) for x0, y0, x1, y1 in rects]
         regions[words[1]] = rects, kind.group(1) if kind else None
 
-    ports = {}
+    ports, supply = {}, []
     for entry in pins.split(";"):
         words = entry.split()
         if len(words) < 2 or words[0] != "-":
             continue
         name = unescape(words[1])
+        net = re.search(r"\+\s+NET\s+(\S+)", entry)
+        net = unescape(net.group(1)) if net else name
+        if net in SUPPLY_NETS:
+            supply += [(net, layer, box) for layer, box in pin_shapes(name, entry, scale)]
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
         use = re.search(r"\+\s+USE\s+(\S+)", entry)
@@ -181,7 +226,7 @@ def read_def(path):
             head = entry.split("+")[0]
             connections[name] = [(unescape(a), b) for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
             routed_layers.update(re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry))
-    return points, rows, instances, ports, connections, routed_layers, special, regions
+    return points, rows, instances, ports, connections, routed_layers, special, regions, supply
 
 
 # Geometry
@@ -484,6 +529,40 @@ def wide_line_spacing(report, special):
                 f"{len(wires)} wires, {len(too_close)} pairs too close {too_close[:1]}", not too_close)
 
 
+def feed_points(report, points, supply, settings):
+    """The SoC feeds the top at the west ends of its TopMetal2 straps and at
+    the east end of the bottom arm, so every supply pin shape is a square of
+    the strap width on TopMetal2 against one of those two edges."""
+    width = settings.get("top_strap_width")
+    if not width:
+        raise Unreadable("no top_strap_width in the top's settings")
+    side = float(width[0])
+    west = min(x for x, _ in points)
+    east = max(x for x, _ in points)
+    edges = []
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        if x0 == x1 and x0 in (west, east):
+            edges.append(("west" if x0 == west else "east", x0, min(y0, y1), max(y0, y1)))
+
+    counts = {(net, end): 0 for net in SUPPLY_NETS for end in ("west", "east")}
+    elsewhere = []
+    for net, layer, box in supply:
+        end = None
+        if layer == FEED_LAYER and box and abs(box[2] - box[0] - side) < 1e-3 and abs(box[3] - box[1] - side) < 1e-3:
+            for label, x, low, high in edges:
+                touching = abs((box[0] if label == "west" else box[2]) - x) < 1e-3
+                if touching and box[1] >= low - 1e-3 and box[3] <= high + 1e-3:
+                    end = label
+        if end:
+            counts[(net, end)] += 1
+        else:
+            elsewhere.append(f"{net} {layer}" + (f" {corners(box)}" if box else ""))
+    fed = ", ".join(f"{net} {counts[(net, 'west')]} west and {counts[(net, 'east')]} east" for net in SUPPLY_NETS)
+    report.item(f"supply pins at the feed points ({side:g} x {side:g} um {FEED_LAYER})",
+                f"{fed}, {len(elsewhere)} of {len(supply)} shapes elsewhere {elsewhere[:3]}",
+                not elsewhere and all(counts[(net, "west")] + counts[(net, "east")] for net in SUPPLY_NETS))
+
+
 # Scan chains
 
 def scan_chains(report, level, instances, macros, ports, connections):
@@ -626,7 +705,7 @@ def main(argv):
     try:
         layers, macros = read_lef(lef_paths)
         settings, routing = read_settings(level)
-        points, rows, instances, ports, connections, routed, special, regions = read_def(def_path)
+        points, rows, instances, ports, connections, routed, special, regions, supply = read_def(def_path)
         for name, instance in instances.items():
             if instance["master"] not in macros:
                 raise Unreadable(f"no LEF for {instance['master']} ({name})")
@@ -642,6 +721,7 @@ def main(argv):
         routing_layers(report, level, layers, ports, routed, routing)
         if level == TOP:
             wide_line_spacing(report, special)
+            feed_points(report, points, supply, settings)
         if before_scan:
             print("note  scan chains: not judged, since the DEF is from before stitching")
         else:

@@ -22,7 +22,24 @@ COMPONENTS 11 ;
     - input2 sg13g2_buf_1 + PLACED ( 1500000 600000 ) N + REGION port_strip ;
     - _00001_ sg13g2_nand2_1 + PLACED ( 60000 1115100 ) N ;
 END COMPONENTS
-PINS 3 ;
+PINS 5 ;
+    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
+      + PORT
+        + LAYER TopMetal2 ( -5000 -5000 ) ( 5000 5000 )
+        + FIXED ( 5000 25000 ) N
+      + PORT
+        + LAYER TopMetal2 ( -5000 -5000 ) ( 5000 5000 )
+        + FIXED ( 3360280 25000 ) N
+      + PORT
+        + LAYER TopMetal2 ( 0 -5000 ) ( 2000 5000 )
+        + FIXED ( 0 25000 ) N ;
+    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
+      + PORT
+        + LAYER TopMetal2 ( 0 -5000 ) ( 1280160 5000 )
+        + FIXED ( 0 38000 ) N
+      + PORT
+        + LAYER TopMetal1 ( -1000 0 ) ( 1000 2000 )
+        + FIXED ( 1500000 0 ) N ;
     - cube_valid + NET cube_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER Metal3 ( -360 -100 ) ( 360 100 )
