@@ -567,7 +567,9 @@ cell or row in Cv or in Ch outside the port strip, no cell within the SRAM
 halo, the partition and top pins on their edges and layers, the planned
 orientations, signal layers up to TopMetal1 at the top and Metal5 in the
 partition, the 5 um spacing of wide TopMetal2 lines over runs longer than
-50 um, and the scan chains. It exits non-zero on any miss and on any file it
+50 um, the top's supply pins, each of which must be a TopMetal2 square of the
+strap width on the west edge or at the bottom arm's east end, and the scan
+chains. It exits non-zero on any miss and on any file it
 can't read. On a placed DEF its utilization includes the buffers of placement
 repair and the port buffers (34.1% against the 32.5% at global placement in
 run 005).
@@ -591,9 +593,12 @@ Here ``PDK`` stands for ``$PDK_ROOT/ihp-sg13g2/libs.ref``. The file
 ``tests/cases/floorplan_bad_top.def`` has a rotated P1, a cube pin and a zone
 pin on the wrong edges, a flip-flop and a row in Ch outside the port strip, a
 buffer of the strip's fence placed in T, a gate in the strip that is not of
-the fence, two TopMetal2 straps 3 um apart and no scan chains. The check fails
-it with eight misses, and ``make ci-floorplan`` also requires the three misses
-of Ch and the strip by name. Its utilization miss shows as open, because
+the fence, two TopMetal2 straps 3 um apart, supply pins such as the grid
+generator makes (a 2 um piece inside a VDD feed point, the southern VSS strap
+and a TopMetal1 piece on T's south edge, with no VSS feed point) and no scan
+chains. The check fails it with nine misses, and ``make ci-floorplan`` also
+requires the three misses of Ch and the strip and the supply pin miss by
+name. Its utilization miss shows as open, because
 ``signoff/pending`` lists the same item for the real top.
 
 Outlines at RTL freeze

@@ -175,6 +175,9 @@ TopMetal1 straps. Its grid generator also makes a pin wherever a strap meets
 the die edge, which gives Metal5 pieces 0.2 um deep on the west edge, and its
 LEF carries them as the DEF does. The top's grid is built without such pins,
 so its DEF and LEF hold only the feed points, one TopMetal2 shape each.
+The floorplan check fails the top's placed DEF on any VDD or VSS pin shape
+that is not a TopMetal2 square of the strap width (``top_strap_width``) on the
+west edge or at the bottom arm's east end, and on a net without one.
 
 Constraints read back
 ---------------------
