@@ -44,7 +44,7 @@ First review
        P3 (55%) and Ch the west-edge bus (61%).
      - Bus plan with track counts per channel, and a global route of the top
        with no overflow in Tf, Ch and Cv. The bus plan gives the track
-       counts on the top of record 010 (Ch 64%, Cv 56%, Tf 33% at the worst
+       counts on the top of record 013 (Ch 64%, Cv 56%, Tf 28% at the worst
        cut). Both global routes of that top end with no overflow, and the
        record holds the congestion map estimated from the router's guides,
        with no edge over its tracks.
@@ -128,12 +128,13 @@ First review
        about the x axis). Presence map along T's south edge, zone table above
        it, both with pins facing north.
      - Top floorplan picture and a placement run without SRAM pin-access
-       faults or overflow. Run records 009 and 010 hold the layout picture.
-       On the top of record 010 both global routes end with no overflow on
-       any layer, the detailed route ends with no violation, and sign-off's
-       routing check (every net routed, no open or short) passes, so every
-       pin of both SRAMs is reached. Record 009 had one Metal2 track over at
-       T's north-west corner, far from both SRAMs, which record 010 cleared.
+       faults or overflow. Run records 009, 010 and 013 hold the layout
+       picture. On the top of record 013 both global routes end with no
+       overflow on any layer, the detailed route ends with no violation, and
+       sign-off's routing check (every net routed, no open or short) passes,
+       so every pin of both SRAMs is reached. Record 009 had one Metal2
+       track over at T's north-west corner, far from both SRAMs, which
+       record 010 cleared.
      - closed
    * - 11
      - 147 pins at the 50 um mouth of Ch exceed the pin placer's default
@@ -237,8 +238,8 @@ Second review
        figure for the top. Run records 001 and 002 hold the first
        syntheses of the partition and the top, and 008 the frozen figures.
        The partition's lower and wider shape was chosen from two trial
-       outlines (Floorplan, Partition). On the top of record 010 the check
-       gives 34.1% placed and 32.5% at global placement. The Floorplan
+       outlines (Floorplan, Partition). On the top of record 013 the check
+       gives 34.6% placed and 33.0% at global placement. The Floorplan
        document (Top level, Utilization) works out the top's own and the
        whole L's utilization with T in the bottom arm, stacked on P1, or as
        a strip between P1 and P2. The whole L is at about 59%, and no
