@@ -235,9 +235,9 @@ rows and no cells.
 The strip is an exclusive placement region (the fence ``port_strip``), so
 only the cells that placement assigns to it may stand there, and the placer
 can't pull bus logic 2.3 mm away from the rest of the bus slave. On the layout
-of run record 010, placement put the 138 west port buffers into it and its
+of run record 013, placement put the 138 west port buffers into it and its
 repair added one, and the repairs on the global routes bring the routed strip
-to 146 buffers. The nets between the strip and T run the length of Ch with no
+to 141 buffers. The nets between the strip and T run the length of Ch with no
 repeater, and their drivers are sized on the global routes. TopMetal1 straps
 reach down into the strip, so that its rails are fed like T's.
 
@@ -571,14 +571,14 @@ partition, the 5 um spacing of wide TopMetal2 lines over runs longer than
 strap width on the west edge or at the bottom arm's east end, and the scan
 chains. It exits non-zero on any miss and on any file it
 can't read. On a placed DEF its utilization includes the buffers of placement
-repair and the port buffers (34.1% against the 32.5% at global placement in
-run 005).
+repair and the port buffers (34.6% against the 33.0% at global placement in
+run 013).
 
 The check works out the port strip's box from ``port_strip_length`` and Ch's
 height between P1 and P2, and holds the strip to it: the DEF's fence
 ``port_strip`` must be exactly that box, every cell of the fence must lie
 inside it, and every cell inside it must be a buffer, inverter or delay cell
-of the fence. On the placed layout of run record 010 the fence holds 139
+of the fence. On the placed layout of run record 013 the fence holds 139
 cells, every one inside, and the rest of Ch holds no cell and no row.
 
 ::
