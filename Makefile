@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan signoff views model-test lane-test help
+.PHONY: all ci ci-function ci-flow ci-early ci-floorplan signoff views model-test lane-test formal formal-bad help
 
 all: views
 
@@ -31,6 +31,13 @@ model-test:
 
 lane-test:
 	$(MAKE) -C tests/lane
+
+# Proofs behind the answers to mutant survivors, and the same proofs on bad inputs
+formal:
+	$(MAKE) -C tests/formal
+
+formal-bad:
+	$(MAKE) -C tests/formal bad
 
 # Sign-off function checks of each level
 # Coverage joined at RTL freeze

@@ -29,6 +29,8 @@ flow_job=$!
 
 step model-test make model-test
 step lane-test make lane-test
+step formal make formal
+step formal-bad make formal-bad
 step latency make latency
 step latency-bad make latency-bad
 step own-checks-test make own-checks-test
