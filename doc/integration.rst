@@ -98,13 +98,13 @@ north pins follow from the same pitch.
 ========= ================================== ===================== =========== ====
 Order     Pins                               x of centres (um)     First layer Run
 ========= ================================== ===================== =========== ====
-1, 2      ``test_mode``, ``scan_en``         2719.20, 2721.12      Metal2      010
-3 to 10   ``scan_in[0]`` to ``scan_in[7]``   2723.04 to 2736.48    Metal2      010
-11, 12    ``rst_n``, ``clk``                 2738.40, 2740.32      Metal2      010
-13 to 79  ``cube_valid``, ``cube_first``,    2742.24 to 2868.96    Metal2      010
+1, 2      ``test_mode``, ``scan_en``         2712.00, 2713.92      Metal2      013
+3 to 10   ``scan_in[0]`` to ``scan_in[7]``   2715.84 to 2729.28    Metal2      013
+11, 12    ``rst_n``, ``clk``                 2731.20, 2733.12      Metal2      013
+13 to 79  ``cube_valid``, ``cube_first``,    2735.04 to 2861.76    Metal2      013
           ``cube_data[0]`` to
           ``cube_data[63]``, ``cube_ready``
-80 to 87  ``scan_out[0]`` to ``scan_out[7]`` 2870.88 to 2884.32    Metal4      010
+80 to 87  ``scan_out[0]`` to ``scan_out[7]`` 2863.68 to 2877.12    Metal4      013
 ========= ================================== ===================== =========== ====
 
 On the west edge, 149 pins sit in the middle of the mouth of Ch, which spans
