@@ -282,7 +282,9 @@ and the top's tree clocked its own registers too early. Run D used the top
 built again on views that carry the wires, with its scan chains stitched
 after the partitions (record 009). Run E used the top placed with cells kept
 out of T's north-west corner (record 010), read from the top's sign-off
-timing run of that record.
+timing run of that record. Run F used the top with T narrowed to 790.56 um
+(record 013), read from the top's sign-off timing run on that layout, with
+the same partition.
 
 === ===== ====== ============== ================= ============= =================
 Run Mode  Corner Setup WNS (ns) Setup failing     Hold WNS (ns) Hold failing
@@ -300,6 +302,10 @@ E   func  slow   0.086          0                 0.208         0
 E   func  fast   2.005          0                 0.040         0
 E   shift slow   17.639         0                 0.208         0
 E   shift fast   18.977         0                 0.040         0
+F   func  slow   0.279          0                 0.194         0
+F   func  fast   1.902          0                 0.040         0
+F   shift slow   17.636         0                 0.194         0
+F   shift fast   18.989         0                 0.040         0
 === ===== ====== ============== ================= ============= =================
 
 In run C the setup misses were ``scan_en`` paths into the partitions' clock
@@ -309,32 +315,35 @@ pulled 0.5 ns later, and the hold misses were link stations into
 shows what the new views changed (late rising edge of ``clk``, mean arrival
 in ns).
 
-========================== ======= ======= ======= ======= ======= =======
-Registers                  C slow  C fast  D slow  D fast  E slow  E fast
-========================== ======= ======= ======= ======= ======= =======
-Top port registers (clk)   1.677   0.695   2.559   1.018   2.547   1.021
-Top registers (axi_clk)    1.915   0.731   2.393   0.955   2.623   1.046
-Partition registers        2.201   0.978   2.478   1.056   2.415   1.040
-========================== ======= ======= ======= ======= ======= =======
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+Registers                  C slow  C fast  D slow  D fast  E slow  E fast  F slow  F fast
+========================== ======= ======= ======= ======= ======= ======= ======= =======
+Top port registers (clk)   1.677   0.695   2.559   1.018   2.547   1.021   2.637   1.025
+Top registers (axi_clk)    1.915   0.731   2.393   0.955   2.623   1.046   2.754   1.095
+Partition registers        2.201   0.978   2.478   1.056   2.415   1.040   2.447   1.046
+========================== ======= ======= ======= ======= ======= ======= ======= =======
 
 Inside each partition the insertion is 1.76 ns at the slow corner and
 0.78 ns at the fast one, with 0.17 ns and 0.14 ns of skew. The top's port
 registers now sit 0.08 ns after the partitions' mean at the slow corner and
 0.04 ns before it at the fast one, against 0.52 ns and 0.28 ns before them
 in run C. Every net of both
-levels was annotated in every run. Run E is the one of record, and it passes
-in both modes at both corners. Its worst setup path in ``func`` is
-``scan_en`` into ``u_partition_0`` at the far end of T, which the new
-placement lengthened (0.086 ns against 0.251 ns in run D). In run E the
-top's port registers sit 0.13 ns after the partitions' mean at the slow
-corner and 0.02 ns before it at the fast one, and the ``axi_clk`` registers
-0.08 ns after the ``clk`` port registers.
+levels was annotated in every run. In run E the worst setup path in ``func``
+was ``scan_en`` into ``u_partition_0`` at the far end of T, which that
+placement lengthened (0.086 ns against 0.251 ns in run D). Run F is the one
+of record, and it passes in both modes at both corners. Its worst setup path
+in ``func`` lies inside the partitions, from a basis SRAM to its read
+register (0.279 ns), and ``scan_en`` follows at 0.327 ns into
+``u_partition_3``. In run F the top's port registers sit 0.19 ns after the
+partitions' mean at the slow corner and 0.02 ns before it at the fast one,
+and the ``axi_clk`` registers 0.12 ns after the ``clk`` port registers
+(0.08 ns in run E).
 
-``make check-tm2-spacing`` on the assembled top GDS of record 010 found 136
+``make check-tm2-spacing`` on the assembled top GDS of record 013 found 136
 TopMetal2 shapes, all wider than 5 um, and no place under 5 um beside them.
 ``make check-ir-total`` on the partition's whole sign-off run and the top's
 power run of record 010 adds 0.17 and 2.37 mV on VDD (2.54 mV) and 0.19 and
 1.37 mV on VSS (1.56 mV), against 36 mV. ``make congestion-map`` on the top
-of record 010 finds no gcell edge over its tracks. The worst edges reach
-100% on Metal2, Metal3 and Metal4, and 8.6% of the horizontal and 0.4% of
-the vertical edges are over 80%.
+of record 013 finds no gcell edge over its tracks. The worst edges reach
+100% on Metal2, Metal3 and Metal4, and 7.1% of the horizontal and 0.3% of
+the vertical edges are over 80% (8.6% and 0.4% on the top of record 010).
