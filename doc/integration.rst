@@ -210,7 +210,7 @@ the data that it takes from the block. Clocked later, it loses it from the
 setup margin into the block and from the hold margin out of it.
 
 The insertion is the mean late arrival of the rising edge from the pin, in
-the flat timing of both levels (run E in Checks beyond sign-off, Last runs).
+the flat timing of both levels (run F in Checks beyond sign-off, Last runs).
 
 .. list-table::
    :header-rows: 1
@@ -223,19 +223,19 @@ the flat timing of both levels (run E in Checks beyond sign-off, Last runs).
      - Run
    * - Top registers at the cube and zone ports
      - ``clk``
-     - 2.547
-     - 1.021
-     - 010
+     - 2.637
+     - 1.025
+     - 013
    * - Top registers at the AXI4-Lite ports
      - ``axi_clk``
-     - 2.623
-     - 1.046
-     - 010
+     - 2.754
+     - 1.095
+     - 013
    * - Registers of all four partitions
      - ``clk``
-     - 2.415
-     - 1.040
-     - 010
+     - 2.447
+     - 1.046
+     - 013
 
 The figures assume an ``sg13g2_buf_2`` driving each clock pin, as the
 constraints assume for each input. A weaker driver adds to them.
@@ -314,11 +314,11 @@ output pin must cover its register's hold time.
 The cube port has 2.6 ns because the front end is adjacent. The zone stream
 and the interrupt have 3.3 ns, and AXI4-Lite has 7.0 ns of its 13.333 ns
 period for the far interconnect. In the functional mode ``scan_en`` is timed
-at the full ``clk`` rate, and its path into ``u_partition_0`` is the block's
-worst setup path. The SoC can take no more than its 2.6 ns. Each input is
-timed as driven by an ``sg13g2_buf_2``, and each output may drive 15 fF, about
-one buffer's input with a short stub. The SoC therefore puts a buffer close
-to each output pin.
+at the full ``clk`` rate, and its path into ``u_partition_3`` is the worst
+setup path of the top's sign-off. The SoC can take no more than its 2.6 ns.
+Each input is timed as driven by an ``sg13g2_buf_2``, and each output may
+drive 15 fF, about one buffer's input with a short stub. The SoC therefore
+puts a buffer close to each output pin.
 
 In the ``shift`` mode ``scan_in`` and ``scan_out`` get 20 ns, half the 40 ns
 period. The cube and zone ports keep 3.3 ns and AXI4-Lite 7.0 ns.
@@ -329,11 +329,11 @@ The table gives the worst slack over all of them.
 ============================= ======================================= ====
 Check                         Worst slack                             Run
 ============================= ======================================= ====
-Top sign-off, setup           +0.050 ns (``scan_en`` into             010
-                              ``u_partition_0``, ``func``, slow)
-Top sign-off, hold            +0.091 ns                               010
-Flat, both levels, setup      +0.086 ns (run E, ``func``, slow)       010
-Flat, both levels, hold       +0.040 ns (run E, fast)                 010
+Top sign-off, setup           +0.258 ns (``scan_en`` into             013
+                              ``u_partition_3``, ``func``, slow)
+Top sign-off, hold            +0.101 ns (fast)                        013
+Flat, both levels, setup      +0.279 ns (run F, ``func``, slow)       013
+Flat, both levels, hold       +0.040 ns (run F, fast)                 013
 ============================= ======================================= ====
 
 The partitions' own port budgets (3.3 ns outside in the functional mode and
