@@ -12,8 +12,9 @@ is given in the Presence engine interface document, and the arithmetic and
 the order of beats in the Presence engine specification.
 
 Figures that depend on the layout stand in tables, each with the run that
-made it. Most are those of run 010, and all are taken again from the
-release build, whose outline and metal fill can differ a little.
+made it. Most are those of run 013, the layout with T narrowed to
+790.56 um, and all are taken again from the release build, whose metal fill
+can differ a little.
 
 Outline
 -------
@@ -420,17 +421,17 @@ are given under Port budgets.
 ============================== ======================================== ====
 Figure                         Value                                    Run
 ============================== ======================================== ====
-Top chains                     8                                        010
-Partition chains               4 in each partition, 1,522 flip-flops    010
+Top chains                     8                                        013
+Partition chains               4 in each partition, 1,522 flip-flops    013
                                each (6,088 in all)
-Top segments                   288 or 289 flip-flops (2,307 in all)     010
-Chain length                   3,332 or 3,333 flip-flops                010
-Lockup latches                 2, in chains 3 and 6, on ``clk``         010
-Shift cycles for one load      3,333 (133.3 us at 25 MHz)               010
+Top segments                   288 or 289 flip-flops (2,307 in all)     013
+Chain length                   3,332 or 3,333 flip-flops                013
+Lockup latches                 2, in chains 3 and 6, on ``clk``         013
+Shift cycles for one load      3,333 (133.3 us at 25 MHz)               013
 ============================== ======================================== ====
 
 The chain lengths are those that the scan shift simulation read from the
-routed netlists of both levels and shifted through in run 010. All chains
+routed netlists of both levels and shifted through in run 013. All chains
 passed, and the same simulation with two chains swapped failed. The
 partitions' 20 SRAMs and the top's two have their BIST inputs tied off. The
 zone table and the presence map can be written and read over AXI4-Lite, but
@@ -463,8 +464,8 @@ The block is not signed off. The following is open or rests on models:
 * No test patterns have been generated and no fault coverage has been
   measured. Only the shift through the chains was simulated.
 * The constraints set no slew limit on the clock paths. Sign-off reads the
-  slew at the registers' clock pins at the typical corner only (69 ps, run
-  010).
+  slew at the registers' clock pins at the typical corner only (78 ps, run
+  013).
 * How much skew between ``clk`` and ``axi_clk`` at the pins the transfers
   between them can take was not measured beyond the uncertainty that they
   were timed with.
