@@ -483,10 +483,10 @@ the two clocks are single-cycle paths from the shared edge.
 The balance is only as good as the insertion that the views give. In run 005
 the partition's views left out the extracted wires and gave about 1.1 ns at
 the slow corner, where the partition's own routed clock takes 1.62 ns. Since
-run 009 they are written from the extracted layout. On the layout of run 010
-the flat clock report puts the mean arrival at the slow corner at 2.547 ns at
-the top's ``clk`` port registers, 2.623 ns at the ``axi_clk`` registers and
-2.415 ns at the partitions' registers, and at 1.021, 1.046 and 1.040 ns at
+run 009 they are written from the extracted layout. On the layout of run 013
+the flat clock report puts the mean arrival at the slow corner at 2.637 ns at
+the top's ``clk`` port registers, 2.754 ns at the ``axi_clk`` registers and
+2.447 ns at the partitions' registers, and at 1.025, 1.095 and 1.046 ns at
 the fast corner.
 
 Scan chains
@@ -509,7 +509,7 @@ holds the last ``clk`` bit through the high phase of ``clk``, so skew between
 the two trees can't lose it. A segment never ends on a synchronizer's first
 stage.
 
-On the layout of run 010 each segment holds 288 or 289 flip-flops, and two of
+On the layout of run 013 each segment holds 288 or 289 flip-flops, and two of
 the eight (chains 3 and 6) needed a lockup latch. Each latch sits in T
 beside the last ``clk`` flip-flop of its segment.
 
@@ -519,11 +519,11 @@ which the RTL does not have, and sign-off's equivalence and RTL checks failed
 on those eight inputs (run 009). It gains nothing that would justify an RTL
 change, as the table shows. Its column comes from the stitching log of the
 last top built that way, a working build made before run 009 changed the
-order. That build gave each partition the same share of top flip-flops as run
-010, so the two columns differ only in the order.
+order. That build gave each partition the same share of top flip-flops as runs
+010 and 013, so the two columns differ only in the order.
 
 ================================ =============================== ===============================
-Figure                           Partitions first (run 010)      Top segment first
+Figure                           Partitions first (run 013)      Top segment first
 ================================ =============================== ===============================
 Chain lengths                    3,332 or 3,333 flip-flops       3,332 or 3,333 flip-flops
 Shift cycles for one load        3,333 (133.3 us at 25 MHz)      3,333 (133.3 us at 25 MHz)
@@ -544,16 +544,17 @@ segments hold ``axi_clk`` flip-flops, not from the order. The first routed top
 (run 002) stitched the segment first with a different share and needed five.
 
 At 25 MHz only hold matters at a change of tree. At the fast corner the
-partitions' registers are clocked 19 ps after the top's ``clk`` registers and
-the ``axi_clk`` registers 25 ps after them (run 010). Partitions first hands
+partitions' registers are clocked 21 ps after the top's ``clk`` registers and
+the ``axi_clk`` registers 71 ps after them (run 013). Partitions first hands
 each bit from the later tree to the earlier one at the partition boundary, and
 its latch sits on the one hop where the capturing tree is the later, ``clk``
 to ``axi_clk``, where it adds half a shift period (20 ns). A flat timing
 session in ``shift``, set up as the flat timing check sets it up on the
-sign-off netlists and parasitics of run 012 (the layout of run 010) and asked
-for the paths through each junction, gives at least 0.166 ns of hold at the
-fast corner at every junction between a partition, a top segment and a latch,
-the worst being into chain 3's latch. The wiring is no different either. The
+sign-off netlists and parasitics of the layout of run 013 and asked for the
+paths through each junction, gives at least 0.151 ns of hold at the fast
+corner at every junction between a partition, a top segment and a latch, the
+worst being into chain 6's latch (0.166 ns into chain 3's on the layout of
+run 010). The wiring is no different either. The
 scan ports sit together on T's north edge and each partition's scan pins
 together at its pin corner, so in either order every chain runs between the
 two twice, once out and once back.
