@@ -342,8 +342,10 @@ and the ``axi_clk`` registers 0.12 ns after the ``clk`` port registers
 ``make check-tm2-spacing`` on the assembled top GDS of record 013 found 136
 TopMetal2 shapes, all wider than 5 um, and no place under 5 um beside them.
 ``make check-ir-total`` on the partition's whole sign-off run and the top's
-power run of record 010 adds 0.17 and 2.37 mV on VDD (2.54 mV) and 0.19 and
-1.37 mV on VSS (1.56 mV), against 36 mV. ``make congestion-map`` on the top
-of record 013 finds no gcell edge over its tracks. The worst edges reach
-100% on Metal2, Metal3 and Metal4, and 7.1% of the horizontal and 0.3% of
-the vertical edges are over 80% (8.6% and 0.4% on the top of record 010).
+power and ir run on the layout of record 013 adds 0.17 and 1.97 mV on VDD
+(2.14 mV) and 0.19 and 1.41 mV on VSS (1.60 mV), against 36 mV. On the top
+of record 010, with the wider T and the grid generator's own pins, it added
+2.54 and 1.56 mV. ``make congestion-map`` on the top of record 013 finds no
+gcell edge over its tracks. The worst edges reach 100% on Metal2, Metal3 and
+Metal4, and 7.1% of the horizontal and 0.3% of the vertical edges are over
+80% (8.6% and 0.4% on the top of record 010).
