@@ -12,16 +12,16 @@ clutter_partition,synth_cells,47491
 clutter_partition,timed_endpoints,31542
 clutter_partition,wire_length_um,2.65096e+06
 presence_engine,bench_update_cycles,16
-presence_engine,cell_area_um2,212820
-presence_engine,core_area_um2,3.65377e+06
-presence_engine,die_area_um2,1.48573e+07
+presence_engine,cell_area_um2,211586
+presence_engine,core_area_um2,3.63689e+06
+presence_engine,die_area_um2,1.48181e+07
 presence_engine,excepted_endpoints,842
 presence_engine,exceptions,9
-presence_engine,hold_slack_ns,0.090961
+presence_engine,hold_slack_ns,0.101336
 presence_engine,max_delays_ns,59.9995
 presence_engine,period_ns,6.6665
-presence_engine,power_mw,156.854
-presence_engine,setup_slack_ns,0.049851
+presence_engine,power_mw,156.148
+presence_engine,setup_slack_ns,0.25751
 presence_engine,synth_cells,6455
 presence_engine,timed_endpoints,13554
-presence_engine,wire_length_um,1.17158e+06
+presence_engine,wire_length_um,1.21193e+06
