@@ -359,9 +359,9 @@ on area, with the smallest bounding box and the top and the whole L nearest
 62%, but it takes T out of the arm that makes the notch and so moves the
 notch further from 40% than (a) does.
 
-We keep (a). Its notch is the nearest to the specification's 40%, and its
-bounding box meets the die-area goal once T is no wider than the bound in the
-second table. Every link starts in T's north half or in Tf behind one
+We keep (a). Its notch is the nearest to the specification's 40%, and at the
+built width of 790.56 um its bounding box meets the die-area goal, under the
+bound in the second table. Every link starts in T's north half or in Tf behind one
 station, the cube pins run along T's north edge facing the notch, and the bus
 plan, the congestion map and sign-off were all measured on it. (c) would need a new bus region in the bottom arm for the links of P0 and
 P1, would leave the cube pins only T's short east end facing the notch, and

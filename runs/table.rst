@@ -25,3 +25,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "012", "clutter_partition", "release 1.0 from a clean checkout, whole run and release run SIGNOFF PASS", "+0.312", "0", "+0.065", "", "0", "2.05", "012-release-1.0"
    "012", "presence_engine", "release 1.0 from a clean checkout, whole run SIGNOFF OPEN (die-area goal), release run SIGNOFF FAIL on it", "+0.050", "0", "+0.091", "none", "0", "own area 0.94", "012-release-1.0"
    "013", "presence_engine", "T 790.56 um with P0 on the gcell grid, Tf's bus part without rows; die-area goal met; timing, layout checks and goals run", "+0.258", "0", "+0.101", "none", "0", "own area 0.93", "013-presence_engine-narrow-t"
+   "014", "clutter_partition", "release 1.1 from a clean checkout, whole run and release run SIGNOFF PASS", "+0.312", "0", "+0.065", "", "0", "2.05", "014-release-1.1"
+   "014", "presence_engine", "release 1.1 from a clean checkout, whole run and release run SIGNOFF PASS", "+0.258", "0", "+0.101", "none", "0", "own area 0.93", "014-release-1.1"
