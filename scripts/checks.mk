@@ -7,7 +7,7 @@ THREADS ?= 4
 CHECKS_BUILD ?= build/own-checks
 
 .PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures \
-  congestion-map
+  congestion-map repair-report
 
 own-checks: flat-timing clock-report check-tm2-spacing check-ir-total congestion-map
 
@@ -110,6 +110,64 @@ congestion-map:
 	  $(CONGESTION_LEF) --fail-over $(CONGESTION_FAIL_OVER) --png $(CONGESTION_OUT)/presence_engine_congestion.png \
 	  --text $(CONGESTION_OUT)/presence_engine_congestion.txt
 
+# Repair buffers, SRAM clock arrival and power split
+# One level of a flow build and the sign-off run on it. The word LEVEL in
+# SIGNOFF_BUILD stands for the level, so one setting serves both. Timing
+# sessions read the routed DEF with sign-off's Liberty and parasitics, and the
+# clock tree database with the flow's Liberty and estimated wires.
+REPAIR_LEVELS ?= clutter_partition presence_engine
+REPAIR_REPORT ?= build/repair_report
+SIGNOFF_BUILD ?= build/signoff/LEVEL
+REPAIR_TIMER ?= $(LAYOUT)
+repair_kit := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+repair_platform := $(FLOW_HOME)/platforms/ihp-sg13g2
+repair_macros = $(shell sed -n 's/^set macros {\(.*\)}/\1/p' flow/$(1)/config.tcl)
+repair_blocks = $(shell sed -n 's/^set blocks {\(.*\)}/\1/p' flow/$(1)/config.tcl)
+repair_sram_corner = $(subst m40C,m55C,$(1))
+
+# Sign-off reads the platform's cell Liberty, and its SRAM Liberty where the
+# platform has one.
+repair_signoff_liberty = $(repair_platform)/lib/sg13g2_stdcell_$(2).lib \
+  $(foreach m,$(call repair_macros,$(1)),$(firstword $(wildcard $(repair_platform)/lib/$(m)_$(call repair_sram_corner,$(2)).lib) \
+  $(repair_kit)/sg13g2_sram/lib/$(m)_$(call repair_sram_corner,$(2)).lib)) \
+  $(foreach b,$(call repair_blocks,$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(3).lib)
+repair_flow_liberty = $(repair_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_$(2).lib \
+  $(foreach m,$(call repair_macros,$(1)),$(repair_kit)/sg13g2_sram/lib/$(m)_$(call repair_sram_corner,$(2)).lib) \
+  $(foreach b,$(call repair_blocks,$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(3).lib)
+repair_lefs = $(repair_platform)/lef/sg13g2_tech.lef $(repair_platform)/lef/sg13g2_stdcell.lef \
+  $(foreach m,$(call repair_macros,$(1)),$(repair_kit)/sg13g2_sram/lef/$(m).lef) \
+  $(foreach b,$(call repair_blocks,$(1)),$(FLOW_BUILD)/$(b)/$(b).lef)
+repair_sdc = flow/$(1)/$(1)$(if $(filter shift,$(2)),_shift).sdc
+
+# $(call repair_session,LEVEL,TAG,PARTS,CORNER,MODE,signoff|estimate)
+define repair_session
+REPAIR_OUT=$(REPAIR_REPORT)/$(1)/sessions REPAIR_TAG=$(2) REPAIR_PARTS="$(3)" REPAIR_SDC=$(call repair_sdc,$(1),$(5)) \
+  $(if $(filter signoff,$(6)),REPAIR_LIBERTY="$(call repair_signoff_liberty,$(1),$(4),$(firstword $(subst _, ,$(4))))" \
+    REPAIR_LEFS="$(call repair_lefs,$(1))" REPAIR_DEF=$(FLOW_BUILD)/$(1)/5_final.def \
+    REPAIR_SPEF=$(subst LEVEL,$(1),$(SIGNOFF_BUILD))/parasitics/$(4).spef, \
+    REPAIR_LIBERTY="$(call repair_flow_liberty,$(1),$(4),$(firstword $(subst _, ,$(4))))" \
+    REPAIR_DB=$(FLOW_BUILD)/$(1)/3_cts.odb REPAIR_RC=flow/common/rc.tcl \
+    REPAIR_ENDPOINTS=$(REPAIR_REPORT)/$(1)/sessions/signoff_fast_$(5).hold_endpoints.tsv) \
+  $(REPAIR_TIMER) -exit -threads $(THREADS) scripts/repair_report.tcl > $(REPAIR_REPORT)/$(1)/sessions/$(2).log 2>&1 \
+  || { tail -5 $(REPAIR_REPORT)/$(1)/sessions/$(2).log; exit 1; }
+endef
+
+repair-report: $(addprefix repair-report-,$(REPAIR_LEVELS))
+
+.PHONY: $(addprefix repair-report-,$(REPAIR_LEVELS))
+$(addprefix repair-report-,$(REPAIR_LEVELS)): repair-report-%:
+	@rm -rf $(REPAIR_REPORT)/$*
+	@mkdir -p $(REPAIR_REPORT)/$*/sessions
+	$(call repair_session,$*,signoff_fast_func,hold sram,fast_1p32V_m40C,func,signoff)
+	$(call repair_session,$*,signoff_fast_shift,hold,fast_1p32V_m40C,shift,signoff)
+	$(call repair_session,$*,signoff_slow_func,sram,slow_1p08V_125C,func,signoff)
+	$(call repair_session,$*,estimate_fast_func,hold,fast_1p32V_m40C,func,estimate)
+	$(call repair_session,$*,estimate_fast_shift,hold,fast_1p32V_m40C,shift,estimate)
+	$(CHECK_PYTHON) scripts/repair_report.py --level $* --flow-build $(FLOW_BUILD) \
+	  --signoff $(subst LEVEL,$*,$(SIGNOFF_BUILD)) --sessions $(REPAIR_REPORT)/$*/sessions \
+	  --lef $(repair_platform)/lef/sg13g2_stdcell.lef $(foreach m,$(call repair_macros,$*),$(repair_kit)/sg13g2_sram/lef/$(m).lef) \
+	  --liberty $(repair_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $(REPAIR_REPORT)/$*
+
 # Good and bad inputs
 # Every check must pass its good case and fail its bad one for the reason
 # the case was made for.
@@ -173,4 +231,8 @@ own-checks-test:
 	$(call view_sdc_readback,views_sdc_case,$(CASES)/views_sdc_case.v,$(case_sdc_liberty),,$(CASES)/views_sdc_committed.sdc,$(CASES)/views_sdc_bad.sdc,$(CASE_RESULTS)/views_sdc_bad)
 	! $(CHECK_PYTHON) scripts/check_views.py sdc $(CASES)/views_sdc_bad.sdc $(CASE_RESULTS)/views_sdc_bad > $(CASE_RESULTS)/views_sdc_bad.log
 	grep -q '^FAIL set_output_delay: 2 committed, 1 in the file, 2 read back$$' $(CASE_RESULTS)/views_sdc_bad.log
-	@echo "own checks: 10 passed their good cases and failed their bad ones"
+	! $(CHECK_PYTHON) scripts/repair_report.py --level clutter_partition --flow-build $(CASES)/repair_report_missing_stage \
+	  --signoff $(CASE_RESULTS) --sessions $(CASE_RESULTS) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --liberty $(word 2,$(case_sdc_liberty)) --out $(CASE_RESULTS)/repair_report > $(CASE_RESULTS)/repair_missing_stage.log 2>&1
+	grep -q 'missing input .*repair_report_missing_stage/clutter_partition/4_route.def$$' $(CASE_RESULTS)/repair_missing_stage.log
+	@echo "own checks: 10 passed their good cases and failed their bad ones, and the repair report failed on a missing stage"
