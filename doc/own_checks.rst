@@ -270,6 +270,56 @@ at the slow corner alone, without parasitics.
 Clock-tree slew at each pin is not checked here, because neither level's SDC
 sets ``set_max_transition -clock_path``.
 
+ECO stage
+---------
+
+``make eco-test`` breaks the routed partition on purpose and has the flow's
+eco stage repair it, in under a minute. ``tests/eco/break_timing.tcl`` takes
+out the 20 delay cells with the least hold slack, drops every gate and
+buffer on the ten worst setup paths to its smallest drive, routes the
+changed nets again and writes a routed database. The eco stage then runs on
+that database, and ``scripts/check_eco_report.py`` requires its report to
+show violations before and none after, cells added or resized, no other
+cell moved, nets rerouted and no router violation. The check fails on
+``tests/cases/flow_results_bad/reports/4_eco.rpt``, an ECO that left setup at
+-0.12 ns and three router violations, and the flow results check fails the
+same report on those violations (``bad eco_drc 3``).
+
+On the routed partition of release 1.1 the break took out 20 delay cells
+and downsized 44 cells. We ran the same break on the top's routed database
+by hand (``LEVEL=presence_engine``, with the partition's views of release
+1.1), where it downsized 34 cells. The finish stage was then run on each
+repaired database.
+
+============================== ============ ============ ============ ============
+Figure                         Partition    Partition    Top          Top
+                               broken       after ECO    broken       after ECO
+============================== ============ ============ ============ ============
+Setup WNS, slow (ns)           -0.891       +0.096       -1.268       +0.091
+Setup violators                324          0            278          0
+Hold WNS, fast (ns)            -0.186       +0.069       -0.205       +0.092
+Hold violators                 17           0            31           0
+Slew violators                 1            0            0            0
+Cells added / resized                       47 / 46                   141 / 38
+Nets rerouted                               165                       239
+Router violations                           0                         0
+After finish: setup, hold (ns)              +0.061,                   +0.054,
+                                            +0.078                    +0.103
+============================== ============ ============ ============ ============
+
+No other cell moved in either run, and the finished layouts have no wiring
+faults. The partition's column is the last ``make eco-test``. Its counts
+differ by one or two from run to run (323 setup violators and 48 resized
+cells in an earlier one), because the broken database does not come out
+exactly the same each time, while the slacks were the same.
+
+Before the setup margin was raised from 0.02 to 0.1 ns, the partition's ECO
+ended at +0.032 ns and its finished layout at -0.030 ns, so metal fill took
+62 ps from the repaired path. With a single round of setup repair the top
+kept three ``scan_en`` paths into the partitions at up to -0.579 ns, which
+the repair had set apart as lying far behind the rest, so the stage repairs
+setup twice.
+
 Last runs
 ---------
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Holds a level's routed flow results to zero router violations, zero wiring
-faults and non-negative slack, unless signoff/pending lists the miss."""
+faults and non-negative slack, unless signoff/pending lists the miss. Where the
+ECO stage rerouted, its router violations count as well."""
 
 import re
 import sys
@@ -10,7 +11,7 @@ USAGE = "usage: check_flow_results.py LEVEL BUILD_DIR PENDING"
 
 
 def last_number(text, pattern):
-    found = re.findall(pattern, text)
+    found = re.findall(pattern, text, re.MULTILINE)
     if not found:
         return None
     return float(found[-1])
@@ -32,12 +33,13 @@ def main(argv):
     level, build, pending = argv[1], Path(argv[2]), argv[3]
     listed = pending_keys(pending) if Path(pending).exists() else set()
 
-    # Logs of the routing and finishing steps
+    # Logs of the routing and finishing steps, and the ECO's report
     try:
         route_log = (build / "logs" / "route.log").read_text()
         finish_log = (build / "logs" / "finish.log").read_text()
+        eco_report = (build / "reports" / "4_eco.rpt").read_text()
     except OSError as error:
-        print(f"FAIL {level}: cannot read the flow's logs ({error})")
+        print(f"FAIL {level}: cannot read the flow's logs and reports ({error})")
         return 1
 
     figures = {
@@ -48,14 +50,20 @@ def main(argv):
     }
     bounds = {"drc": "== 0", "wiring": "== 0", "setup": ">= 0", "hold": ">= 0"}
 
+    # An ECO that found nothing to fix left the routing as it was.
     misses = 0
+    if "Nothing to fix" in eco_report:
+        print(f"pass  {level} eco: nothing to fix")
+    else:
+        figures["eco_drc"] = last_number(eco_report, r"^Router violations: (\d+)$")
+        bounds["eco_drc"] = "== 0"
     if "Complete detail routing" not in route_log:
         print(f"FAIL {level}: detailed routing did not complete")
         misses += 1
     for name, value in figures.items():
         key = f"flow_{level}_{name}"
         if value is None:
-            print(f"FAIL {level} {name}: no figure in the logs")
+            print(f"FAIL {level} {name}: no figure in the logs or reports")
             misses += 1
             continue
         good = value == 0 if bounds[name] == "== 0" else value >= 0

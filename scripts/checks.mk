@@ -236,3 +236,25 @@ own-checks-test:
 	  --liberty $(word 2,$(case_sdc_liberty)) --out $(CASE_RESULTS)/repair_report > $(CASE_RESULTS)/repair_missing_stage.log 2>&1
 	grep -q 'missing input .*repair_report_missing_stage/clutter_partition/4_route.def$$' $(CASE_RESULTS)/repair_missing_stage.log
 	@echo "own checks: 10 passed their good cases and failed their bad ones, and the repair report failed on a missing stage"
+
+# ECO on a routed partition broken on purpose
+# Twenty delay cells come out and the cells of the ten worst setup paths
+# drop to their smallest drive, then the ECO stage must repair setup, hold
+# and slew and reroute clean. The ECO report check and the flow results check
+# must both fail on the bad ECO report kept with the flow results cases.
+ECO_TEST_FROM ?= $(FLOW_BUILD)/clutter_partition/4_route.odb
+ECO_TEST_BUILD ?= $(CHECKS_BUILD)/eco/clutter_partition
+eco_test_session = LEVEL=clutter_partition BUILD_DIR=$(ECO_TEST_BUILD) THREADS=$(THREADS) STAGE_IN=$(1) STAGE_OUT=$(2) \
+  BREAK_HOLD_CELLS=20 BREAK_SETUP_PATHS=10 $(LAYOUT) -threads $(THREADS) -exit $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+.PHONY: eco-test
+eco-test:
+	@rm -rf $(ECO_TEST_BUILD)
+	@mkdir -p $(ECO_TEST_BUILD)/reports
+	$(call eco_test_session,$(ECO_TEST_FROM),$(ECO_TEST_BUILD)/4_route.odb,tests/eco/break_timing.tcl,$(ECO_TEST_BUILD)/break.log)
+	$(call eco_test_session,$(ECO_TEST_BUILD)/4_route.odb,$(ECO_TEST_BUILD)/4_eco.odb,flow/common/eco.tcl,$(ECO_TEST_BUILD)/eco.log)
+	$(CHECK_PYTHON) scripts/check_eco_report.py $(ECO_TEST_BUILD)/reports/4_eco.rpt
+	! $(CHECK_PYTHON) scripts/check_eco_report.py $(CASES)/flow_results_bad/reports/4_eco.rpt > $(ECO_TEST_BUILD)/report_bad.log
+	grep -q '^FAIL  router violations: 3$$' $(ECO_TEST_BUILD)/report_bad.log
+	! $(PYTHON) scripts/check_flow_results.py bad $(CASES)/flow_results_bad signoff/pending > $(ECO_TEST_BUILD)/flow_results_bad.log
+	grep -q '^FAIL  bad eco_drc 3 ' $(ECO_TEST_BUILD)/flow_results_bad.log

@@ -1,0 +1,251 @@
+# Timing ECO on the routed database of either level
+
+set level $::env(LEVEL)
+source flow/$level/config.tcl
+source flow/common/kit.tcl
+
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_sdc flow/$level/$level.sdc
+source flow/common/rc.tcl
+set build $::env(BUILD_DIR)
+set block [ord::get_db_block]
+set stage_out [file rootname $::env(STAGE_OUT)]
+
+# Margins
+# Metal fill in the finish stage took up to 62 ps of setup from long logic
+# paths that this stage had repaired, so setup keeps 0.1 ns in hand. Hold
+# is read on extracted wires here, and needs far less than the 0.1 ns that
+# the route stage keeps against its estimates.
+set setup_margin 0.1
+set hold_margin 0.03
+
+# The timer sees the extracted wires only once they come back as a SPEF.
+proc read_extracted {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Worst slack and failing endpoints of one side at one corner
+proc slack_figures {side corner} {
+  set worst {}
+  set failing {}
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1000000 \
+      -endpoint_path_count 1 -slack_max 0] {
+    lappend failing [get_full_name [get_property $path endpoint]]
+  }
+  foreach path [find_timing_paths -path_delay $side -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $side paths at the $corner corner"
+  }
+  return [list [format %.3f $worst] [llength [lsort -unique $failing]]]
+}
+
+proc timing_figures {label} {
+  puts "eco: timing $label"
+  report_checks -path_delay max -corner slow -digits 3
+  report_checks -path_delay min -corner fast -digits 3
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  lassign [slack_figures max slow] setup setup_failing
+  lassign [slack_figures min fast] hold hold_failing
+  set figures [dict create setup $setup setup_failing $setup_failing hold $hold hold_failing $hold_failing \
+    slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+  puts "eco: $label: $figures"
+  return $figures
+}
+
+# Table of figures, one column a timing run
+proc write_figures {report titles runs} {
+  puts $report [format "%-24s[string repeat " %10s" [llength $titles]]" Figure {*}$titles]
+  foreach {name label} {setup "Worst setup slack (ns)" setup_failing "Setup violators" hold "Worst hold slack (ns)"
+      hold_failing "Hold violators" slew "Slew violators" capacitance "Capacitance violators" fanout "Fanout violators"} {
+    puts $report [format "%-24s[string repeat " %10s" [llength $runs]]" $label {*}[lmap run $runs {dict get $run $name}]]
+  }
+  puts $report ""
+}
+
+# Pins of every signal net
+proc net_pins {block} {
+  set pins {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend names [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# Timing before
+read_extracted $build/4_route.spef
+set before [timing_figures before]
+set to_fix [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin
+  || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
+
+set report [open $build/reports/4_eco.rpt w]
+puts $report "ECO of $level on [file tail $::env(STAGE_IN)]"
+puts $report "Extracted with rcx_patterns.rules; setup at the slow corner, hold at the fast one."
+puts $report "Margins: setup $setup_margin ns, hold $hold_margin ns."
+puts $report ""
+
+# Nothing to fix
+# The input database and DEF are copied unchanged, without new routing. A
+# copy keeps the input's date, which would leave make rerunning this stage,
+# so it is dated now.
+if {!$to_fix} {
+  set message "Nothing to fix: setup slack [dict get $before setup] ns, hold slack [dict get $before hold] ns,\
+no slew, capacitance or fanout violators. The database is written unchanged and not rerouted."
+  puts "eco: $message"
+  puts $report $message
+  puts $report ""
+  write_figures $report Before [list $before]
+  puts $report "Router violations: not rerouted"
+  close $report
+  file copy -force $::env(STAGE_IN) $::env(STAGE_OUT)
+  file copy -force [file rootname $::env(STAGE_IN)].def $stage_out.def
+  file mtime $::env(STAGE_OUT) [clock seconds]
+  file mtime $stage_out.def [clock seconds]
+  exit
+}
+
+# State before the repair
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+}
+set pins_before [net_pins $block]
+
+# Repair
+# Setup repair sets apart the few ends that lie far behind all others, and a
+# second round takes them on.
+source flow/$level/routing_layers.tcl
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Legalization
+# Cells that kept their master and place are locked, so only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Changes
+set added {}
+set resized {}
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added [list $name $master]
+    continue
+  }
+  set old [dict get $cells_before $name]
+  if {[lindex $old 0] ne $master} {
+    lappend resized [list $name [lindex $old 0] $master]
+  } elseif {[lrange $old 1 end] ne [list {*}[$inst getOrigin] [$inst getOrient]]} {
+    lappend moved $name
+  }
+}
+set removed {}
+foreach name [dict keys $cells_before] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed [list $name [lindex [dict get $cells_before $name] 0]]
+  }
+}
+
+# Nets whose pins changed or moved
+set touched {}
+dict for {name pins} [net_pins $block] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    dict set touched $name 1
+  }
+}
+foreach name [concat [lmap cell $added {lindex $cell 0}] [lmap cell $resized {lindex $cell 0}] $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+set rerouted [lsort [dict keys $touched]]
+foreach name $rerouted {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
+[llength $moved] others moved, [llength $rerouted] nets to reroute"
+
+# Routing
+global_route -end_incremental
+detailed_route -output_drc $build/reports/4_eco_drc.rpt -verbose 1
+set router_violations [drt::detailed_route_num_drvs]
+set antenna_violations [check_antennas -report_file $build/reports/4_eco_antenna.rpt]
+
+# Timing after
+read_extracted $build/4_eco.spef
+set after [timing_figures after]
+
+write_db $::env(STAGE_OUT)
+write_def $stage_out.def
+
+# Report
+write_figures $report {Before After} [list $before $after]
+puts $report "Router violations: $router_violations"
+puts $report "Antenna violations: $antenna_violations"
+puts $report ""
+puts $report "Cells added: [llength $added]"
+foreach cell [lsort -index 0 $added] {
+  puts $report [format "  %-40s %s" {*}$cell]
+}
+puts $report "Cells resized: [llength $resized]"
+foreach cell [lsort -index 0 $resized] {
+  puts $report [format "  %-40s %s -> %s" {*}$cell]
+}
+puts $report "Cells removed: [llength $removed]"
+foreach cell [lsort -index 0 $removed] {
+  puts $report [format "  %-40s %s" {*}$cell]
+}
+puts $report "Other cells moved: [llength $moved]"
+foreach name [lsort $moved] {
+  puts $report "  $name"
+}
+puts $report "Nets rerouted: [llength $rerouted]"
+foreach name $rerouted {
+  puts $report "  $name"
+}
+close $report
+puts "eco: router violations $router_violations, antenna violations $antenna_violations"
