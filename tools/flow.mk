@@ -5,6 +5,7 @@
 #   make place-LEVEL      build/LEVEL/2_place.odb and its picture
 #   make cts-LEVEL        build/LEVEL/3_cts.odb
 #   make route-LEVEL      build/LEVEL/4_route.odb
+#   make eco-LEVEL        build/LEVEL/4_eco.odb (timing repair on extracted wires)
 #   make finish-LEVEL     build/LEVEL/5_final.odb
 #   make abstract-LEVEL   build/LEVEL/LEVEL.lef and LEVEL_{slow,fast,typ}.lib
 #   make gds-LEVEL        build/LEVEL/LEVEL.gds, with cells, SRAMs and blocks merged
@@ -30,18 +31,25 @@ export FLOW_HOME ?= /opt/orfs/flow
 # Hardened blocks that a level instantiates
 presence_engine_BLOCKS ?= clutter_partition
 
-FLOW_STAGES := floorplan place cts route finish
+FLOW_STAGES := floorplan place cts route eco finish
 floorplan_DB := 1_floorplan
 place_DB := 2_place
 cts_DB := 3_cts
 route_DB := 4_route
+eco_DB := 4_eco
 finish_DB := 5_final
 place_FROM := floorplan
 cts_FROM := place
 route_FROM := cts
-finish_FROM := route
+eco_FROM := route
+finish_FROM := eco
+
+# A stage's script, where it is not flow/LEVEL/STAGE.tcl
+eco_SCRIPT := flow/common/eco.tcl
+stage_script = $(or $($(2)_SCRIPT),flow/$(1)/$(2).tcl)
 
 # Files that a stage reads beyond the common ones
+eco_READS = flow/$(1)/routing_layers.tcl
 finish_READS := flow/common/metal_fill.json tools/wiring_check.tcl
 
 # Checks of the layout tool, each sourced by a stage through its variable
@@ -67,8 +75,8 @@ level_inc = $(if $(call design_json,$(1)),$(call design_key,$(1),$(call design_j
 block_views = $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).lef $(foreach c,slow fast typ,$(FLOW_BUILD)/$(b)/$(b)_$(c).lib))
 
 # Helper scripts of a level, such as the top's scan stitching, count for every stage.
-level_helpers = $(filter-out $(foreach s,config floorplan pdn place cts route finish,flow/$(1)/$(s).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
-flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/picture.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
+level_helpers = $(filter-out $(foreach s,config floorplan pdn place cts route finish routing_layers,flow/$(1)/$(s).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
+flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/eco.tcl flow/common/picture.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
 
 define level_rules
 
@@ -90,9 +98,9 @@ synth-$(1): $(FLOW_BUILD)/$(1)/synth.v
 $(FLOW_BUILD)/$(1)/stamps/floorplan.sha: $(FLOW_BUILD)/$(1)/synth.v FORCE
 	$$(call content_stamp,$(FLOW_BUILD)/$(1)/synth.v $(call flow_common,$(1)) $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pdn.tcl) $(call block_views,$(1)))
 
-$(foreach s,place cts route finish,
+$(foreach s,place cts route eco finish,
 $(FLOW_BUILD)/$(1)/stamps/$(s).sha: $(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb FORCE
-	$$(call content_stamp,$(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb $(call flow_common,$(1)) flow/$(1)/$(s).tcl $($(s)_READS) $(call block_views,$(1)))
+	$$(call content_stamp,$(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb $(call flow_common,$(1)) $(call stage_script,$(1),$(s)) $($(s)_READS) $(call block_views,$(1)))
 )
 
 $(foreach s,$(FLOW_STAGES),
@@ -101,7 +109,7 @@ $(FLOW_BUILD)/$(1)/$($(s)_DB).odb: $(FLOW_BUILD)/$(1)/stamps/$(s).sha
 	LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) \
 	  STAGE_IN=$(if $(filter floorplan,$(s)),$(FLOW_BUILD)/$(1)/synth.v,$(FLOW_BUILD)/$(1)/$($($(s)_FROM)_DB).odb) \
 	  STAGE_OUT=$(FLOW_BUILD)/$(1)/$($(s)_DB).odb $($(s)_HOOKS) \
-	  $(LAYOUT) -threads $(THREADS) -exit flow/$(1)/$(s).tcl > $(FLOW_BUILD)/$(1)/logs/$(s).log 2>&1 \
+	  $(LAYOUT) -threads $(THREADS) -exit $(call stage_script,$(1),$(s)) > $(FLOW_BUILD)/$(1)/logs/$(s).log 2>&1 \
 	  || (tail -30 $(FLOW_BUILD)/$(1)/logs/$(s).log; exit 1)
 
 $(s)-$(1): $(FLOW_BUILD)/$(1)/$($(s)_DB).odb
@@ -116,14 +124,14 @@ $(FLOW_BUILD)/$(1)/reports/%.png: $(FLOW_BUILD)/$(1)/%.odb
 
 # The views come from the latest layout: placed until a routed one exists.
 $(FLOW_BUILD)/$(1)/stamps/abstract.sha: FORCE
-	$$(call content_stamp,$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) $(call flow_common,$(1)) flow/common/abstract.tcl)
+	$$(call content_stamp,$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) $(call flow_common,$(1)) flow/common/abstract.tcl)
 
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.sha
-	@test -n "$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb))" \
+	@test -n "$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb))" \
 	  || (echo "no placed layout of $(1) yet"; exit 1)
 	for corner in slow fast typ; do \
 	  LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) CORNER=$$$$corner ABSTRACT_VIEW=1 \
-	    STAGE_IN=$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) \
+	    STAGE_IN=$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) \
 	    $(LAYOUT) -threads $(THREADS) -exit flow/common/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
@@ -172,6 +180,6 @@ write_guides = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) STAGE_
 
 # LEVEL=name with a bare stage name
 ifdef LEVEL
-synth floorplan place cts route finish abstract gds cdl: %: %-$(LEVEL)
-.PHONY: synth floorplan place cts route finish abstract gds cdl
+synth floorplan place cts route eco finish abstract gds cdl: %: %-$(LEVEL)
+.PHONY: synth floorplan place cts route eco finish abstract gds cdl
 endif
