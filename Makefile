@@ -72,6 +72,9 @@ ci-floorplan:
 	grep -q "^MISS  port strip holds only its repeaters: 1 of 2 \['_00001_'\]" build/ci/floorplan_bad_top.log
 	grep -q "^MISS  Ch outside the port strip .* 1 cells \['u_zone_stream.valid_q'\], 1 rows" build/ci/floorplan_bad_top.log
 	grep -q "^MISS  supply pins at the feed points (10 x 10 um TopMetal2): VDD 1 west and 1 east, VSS 0 west and 0 east, 3 of 5 shapes elsewhere \['VDD TopMetal2 0.00,20.00 to 2.00,30.00', 'VSS TopMetal2 0.00,33.00 to 1280.16,43.00', 'VSS TopMetal1 1499.00,0.00 to 1501.00,2.00'\]" build/ci/floorplan_bad_top.log
+	! $(PYTHON) scripts/check_floorplan.py clutter_partition tests/cases/floorplan_bad_partition.def $(FLOORPLAN_LEFS) \
+	  > build/ci/floorplan_bad_partition.log
+	grep -q "^MISS  supply pins on TopMetal1 only: 2 shapes on TopMetal1 (VDD, VSS), 1 of 3 elsewhere \['VDD Metal5 0.00,108.00 to 0.20,110.00'\]" build/ci/floorplan_bad_partition.log
 
 # Cube-port pin order, generated from the top's latest layout
 TOP_LAYOUT_DEF = $(firstword $(wildcard build/presence_engine/5_final.def build/presence_engine/4_route.def build/presence_engine/3_cts.def build/presence_engine/2_place.def) build/presence_engine/2_place.def)

@@ -35,6 +35,7 @@ PASS_THROUGH = re.compile(r"sg13g2_(buf|inv|dlygate|clkbuf|clkinv)")
 PORT_STRIP = "port_strip"
 SUPPLY_NETS = ("VDD", "VSS")
 FEED_LAYER = "TopMetal2"
+PARTITION_SUPPLY_LAYER = "TopMetal1"
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
     "S": lambda x, y: (-x, -y),
@@ -563,6 +564,17 @@ def feed_points(report, points, supply, settings):
                 not elsewhere and all(counts[(net, "west")] + counts[(net, "east")] for net in SUPPLY_NETS))
 
 
+def partition_supply_pins(report, supply):
+    """The top joins the partition's grid from TopMetal2 on its TopMetal1
+    straps, so every supply pin shape is on TopMetal1."""
+    elsewhere = [f"{net} {layer}" + (f" {corners(box)}" if box else "") for net, layer, box in supply if layer != PARTITION_SUPPLY_LAYER]
+    nets = sorted({net for net, layer, _ in supply if layer == PARTITION_SUPPLY_LAYER})
+    report.item(f"supply pins on {PARTITION_SUPPLY_LAYER} only",
+                f"{len(supply) - len(elsewhere)} shapes on {PARTITION_SUPPLY_LAYER} ({', '.join(nets)}), "
+                f"{len(elsewhere)} of {len(supply)} elsewhere {elsewhere[:3]}",
+                not elsewhere and nets == sorted(SUPPLY_NETS))
+
+
 # Scan chains
 
 def scan_chains(report, level, instances, macros, ports, connections):
@@ -722,6 +734,8 @@ def main(argv):
         if level == TOP:
             wide_line_spacing(report, special)
             feed_points(report, points, supply, settings)
+        else:
+            partition_supply_pins(report, supply)
         if before_scan:
             print("note  scan chains: not judged, since the DEF is from before stitching")
         else:

@@ -21,9 +21,11 @@ if {![info exists ::env(ABSTRACT_VIEW)]} {
 set_load 0.015 [all_outputs]
 
 # Data slew
-# The library allows 2.5 ns, which lets one weak gate drive a long net across
-# the lane for over a nanosecond. Repair keeps data edges under 0.75 ns.
-set_max_transition -data_path 0.75 [get_clocks clk]
+# The library allows 2.5 ns, the last point of its delay tables, where the
+# step from 1.263 ns leaves delays coarsely interpolated. Edges stay within
+# 1.26 ns. A tighter limit bought no timing and only buffers: at 0.75 ns repair
+# added about 800 more for the same slack and a little more power.
+set_max_transition -data_path 1.26 [get_clocks clk]
 
 # Every port meets a register in the top's link station one cycle away, and
 # the outside gets 3.3 ns of the 6.667 ns period.

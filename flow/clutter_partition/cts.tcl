@@ -10,9 +10,14 @@ set build $::env(BUILD_DIR)
 
 # Clock tree
 # Leaves take at most eight sinks, the fanout limit of the library.
+# The SRAMs are clocked 0.45 ns ahead of the registers. Their read data then
+# has 0.45 ns more to reach its registers at the slow corner, which the write
+# side can give, and the data and mask inputs need that much less hold delay.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+set_clock_latency -0.45 [get_pins -hierarchical */A_CLK]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
 repair_clock_nets
+source flow/common/scan_order.tcl
 detailed_placement
 
 # Port delays follow the tree once it stands.
@@ -21,11 +26,12 @@ read_sdc flow/clutter_partition/clutter_partition.sdc
 
 # Timing repair
 # The tree moves clock gates, so their enable nets are repaired for slew
-# again. SRAM inputs need a little more hold than the flow's estimate shows.
+# again. Hold gets a small margin here, and the ECO stage repairs what the
+# extracted wires still show.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin 0.03 -hold_missed_only
 detailed_placement
 check_placement
 

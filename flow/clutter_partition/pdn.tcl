@@ -27,3 +27,27 @@ add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
+
+# Supply pins on TopMetal1 only
+# The SRAM grid's Metal5 straps end on the west edge, where the grid generator
+# adds them to the supply pins. The top never joins them there, so each pin
+# is written again with its TopMetal1 shapes alone.
+foreach net_name {VDD VSS} {
+  foreach bterm [[[ord::get_db_block] findNet $net_name] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      set kept {}
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "TopMetal1"} {
+          lappend kept [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set status [$bpin getPlacementStatus]
+      odb::dbBPin_destroy $bpin
+      set bpin [odb::dbBPin_create $bterm]
+      foreach shape $kept {
+        odb::dbBox_create $bpin {*}$shape
+      }
+      $bpin setPlacementStatus $status
+    }
+  }
+}

@@ -13,7 +13,11 @@ set build $::env(BUILD_DIR)
 set_opt_config -keep_port_buffers 1
 
 # Global placement
-global_placement -timing_driven -density $place_density
+# Timing-driven placement buffers and sizes on the way. Kept, its repairs
+# left 5,700 buffers after placement, and the later repairs rebuilt most of
+# them, so here they only weight the nets. Design-rule repair below then adds
+# about 3,200.
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
 source flow/common/utilization.tcl
 
 # Scan chains by location

@@ -10,18 +10,16 @@ source flow/common/rc.tcl
 set build $::env(BUILD_DIR)
 
 # Global routing
-# Metal1 carries only rails and cell pins. Lower capacity on Metal2 and
-# Metal3 keeps the detailed router out of the crowded pin layers.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+source flow/clutter_partition/routing_layers.tcl
 global_route -congestion_report_file $build/reports/4_route_congestion.rpt -verbose
 
+# Setup repair only
+# Hold on global routes reads worse than on the extracted wires. Repaired here,
+# it took 280 buffers where the extracted layout showed 49 ends under 0.03 ns,
+# so the ECO stage repairs hold after detailed routing.
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin 0.02
-repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

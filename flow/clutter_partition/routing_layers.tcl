@@ -1,5 +1,7 @@
-# clutter_partition routing layers, as route.tcl sets them
+# clutter_partition routing layers, for routing and the ECO
 
+# Metal1 carries only rails and cell pins. Lower capacity on Metal2 and
+# Metal3 keeps the detailed router out of the crowded pin layers.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5

@@ -15,8 +15,10 @@ set stage_out [file rootname $::env(STAGE_OUT)]
 # Margins
 # Metal fill in the finish stage took up to 62 ps of setup from long logic
 # paths that this stage had repaired, so setup keeps 0.1 ns in hand. Hold
-# is read on extracted wires here, and needs far less than the 0.1 ns that
-# the route stage keeps against its estimates.
+# is read on extracted wires here and needs far less. Only ends under the
+# hold margin are repaired: by default the repair also pads the ends that
+# meet it narrowly, and took 485 buffers for the partition's 11 ends under
+# 0.03 ns, where 11 did.
 set setup_margin 0.1
 set hold_margin 0.03
 
@@ -139,7 +141,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 
 # Legalization
 # Cells that kept their master and place are locked, so only new and resized

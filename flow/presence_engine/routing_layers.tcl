@@ -1,5 +1,9 @@
-# presence_engine routing layers, as route.tcl sets them
+# presence_engine routing layers, for routing and the ECO
 
+# Top signals may use TopMetal1, which P3's buses need in Cv, but never over
+# a partition, whose own grid is on that layer. The top's rows are sparse and
+# its buses fill the channels to about 70%, so Metal2 and Metal3 keep back
+# far less for pin access than in the partition.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.25
 set_global_routing_layer_adjustment Metal3 0.2
