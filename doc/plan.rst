@@ -604,7 +604,13 @@ reset wrapper passes the reset port straight to the flip-flops, so the
 synchronizers and the reset pipeline shift without clearing the chains. Clock
 gates use a wrapper on ``sg13g2_slgcp_1`` with ``scan_en`` on its test enable.
 The window, basis and history registers are clock gated, since they change at
-most once every 16 cycles.
+most once every 16 cycles. The memory sequencer's item registers, the lane's
+returned residual power, the result register and the projector's basis pair
+and window slot are gated as well, each loading only in the cycles whose value
+is used. A flip-flop on the free clock takes about 7 uW at the typical corner
+even while it holds, and moving these 529 flip-flops behind eight more gates
+took the partition's workload power from 36.74 to 33.41 mW (sign-off's power
+check on layouts of the RTL before and after, built by the same flow).
 
 Floorplan
 ---------

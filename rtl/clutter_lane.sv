@@ -236,6 +236,7 @@ module clutter_lane
   logic        accumulate_first_q;
   logic        accumulate_last_q;
   logic [34:0] residual_power_q;
+  logic        accumulate_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -245,13 +246,19 @@ module clutter_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (datapath_done) begin
-      accumulate_cell_q <= done_cell;
-      accumulate_first_q <= done_first;
-      accumulate_last_q <= done_last;
-      residual_power_q <= datapath_power;
-    end
+  // Returned values, loaded at done
+  clock_gate u_accumulate_gate (
+    .clk         (clk),
+    .enable      (datapath_done),
+    .test_enable (scan_en),
+    .gated_clk   (accumulate_clock)
+  );
+
+  always_ff @(posedge accumulate_clock) begin
+    accumulate_cell_q <= done_cell;
+    accumulate_first_q <= done_first;
+    accumulate_last_q <= done_last;
+    residual_power_q <= datapath_power;
   end
 
   // Bases

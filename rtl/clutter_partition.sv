@@ -182,6 +182,7 @@ module clutter_partition
   ) u_sequencer (
     .clk               (clk),
     .rst_n             (reset_n_q),
+    .scan_en           (scan_en),
     .cfg_power_shift   (cfg_power_shift_q),
     .lane_finished     (lane_finished),
     .lane_basis        (lane_basis),
@@ -271,16 +272,29 @@ module clutter_partition
   // Result register
   logic        result_valid_q;
   logic [31:0] result_data_q;
+  logic        result_clock;
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
       result_valid_q <= 1'b0;
-      result_data_q <= 32'd0;
     end else begin
       result_valid_q <= result_load;
-      if (result_load) begin
-        result_data_q <= result_word;
-      end
+    end
+  end
+
+  // Result word, loaded with each result and at reset
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (~reset_n_q | result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    if (!reset_n_q) begin
+      result_data_q <= 32'd0;
+    end else begin
+      result_data_q <= result_word;
     end
   end
 

@@ -64,6 +64,8 @@ module lane_projector (
   logic [95:0] window_slot_q;
   logic [47:0] window_pair;
   logic [95:0] window_half;
+  logic        basis_pair_clock;
+  logic        window_slot_clock;
 
   assign next_pair[0] = phase_next[2] | phase_next[4] | phase_next[8] | phase_next[12];
   assign next_pair[1] = phase_next[3] | phase_next[4] | phase_next[11] | phase_next[12];
@@ -74,13 +76,36 @@ module lane_projector (
     if (phase_next[6]) window_slot = window[191:96];
   end
 
+  // The units read the basis pair only in the projection and residual cycles
+  // 1 to 4, 7, 8, 11 and 12, and the window slot only in the projection and
+  // energy cycles 1 to 6, so each register loads only in the cycle before.
+  clock_gate u_basis_pair_gate (
+    .clk         (clk),
+    .enable      (start | (|phase_next[4:2]) | (|phase_next[8:7]) | (|phase_next[12:11])),
+    .test_enable (scan_en),
+    .gated_clk   (basis_pair_clock)
+  );
+
+  clock_gate u_window_slot_gate (
+    .clk         (clk),
+    .enable      (start | (|phase_next[6:2])),
+    .test_enable (scan_en),
+    .gated_clk   (window_slot_clock)
+  );
+
   // The first pair comes from the ports, in the cycle of the start
-  always_ff @(posedge clk) begin
+  always_ff @(posedge basis_pair_clock) begin
     if (start) begin
       basis_pair_q <= basis_first;
-      window_slot_q <= {48'd0, window_first};
     end else begin
       basis_pair_q <= basis[72*next_pair +: 72];
+    end
+  end
+
+  always_ff @(posedge window_slot_clock) begin
+    if (start) begin
+      window_slot_q <= {48'd0, window_first};
+    end else begin
       window_slot_q <= window_slot;
     end
   end

@@ -10,6 +10,7 @@ module partition_memory_sequencer
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic [presence_pkg::POWER_SHIFT_WIDTH-1:0] cfg_power_shift,
 
   // Lanes
@@ -175,6 +176,7 @@ module partition_memory_sequencer
   logic [7:0] context_address_q;
   logic [7:0] context_next_address_q;
   logic [2:0] context_frame_slot_q;
+  logic       context_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -184,15 +186,21 @@ module partition_memory_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      context_run_q <= (state_q == RUN);
-      context_lane_q <= item_lane_q;
-      context_slot_q <= item_slot_q;
-      context_address_q <= {item_group, item_slot_q};
-      context_next_address_q <= {(state_q == RUN) ? next_group : item_group, item_slot_q};
-      context_frame_slot_q <= frame_slot_q;
-    end
+  // Context, loaded at issue
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (context_clock)
+  );
+
+  always_ff @(posedge context_clock) begin
+    context_run_q <= (state_q == RUN);
+    context_lane_q <= item_lane_q;
+    context_slot_q <= item_slot_q;
+    context_address_q <= {item_group, item_slot_q};
+    context_next_address_q <= {(state_q == RUN) ? next_group : item_group, item_slot_q};
+    context_frame_slot_q <= frame_slot_q;
   end
 
   // Readout from the item's lane
@@ -221,11 +229,20 @@ module partition_memory_sequencer
   // lane multiplexers and round on the way to the SRAM pins.
   logic [207:0] item_basis_q;
   logic [191:0] rounded_basis;
+  logic         basis_readout_clock;
 
-  always_ff @(posedge clk) begin
+  // Basis readout, loaded in stage 1 and at reset
+  clock_gate u_basis_readout_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (stage_q[1] & context_run_q)),
+    .test_enable (scan_en),
+    .gated_clk   (basis_readout_clock)
+  );
+
+  always_ff @(posedge basis_readout_clock) begin
     if (!rst_n) begin
       item_basis_q <= {8{13'd0, UNIT_PART}};
-    end else if (stage_q[1] & context_run_q) begin
+    end else begin
       item_basis_q <= item_basis;
     end
   end
@@ -243,11 +260,18 @@ module partition_memory_sequencer
   logic [41:0] item_power_q;
   logic [41:0] scaled_power;
   logic [15:0] power_16;
+  logic        power_readout_clock;
 
-  always_ff @(posedge clk) begin
-    if (stage_q[1] & context_run_q) begin
-      item_power_q <= item_power;
-    end
+  // Power readout, loaded in stage 1
+  clock_gate u_power_readout_gate (
+    .clk         (clk),
+    .enable      (stage_q[1] & context_run_q),
+    .test_enable (scan_en),
+    .gated_clk   (power_readout_clock)
+  );
+
+  always_ff @(posedge power_readout_clock) begin
+    item_power_q <= item_power;
   end
 
   assign scaled_power = item_power_q >> cfg_power_shift;
@@ -292,6 +316,7 @@ module partition_memory_sequencer
   logic [7:0]  power_address_q;
   logic [3:0]  power_mask_q;
   logic [15:0] power_16_q;
+  logic        power_16_clock;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -320,10 +345,17 @@ module partition_memory_sequencer
 
   // The fill writes the reset values of the write data registers, so it
   // needs no multiplexer of its own.
-  always_ff @(posedge clk) begin
+  clock_gate u_power_16_gate (
+    .clk         (clk),
+    .enable      (~rst_n | (stage_q[2] & context_run_q)),
+    .test_enable (scan_en),
+    .gated_clk   (power_16_clock)
+  );
+
+  always_ff @(posedge power_16_clock) begin
     if (!rst_n) begin
       power_16_q <= 16'd0;
-    end else if (stage_q[2] & context_run_q) begin
+    end else begin
       power_16_q <= power_16;
     end
   end

@@ -15,11 +15,13 @@ bad: credit-count-bad residual-operand-bad
 
 # Inputs of each proof, copied beside its .sby file
 $(CREDIT)/inputs: credit_count.sby credit_count_bit1.patch credit_count_bit0.patch \
-                  $(ROOT)/rtl/presence_pkg.sv $(ROOT)/rtl/partition_memory_sequencer.sv
+                  $(ROOT)/rtl/presence_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/partition_memory_sequencer.sv \
+                  $(ROOT)/tb/cells/sg13g2_slgcp_1.v
 	rm -rf $(CREDIT)
 	mkdir -p $(CREDIT)/bit1 $(CREDIT)/bit0
 	for task in bit1 bit0; do \
-	  cp credit_count.sby $(ROOT)/rtl/presence_pkg.sv $(ROOT)/rtl/partition_memory_sequencer.sv $(CREDIT)/$$task/ && \
+	  cp credit_count.sby $(ROOT)/rtl/presence_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/partition_memory_sequencer.sv \
+	    $(ROOT)/tb/cells/sg13g2_slgcp_1.v $(CREDIT)/$$task/ && \
 	  patch -s -F 0 -o $(CREDIT)/$$task/altered.sv $(ROOT)/rtl/partition_memory_sequencer.sv credit_count_$$task.patch || exit 1; \
 	done
 	touch $@
