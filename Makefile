@@ -39,6 +39,21 @@ formal:
 formal-bad:
 	$(MAKE) -C tests/formal bad
 
+# Tests that catch the top's survivors 32 and 107, and the same tests with each mutant patched in
+.PHONY: frames frames-bad router-test router-test-bad
+
+frames:
+	$(MAKE) -C tests/frames
+
+frames-bad:
+	$(MAKE) -C tests/frames bad
+
+router-test:
+	$(MAKE) -C tests/router
+
+router-test-bad:
+	$(MAKE) -C tests/router bad
+
 # Sign-off function checks of each level
 # Coverage joined at RTL freeze
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage

@@ -320,6 +320,50 @@ kept three ``scan_en`` paths into the partitions at up to -0.579 ns, which
 the repair had set apart as lying far behind the rest, so the stage repairs
 setup twice.
 
+Mutant survivors
+----------------
+
+Sign-off's mutant check runs only the locked testbenches, so a survivor that
+they can't reach is answered by a test of our own that fails with the mutant,
+or by a proof that no input reaches it. Each test keeps the mutant's change as
+a patch of a copy of the RTL, and its bad target must fail with it. The
+numbers below are those of the top's draw on the RTL with the partition's
+clock gates.
+
+===== ====== ============================================ ======================= ==============================
+Level Number Change                                       Test                    Make targets
+===== ====== ============================================ ======================= ==============================
+top   32     ``~rounded[12]`` inverted in the saturation  ``tests/frames``        ``frames``, ``frames-bad``
+             value of part 14 in ``u_partition_3``'s
+             memory sequencer
+top   107    ``head_first`` stuck at 0 as the condition   ``tests/router``        ``router-test``,
+             of the slot restart in ``u_partition_2``'s                           ``router-test-bad``
+             beat router
+===== ====== ============================================ ======================= ==============================
+
+Top mutant 32 changes the SRAM value of a basis part that rounds past 12 bits
+from 2047 to 0. Only bits 17:5 at 4095, a lane part of at least 131,040 out
+of ``2^17``, round past the range, so the basis must lie almost entirely in
+that part. The sign-off bench never gets there, but a cell stream of eight
+samples does in one 16-chirp frame at step 0 (``-1, -5, 0, 1, 10, 3, -60,
+2047`` after zeros, which leaves part 14 at 131,065). The frames test sends
+it to every cell, then a ramp, and compares the zone words with the engine
+model. With the mutant, partition 3 reads part 14 back as 0 in the second
+frame, its cells' power saturates at 65,535 instead of 20,200, and the zone
+word of partition 3's cells differs from the model.
+
+Top mutant 107 can't change any port of the top. With one lane the router's
+slot wraps every four beats, and partition 2 gets ``128 C`` beats a frame, so
+the slot is already 0 when a frame's first beat arrives. The top never cuts a
+frame at a partition, because a ``cube_first`` inside an open frame is dealt
+as an ordinary beat, a cleared ``ENABLE`` lets the frame run out, and a core
+reset resets the partitions with the distributor. The frames test reads the
+router's count at every first beat and finds it at zero. At the partition's
+own port a frame can be cut anywhere, and the specification has the first
+beat restart the count. The router test holds routers of one, two and three
+lanes to that rule over hundreds of restarts inside a frame, and fails with
+the mutant.
+
 Last runs
 ---------
 

@@ -31,6 +31,10 @@ step model-test make model-test
 step lane-test make lane-test
 step formal make formal
 step formal-bad make formal-bad
+step frames make frames
+step frames-bad make frames-bad
+step router-test make router-test
+step router-test-bad make router-test-bad
 step latency make latency
 step latency-bad make latency-bad
 step own-checks-test make own-checks-test
