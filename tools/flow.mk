@@ -49,10 +49,10 @@ eco_SCRIPT := flow/common/eco.tcl
 stage_script = $(or $($(2)_SCRIPT),flow/$(1)/$(2).tcl)
 
 # Files that a stage reads beyond the common ones
-eco_READS = flow/$(1)/routing_layers.tcl
+eco_READS = flow/$(1)/routing_layers.tcl flow/common/extraction.tcl
 route_READS = flow/$(1)/routing_layers.tcl
 cts_READS = flow/common/scan_order.tcl
-finish_READS := flow/common/metal_fill.json tools/wiring_check.tcl
+finish_READS := flow/common/metal_fill.json flow/common/extraction.tcl tools/wiring_check.tcl
 
 # Checks of the layout tool, each sourced by a stage through its variable
 finish_HOOKS := WIRING_CHECK=tools/wiring_check.tcl
@@ -78,7 +78,7 @@ block_views = $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).lef $(foreach c
 
 # Helper scripts of a level, such as the top's scan stitching, count for every stage.
 level_helpers = $(filter-out $(foreach s,config floorplan pdn place cts route finish routing_layers,flow/$(1)/$(s).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
-flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/eco.tcl flow/common/picture.tcl flow/common/scan_order.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
+flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/eco.tcl flow/common/extraction.tcl flow/common/picture.tcl flow/common/scan_order.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
 
 define level_rules
 
@@ -126,7 +126,7 @@ $(FLOW_BUILD)/$(1)/reports/%.png: $(FLOW_BUILD)/$(1)/%.odb
 
 # The views come from the latest layout: placed until a routed one exists.
 $(FLOW_BUILD)/$(1)/stamps/abstract.sha: FORCE
-	$$(call content_stamp,$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) $(call flow_common,$(1)) flow/common/abstract.tcl)
+	$$(call content_stamp,$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) $(call flow_common,$(1)) flow/common/abstract.tcl flow/common/extraction.tcl)
 
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.sha
 	@test -n "$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb))" \
