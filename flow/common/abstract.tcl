@@ -12,13 +12,11 @@ read_sdc flow/$level/$level.sdc
 source flow/common/rc.tcl
 
 if {[string match *_final* [file tail $::env(STAGE_IN)]] || [string match *_route* [file tail $::env(STAGE_IN)]]} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-
-  # The timer sees the extracted wires only once they come back as a SPEF.
-  # Without them the views left out every wire, and the clock tree path came
-  # out 0.6 ns short of the partition's real insertion at the slow corner.
-  write_spef $build/${level}_$corner.spef
-  read_spef $build/${level}_$corner.spef
+  # Without the extracted wires the views left out every wire, and the clock
+  # tree path came out 0.6 ns short of the partition's real insertion at the
+  # slow corner.
+  source flow/common/extraction.tcl
+  read_extracted_wires $build/${level}_extracted.spef
 } else {
   estimate_parasitics -placement
 }

@@ -22,14 +22,7 @@ set stage_out [file rootname $::env(STAGE_OUT)]
 set setup_margin 0.1
 set hold_margin 0.03
 
-# The timer sees the extracted wires only once they come back as a SPEF.
-proc read_extracted {spef} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
+source flow/common/extraction.tcl
 
 # Worst slack and failing endpoints of one side at one corner
 proc slack_figures {side corner} {
@@ -95,7 +88,7 @@ proc net_pins {block} {
 }
 
 # Timing before
-read_extracted $build/4_route.spef
+read_extracted_wires $build/4_route.spef
 set before [timing_figures before]
 set to_fix [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin
   || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
@@ -218,7 +211,7 @@ set router_violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $build/reports/4_eco_antenna.rpt]
 
 # Timing after
-read_extracted $build/4_eco.spef
+read_extracted_wires $build/4_eco.spef
 set after [timing_figures after]
 
 write_db $::env(STAGE_OUT)

@@ -19,6 +19,15 @@ foreach block $blocks {
   read_lef [file dirname $build]/$block/$block.lef
 }
 
+# Cut resistances of the technology LEF, which extraction needs back after
+# the wire estimates have set their own
+set lef_cut_resistance {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set lef_cut_resistance [$layer getName] [$layer getResistance]
+  }
+}
+
 # Timing corners
 # A session that writes a timing view loads its own corner alone.
 if {[info exists ::env(CORNER)]} {
@@ -28,9 +37,16 @@ if {[info exists ::env(CORNER)]} {
 }
 set cell_corner {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 set sram_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+
+# Sign-off times the cells with the flow platform's Liberty, an older
+# revision of the kit's (0.1.3 against 0.1.4) with other delays, and layout
+# times with the same, since on the kit's the hold repair met 0.03 ns where
+# sign-off read -0.017 ns on the same path. The platform's SRAM views differ
+# from the kit's only in the read data's capacitance limit, which they give in
+# farads and the timer reads as zero, so the SRAMs keep the kit's.
 define_corners {*}$corners
 foreach corner $corners {
-  read_liberty -corner $corner $pdk/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
+  read_liberty -corner $corner $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_[dict get $cell_corner $corner].lib
   foreach macro $macros {
     read_liberty -corner $corner $pdk/sg13g2_sram/lib/${macro}_[dict get $sram_corner $corner].lib
   }

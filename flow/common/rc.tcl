@@ -2,4 +2,13 @@
 # rules
 
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Vias keep the technology LEF's resistance (20 ohms on Via1 to Via4), where
+# the platform sets a tenth of it. With the platform's, the tree was built
+# for clock nets at a fifth of their extracted resistance, and sign-off found
+# 181 ps of slew where the tree aimed under 125 ps.
+dict for {name ohms} $lef_cut_resistance {
+  [[[ord::get_db] getTech] findLayer $name] setResistance $ohms
+}
+
 set_extraction_rules_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules

@@ -23,7 +23,8 @@ density_fill -rules flow/common/metal_fill.json
 source $::env(WIRING_CHECK)
 
 # Final timing
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules -for_timing
+source flow/common/extraction.tcl
+read_extracted_wires $build/5_final.spef
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/5_final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/reports/5_final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/5_final_limits.rpt
