@@ -19,15 +19,6 @@ foreach block $blocks {
   read_lef [file dirname $build]/$block/$block.lef
 }
 
-# Cut resistances of the technology LEF, which extraction needs back after
-# the wire estimates have set their own
-set lef_cut_resistance {}
-foreach layer [[[ord::get_db] getTech] getLayers] {
-  if {[$layer getType] eq "CUT"} {
-    dict set lef_cut_resistance [$layer getName] [$layer getResistance]
-  }
-}
-
 # Timing corners
 # A session that writes a timing view loads its own corner alone.
 if {[info exists ::env(CORNER)]} {
