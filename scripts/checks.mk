@@ -126,12 +126,12 @@ repair_blocks = $(shell sed -n 's/^set blocks {\(.*\)}/\1/p' flow/$(1)/config.tc
 repair_sram_corner = $(subst m40C,m55C,$(1))
 
 # Sign-off reads the platform's cell Liberty, and its SRAM Liberty where the
-# platform has one.
+# platform has one. The flow reads the same cell Liberty and the kit's SRAMs.
 repair_signoff_liberty = $(repair_platform)/lib/sg13g2_stdcell_$(2).lib \
   $(foreach m,$(call repair_macros,$(1)),$(firstword $(wildcard $(repair_platform)/lib/$(m)_$(call repair_sram_corner,$(2)).lib) \
   $(repair_kit)/sg13g2_sram/lib/$(m)_$(call repair_sram_corner,$(2)).lib)) \
   $(foreach b,$(call repair_blocks,$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(3).lib)
-repair_flow_liberty = $(repair_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_$(2).lib \
+repair_flow_liberty = $(repair_platform)/lib/sg13g2_stdcell_$(2).lib \
   $(foreach m,$(call repair_macros,$(1)),$(repair_kit)/sg13g2_sram/lib/$(m)_$(call repair_sram_corner,$(2)).lib) \
   $(foreach b,$(call repair_blocks,$(1)),$(FLOW_BUILD)/$(b)/$(b)_$(3).lib)
 repair_lefs = $(repair_platform)/lef/sg13g2_tech.lef $(repair_platform)/lef/sg13g2_stdcell.lef \

@@ -9,7 +9,9 @@ import statistics
 import sys
 from pathlib import Path
 
-STAGES = ("2_place", "3_cts", "4_route", "5_final")
+STAGES = ("2_place", "3_cts", "4_route", "4_eco", "5_final")
+# Builds from before the ECO stage have no 4_eco.
+OPTIONAL_STAGES = ("4_eco",)
 
 # Instance name prefixes of the steps that make cells
 KINDS = (
@@ -150,6 +152,8 @@ def read_tsv(path):
 def stage_counts(build, level, sizes):
     counts = {}
     for stage in STAGES:
+        if stage in OPTIONAL_STAGES and not (Path(build) / level / f"{stage}.def").exists():
+            continue
         components, _ = read_def(Path(build) / level / f"{stage}.def")
         tally = {kind: [0, 0.0] for kind, _, _ in KINDS}
         total = 0.0
@@ -360,20 +364,21 @@ def main():
 
     # Repair cells by stage
     counts = stage_counts(args.flow_build, level, sizes)
+    stages = [stage for stage in STAGES if stage in counts]
     final_tally, final_area = counts["5_final"]
     rows = []
     for kind, _, meaning in KINDS:
         area = final_tally[kind][1]
-        rows.append([kind, meaning] + [f"{counts[stage][0][kind][0]:,}" for stage in STAGES]
+        rows.append([kind, meaning] + [f"{counts[stage][0][kind][0]:,}" for stage in stages]
                     + [f"{area:,.0f}", f"{100 * area / final_area:.1f}%"])
-    repair_count = [sum(counts[stage][0][kind][0] for kind in REPAIR_KINDS) for stage in STAGES]
+    repair_count = [sum(counts[stage][0][kind][0] for kind in REPAIR_KINDS) for stage in stages]
     repair_area = sum(final_tally[kind][1] for kind in REPAIR_KINDS)
     rows.append(["all repair buffers", "without clock tree and remap"] + [f"{count:,}" for count in repair_count]
                 + [f"{repair_area:,.0f}", f"{100 * repair_area / final_area:.1f}%"])
     sections.append(("Repair cells by stage",
                      f"Cell counts in each stage's DEF of {args.flow_build}/{level}. Area is taken "
                      f"at 5_final, against {final_area:,.0f} um2 of standard cells without fill, decap and antenna cells.",
-                     rst_table(["kind", "made by", *STAGES, "area um2", "share"], rows)))
+                     rst_table(["kind", "made by", *stages, "area um2", "share"], rows)))
 
     # Hold chains at sign-off and in the flow's estimate
     chains = read_tsv(sessions / "signoff_fast_func.hold_chains.tsv")
