@@ -3,15 +3,27 @@ ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/formal
 SBY ?= sby
 
+PYTHON ?= python3
+
 CREDIT := $(BUILD)/credit_count
 OPERAND := $(BUILD)/residual_operand
+PENDING := $(BUILD)/pending_update
+NORM := $(BUILD)/norm_flip
+SQUARE := $(BUILD)/square_operand
 
-.PHONY: all bad credit-count credit-count-bad residual-operand residual-operand-bad
+LANE_RTL := $(addprefix $(ROOT)/rtl/,presence_pkg.sv clock_gate.sv lane_multiplier.sv lane_projector.sv \
+              lane_normalizer.sv lane_isqrt.sv lane_datapath.sv) $(ROOT)/tb/cells/sg13g2_slgcp_1.v
+PARTITION_RTL := $(LANE_RTL) $(addprefix $(ROOT)/rtl/,clutter_lane.sv partition_beat_buffer.sv \
+                   partition_beat_router.sv partition_memory_sequencer.sv sram_256x64.sv clutter_partition.sv)
 
-all: credit-count residual-operand
+.PHONY: all bad credit-count credit-count-bad residual-operand residual-operand-bad \
+        pending-update pending-update-bad pending-update-reach norm-flip norm-flip-bad \
+        square-operand square-operand-bad moved-bound moved-bound-bad
+
+all: credit-count residual-operand pending-update norm-flip square-operand moved-bound
 
 # Each task here must end in a counterexample
-bad: credit-count-bad residual-operand-bad
+bad: credit-count-bad residual-operand-bad pending-update-bad norm-flip-bad square-operand-bad moved-bound-bad
 
 # Inputs of each proof, copied beside its .sby file
 $(CREDIT)/inputs: credit_count.sby credit_count_bit1.patch credit_count_bit0.patch \
@@ -46,3 +58,52 @@ residual-operand: $(OPERAND)/inputs
 
 residual-operand-bad: $(OPERAND)/inputs
 	cd $(OPERAND) && $(SBY) -f residual_operand.sby element0
+
+# Inputs copied beside each of the lane and partition proofs
+$(PENDING)/inputs: pending_update.sby pending_update_check.sv sram_macro_boxes.sv $(PARTITION_RTL)
+	rm -rf $(PENDING)
+	mkdir -p $(PENDING)
+	cp $^ $(PENDING)/
+	touch $@
+
+$(NORM)/inputs: norm_flip.sby norm_flip_check.sv datapath_start_rule.sv $(LANE_RTL)
+	rm -rf $(NORM)
+	mkdir -p $(NORM)
+	cp $^ $(NORM)/
+	touch $@
+
+$(SQUARE)/inputs: square_operand.sby square_operand_check.sv datapath_start_rule.sv $(LANE_RTL)
+	rm -rf $(SQUARE)
+	mkdir -p $(SQUARE)
+	cp $^ $(SQUARE)/
+	touch $@
+
+pending-update: $(PENDING)/inputs
+	cd $(PENDING) && $(SBY) -f pending_update.sby whole
+
+pending-update-bad: $(PENDING)/inputs
+	cd $(PENDING) && $(SBY) -f pending_update.sby cut
+
+# The cut frame that reaches the mutant lies some 500 cycles deep and takes
+# six to eight minutes to find, so CI leaves it out
+pending-update-reach: $(PENDING)/inputs
+	cd $(PENDING) && $(SBY) -f pending_update.sby cut_reach
+
+norm-flip: $(NORM)/inputs
+	cd $(NORM) && $(SBY) -f norm_flip.sby value count
+
+norm-flip-bad: $(NORM)/inputs
+	cd $(NORM) && $(SBY) -f norm_flip.sby value_bit41 count_spacing5
+
+square-operand: $(SQUARE)/inputs
+	cd $(SQUARE) && $(SBY) -f square_operand.sby i_part
+
+square-operand-bad: $(SQUARE)/inputs
+	cd $(SQUARE) && $(SBY) -f square_operand.sby q_part
+
+moved-bound:
+	$(PYTHON) moved_bound.py
+
+# A basis 20% over unit norm must break the bound
+moved-bound-bad:
+	! $(PYTHON) moved_bound.py --norm-max 1.2
