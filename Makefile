@@ -4,7 +4,7 @@ SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: all ci ci-function ci-flow ci-early ci-floorplan signoff views model-test lane-test formal formal-bad help
+.PHONY: all ci ci-function ci-flow ci-early ci-floorplan signoff views model-test lane-test lane-test-bad formal formal-bad help
 
 all: views
 
@@ -31,6 +31,10 @@ model-test:
 
 lane-test:
 	$(MAKE) -C tests/lane
+
+# The residual clamp test on a projector without its clamp must fail
+lane-test-bad:
+	$(MAKE) -C tests/lane clamp-bad
 
 # Proofs behind the answers to mutant survivors, and the same proofs on bad inputs
 formal:

@@ -29,6 +29,7 @@ flow_job=$!
 
 step model-test make model-test
 step lane-test make lane-test
+step lane-test-bad make lane-test-bad
 step formal make formal
 step formal-bad make formal-bad
 step frames make frames
