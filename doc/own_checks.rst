@@ -339,6 +339,13 @@ top   32     ``~rounded[12]`` inverted in the saturation  ``tests/frames``      
 top   107    ``head_first`` stuck at 0 as the condition   ``tests/router``        ``router-test``,
              of the slot restart in ``u_partition_2``'s                           ``router-test-bad``
              beat router
+part. 18     bit 42 of the normalizer's ``norm_q``        proof, ``tests/formal`` ``formal``, ``formal-bad``
+             inverted
+part. 20     ``pending_index`` stuck at 0 as the select   proof, ``tests/formal`` ``formal``, ``formal-bad``
+             of the lane's ``pending_update``
+top   26     ``~recoded[20]`` tied to 0 in digit 9 of     proof, ``tests/formal`` ``formal``, ``formal-bad``
+             ``u_partition_1``'s first normalizer
+             multiplier
 ===== ====== ============================================ ======================= ==============================
 
 Top mutant 32 changes the SRAM value of a basis part that rounds past 12 bits
@@ -363,6 +370,36 @@ own port a frame can be cut anywhere, and the specification has the first
 beat restart the count. The router test holds routers of one, two and three
 lanes to that rule over hundreds of restarts inside a frame, and fails with
 the mutant.
+
+The last three rows use other numbers. Partition mutants 18 and 20 are
+numbered as in the Formal checks of the partition, where 20 was mutant 7 of
+release 1.1's draw, and top mutant 26 is numbered as in release 1.1's draw.
+The Formal checks of the partition give the arguments for all three. Partition mutant 18 changes no output at all. Inverting bit 42 of
+the 43-bit norm adds ``2^42`` modulo ``2^43``, the norm is read three times
+while it is summed and once by the inverse square root, and four such
+additions cancel. ``norm-flip`` proves both the bit relation and the count
+of reads on the RTL, with every product free. Partition mutant 20 changes an
+update only when the lane's two pending flags differ at position 3 or 7.
+``pending-update`` proves on the whole partition that they never do while
+frames arrive whole, and the top delivers only whole frames. Top mutant 26
+drops the recoding of operands from 196,608 to 262,143. ``square-operand``
+proves that only a residual part or a moved basis part reaches that operand,
+and ``moved_bound.py`` bounds both below 160,000 for every basis of norm
+0.99 to 1.01 that a partition can hold. ``make formal`` passed on the RTL
+with the partition's clock gates and the multipliers' product gates, each
+new proof within 15 seconds, and ``make formal-bad`` ended in the expected
+counterexamples (steps 11 to 39) and the bound's failure at a norm of 1.2.
+
+The lane's residual clamp, ``sat_20`` of the specification's residual, is
+out of reach of every 12-bit window and 18-bit basis, whose residual parts
+stay within 491,523 of zero, so neither testbench drives it.
+``residual_clamp_test`` in ``tests/lane`` drives the projector alone with
+its basis switched after the projection, checks each residual and moved
+basis part against the specification's rule, and counts the clamped parts.
+In ``make lane-test`` it checked 12,928 parts, with 52 residual parts
+clamped high and 84 low. ``make lane-test-bad`` removes the clamp from a
+copy of the projector, and the test then fails on the first update, whose
+residual parts of -557,052 come out as 491,524.
 
 Last runs
 ---------
