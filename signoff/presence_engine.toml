@@ -64,13 +64,14 @@ names = ["scan_lockup_*"]
 reason = "a chain that changes clock does so through a lockup latch, which holds the last axi_clk bit through that clock's high phase"
 
 # Ports that the locked limits leave to the implementation. The partitions
-# give their scan ports 3.3 ns outside, and the top's buffer tree to all four
-# takes up to 0.7 ns of that.
+# give their scan ports 3.3 ns outside, the top's buffer tree to all four
+# takes up to 0.7 ns of that, and the top's registers are clocked up to
+# 0.4 ns after the partitions'.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 2.6]
-output_ns = [0.0, 2.6]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
 driver = "sg13g2_buf_2"
 load_ff = 15
 

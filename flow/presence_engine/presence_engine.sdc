@@ -46,11 +46,15 @@ set_output_delay {*}$outside -min 0.0 $zone_outputs
 
 # Scan ports on clk
 # The partitions give their scan and test ports 3.3 ns outside, and the
-# top's buffer tree to all four takes up to 0.7 ns of that.
+# top's buffer tree to all four takes up to 0.7 ns of that. The top's own
+# registers, which this file's delays count from, are clocked up to 0.4 ns
+# after the partitions' at the slow corner (2.89 ns against about 2.5 ns
+# once the partitions' views carry their full clock insertion), so the scan
+# ports keep 2.2 ns.
 set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 2.6 $scan_inputs
+set_input_delay {*}$outside -max 2.2 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 2.6 [get_ports scan_out[*]]
+set_output_delay {*}$outside -max 2.2 [get_ports scan_out[*]]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out[*]]
 
 # AXI4-Lite on axi_clk
