@@ -61,6 +61,7 @@ step xcheck-bad make xcheck-bad
 step scan make scan
 step scan-bad make scan-bad
 step flow-results make ci-flow-results
+step eco-test make eco-test
 step congestion make congestion-map
 step equivalence make equivalence
 step equivalence-bad make equivalence-bad
