@@ -612,6 +612,17 @@ even while it holds, and moving these 529 flip-flops behind eight more gates
 took the partition's workload power from 36.74 to 33.41 mW (sign-off's power
 check on layouts of the RTL before and after, built by the same flow).
 
+Each lane multiplier's carry-save output registers load only in the cycles
+whose products the next cycle reads. These are the projector's issue cycles 1
+to 14 and the normalizer's square and renormalize cycles, so a multiplier holds
+through the window fill of chirps 0 to 6, between groups and in the idle
+cycles of every update. The link input register's samples load only with
+``link_valid``, since the buffer takes them only under ``link_valid_q``. The
+link valid, first and credit registers stay on the free clock. Gating these
+728 flip-flops took the workload power from 33.29 to 30.31 mW, with the
+free-clock flip-flops down from 915 to 187 (sign-off's power check on
+layouts of the RTL before and after, built by the same flow).
+
 Floorplan
 ---------
 

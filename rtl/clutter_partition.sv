@@ -66,10 +66,23 @@ module clutter_partition
     end
   end
 
-  // Each half carries I in bits 15:0 and Q in bits 31:16, sign-extended from
-  // 12 bits, so we keep only the twelve low bits of each part.
   always_ff @(posedge clk) begin
     link_first_q <= link_first;
+  end
+
+  // The buffer takes the samples only under link_valid_q, so they load only
+  // with a beat. Each half carries I in bits 15:0 and Q in bits 31:16,
+  // sign-extended from 12 bits, so we keep only the twelve low bits of each part.
+  logic link_data_clock;
+
+  clock_gate u_link_data_gate (
+    .clk         (clk),
+    .enable      (link_valid),
+    .test_enable (scan_en),
+    .gated_clk   (link_data_clock)
+  );
+
+  always_ff @(posedge link_data_clock) begin
     link_data_q <= {link_data[59:48], link_data[43:32], link_data[27:16], link_data[11:0]};
   end
 

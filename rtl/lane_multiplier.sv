@@ -10,6 +10,8 @@ module lane_multiplier #(
   parameter int SUM_WIDTH = 42
 ) (
   input  logic                                 clk,
+  input  logic                                 scan_en,
+  input  logic                                 enable,
   input  logic [PRODUCTS-1:0][X_WIDTH-1:0]     x,
   input  logic [PRODUCTS-1:0][Y_WIDTH-1:0]     y,
   input  logic [PRODUCTS-1:0]                  negate,
@@ -108,7 +110,17 @@ module lane_multiplier #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Output rows, loaded only when the next cycle reads them
+  logic product_clock;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
     sum_q <= rows[LEVELS][0];
     carry_q <= rows[LEVELS][1];
   end

@@ -72,7 +72,12 @@ module lane_normalizer (
   logic [SUM_WIDTH-1:0] sum_q [4];
   logic [SUM_WIDTH-1:0] carry_q [4];
   logic [SUM_WIDTH-1:0] product [4];
+  logic                 product_issue;
 
+  // The power and norm sums, the staging pairs and the outputs take the
+  // products only in cycles 11 to 18 and 23 to 26, so the multipliers load
+  // them only in the square and renormalize cycles just before.
+  assign product_issue = square_residual_q | square_moved_q | renormalize_q;
   assign moved_selected = moved[80*moved_pair_q +: 80];
 
   for (genvar index = 0; index < 4; index++) begin : g_multiplier
@@ -92,6 +97,8 @@ module lane_normalizer (
       .SUM_WIDTH (SUM_WIDTH)
     ) u_multiplier (
       .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (product_issue),
       .x          (x),
       .y          (y),
       .negate     (1'b0),

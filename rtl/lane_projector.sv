@@ -120,6 +120,11 @@ module lane_projector (
   logic [SUM_WIDTH-1:0] sum_q [4];
   logic [SUM_WIDTH-1:0] carry_q [4];
   logic [SUM_WIDTH-1:0] pair_total [4];
+  logic                 product_issue;
+
+  // The accumulator, residual and step registers take the products only in
+  // cycles 2 to 15, so the units load them only in the issue cycles 1 to 14.
+  assign product_issue = issue_project_q | issue_energy_q | issue_product_q;
 
   for (genvar pair = 0; pair < 4; pair++) begin : g_pair
     localparam int ELEMENT = pair / 2;
@@ -171,6 +176,8 @@ module lane_projector (
       .SUM_WIDTH (SUM_WIDTH)
     ) u_multiplier (
       .clk        (clk),
+      .scan_en    (scan_en),
+      .enable     (product_issue),
       .x          (x),
       .y          (y),
       .negate     (negate),
