@@ -129,21 +129,28 @@ set pins_before [net_pins $block]
 # Repair
 # Setup repair sets apart the few ends that lie far behind all others, and a
 # second round takes them on.
+# No cell that stays moves: the repair may add and resize cells only.
 source flow/$level/routing_layers.tcl
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
 
 # Legalization
-# Cells that kept their master and place are locked, so only new and resized
-# cells move.
+# Cells that kept their master are locked, so only new and resized cells
+# move. Design-rule repair shifts a few buffers and tie cells that it keeps
+# towards their loads, and those go back to their places first.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name]
-      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]} {
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+    continue
+  }
+  lassign [dict get $cells_before $name] master x y orient
+  if {$master eq [[$inst getMaster] getName]} {
+    $inst setOrient $orient
+    $inst setOrigin $x $y
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
