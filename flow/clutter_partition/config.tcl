@@ -6,8 +6,8 @@ set blocks {}
 # Floorplan
 # Rows are 3.78 um and sites 0.48 um, so the outline and the SRAM places are
 # whole rows and sites.
-set die_area {0 0 2295.84 892.08}
-set core_area {4.80 3.78 2291.04 888.30}
+set die_area {0 0 2287.20 892.08}
+set core_area {4.80 3.78 2282.40 888.30}
 
 # SRAM strips against the west edge, from the north: two side by side along
 # the north edge with their pins to the south, one alone in the middle with its
