@@ -14,17 +14,11 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
-# Metal fill
-# Routing alone leaves Metal2 to Metal5 at 15 to 19% and Metal1 at 30%, under
-# the kit's 35% global density. Fill goes up to 5 um square, 0.42 um from
-# wires and other fill. TopMetal1 meets its 25% with the straps alone, and
-# TopMetal2 is the top's.
-density_fill -rules flow/common/metal_fill.json
-
-# Wiring check
-source $::env(WIRING_CHECK)
-
 # Final timing
+# Timed before metal fill, as sign-off reads the layout. Sign-off's extraction
+# of the filled partition came out 9% under the flow's own in wire
+# capacitance, and 4.6% under the flow's of the same layout without fill, so
+# timing after fill read the worst path 0.19 ns worse than sign-off.
 source flow/common/extraction.tcl
 read_extracted_wires $build/5_final.spef
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/5_final_setup.rpt
@@ -34,6 +28,16 @@ report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3
 report_design_area
+
+# Metal fill
+# Routing alone leaves Metal2 to Metal5 at 15 to 19% and Metal1 at 30%, under
+# the kit's 35% global density. Fill goes up to 5 um square, 0.42 um from
+# wires and other fill. TopMetal1 meets its 25% with the straps alone, and
+# TopMetal2 is the top's.
+density_fill -rules flow/common/metal_fill.json
+
+# Wiring check
+source $::env(WIRING_CHECK)
 
 write_db $::env(STAGE_OUT)
 write_def [file rootname $::env(STAGE_OUT)].def
