@@ -36,6 +36,15 @@ lane-test:
 lane-test-bad:
 	$(MAKE) -C tests/lane clamp-bad
 
+# Clock gating of the lane multipliers, and the same test with each multiplier's enable held on
+.PHONY: lane-gating lane-gating-bad
+
+lane-gating:
+	$(MAKE) -C tests/lane gating
+
+lane-gating-bad:
+	$(MAKE) -C tests/lane gating-bad
+
 # Proofs behind the answers to mutant survivors, and the same proofs on bad inputs
 formal:
 	$(MAKE) -C tests/formal

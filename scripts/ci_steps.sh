@@ -30,6 +30,8 @@ flow_job=$!
 step model-test make model-test
 step lane-test make lane-test
 step lane-test-bad make lane-test-bad
+step lane-gating make lane-gating
+step lane-gating-bad make lane-gating-bad
 step formal make formal
 step formal-bad make formal-bad
 step frames make frames

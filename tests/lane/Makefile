@@ -1,4 +1,5 @@
-# Lane datapath testbench, the same as tests/lane/run.sh, and the projector's residual clamp test
+# Lane datapath testbench, the same as tests/lane/run.sh, the projector's residual clamp test and the
+# multipliers' clock gating test
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/lane
 UPDATES ?= 3000
@@ -8,7 +9,11 @@ CLAMP_FILES := $(ROOT)/model/lane_model.sv $(ROOT)/tb/cells/sg13g2_slgcp_1.v $(R
                $(ROOT)/rtl/lane_multiplier.sv
 CLAMP_FLAGS := --binary --timing -j 4 -Wno-fatal --top-module residual_clamp_test
 
-.PHONY: all datapath clamp clamp-bad
+GATING_FILES := $(ROOT)/tb/cells/sg13g2_slgcp_1.v $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/lane_multiplier.sv \
+                $(ROOT)/rtl/lane_isqrt.sv $(ROOT)/rtl/lane_datapath.sv product_gating_test.sv
+GATING_FLAGS := --binary --timing -j 4 -Wno-fatal --top-module product_gating_test
+
+.PHONY: all datapath clamp clamp-bad gating gating-bad
 
 all: datapath clamp
 
@@ -31,3 +36,36 @@ clamp-bad:
 	! $(BUILD)/clamp-bad/Vresidual_clamp_test > $(BUILD)/clamp-bad/run.log 2>&1
 	grep -E 'ERROR|clamped' $(BUILD)/clamp-bad/run.log | head -5
 	grep -q 'residual_clamp_test FAIL' $(BUILD)/clamp-bad/run.log
+
+gating:
+	mkdir -p $(BUILD)/gating
+	$(VERILATOR) $(GATING_FLAGS) -Mdir $(BUILD)/gating $(ROOT)/rtl/lane_projector.sv $(ROOT)/rtl/lane_normalizer.sv \
+	  $(GATING_FILES) > $(BUILD)/gating/build.log 2>&1 || { tail -30 $(BUILD)/gating/build.log; exit 1; }
+	$(BUILD)/gating/Vproduct_gating_test
+
+# Each multiplier enable held on by a patch must fail the gating test in its own unit and in no other
+gating-bad:
+	rm -rf $(BUILD)/gating-bad
+	mkdir -p $(BUILD)/gating-bad/projector $(BUILD)/gating-bad/normalizer
+	patch -s -F 0 -o $(BUILD)/gating-bad/projector/lane_projector.sv $(ROOT)/rtl/lane_projector.sv \
+	  projector_issue_energy.patch
+	patch -s -F 0 -o $(BUILD)/gating-bad/normalizer/lane_normalizer.sv $(ROOT)/rtl/lane_normalizer.sv \
+	  normalizer_square_moved.patch
+	$(VERILATOR) $(GATING_FLAGS) -Mdir $(BUILD)/gating-bad/projector $(BUILD)/gating-bad/projector/lane_projector.sv \
+	  $(ROOT)/rtl/lane_normalizer.sv $(GATING_FILES) > $(BUILD)/gating-bad/projector/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/gating-bad/projector/build.log; exit 1; }
+	$(VERILATOR) $(GATING_FLAGS) -Mdir $(BUILD)/gating-bad/normalizer $(ROOT)/rtl/lane_projector.sv \
+	  $(BUILD)/gating-bad/normalizer/lane_normalizer.sv $(GATING_FILES) > $(BUILD)/gating-bad/normalizer/build.log 2>&1 \
+	  || { tail -30 $(BUILD)/gating-bad/normalizer/build.log; exit 1; }
+	! $(BUILD)/gating-bad/projector/Vproduct_gating_test > $(BUILD)/gating-bad/projector/run.log 2>&1
+	! $(BUILD)/gating-bad/normalizer/Vproduct_gating_test > $(BUILD)/gating-bad/normalizer/run.log 2>&1
+	grep -h -m 2 ERROR $(BUILD)/gating-bad/projector/run.log $(BUILD)/gating-bad/normalizer/run.log
+	grep -h 'rows loaded outside' $(BUILD)/gating-bad/projector/run.log $(BUILD)/gating-bad/normalizer/run.log
+	grep -q 'product_gating_test FAIL' $(BUILD)/gating-bad/projector/run.log
+	grep -q 'product_gating_test FAIL' $(BUILD)/gating-bad/normalizer/run.log
+	grep -q 'rows loaded outside it in [1-9]' $(BUILD)/gating-bad/projector/run.log
+	grep -q 'rows loaded outside it in [1-9]' $(BUILD)/gating-bad/normalizer/run.log
+	grep -q 'ERROR projector' $(BUILD)/gating-bad/projector/run.log
+	! grep -q 'ERROR normalizer' $(BUILD)/gating-bad/projector/run.log
+	grep -q 'ERROR normalizer' $(BUILD)/gating-bad/normalizer/run.log
+	! grep -q 'ERROR projector' $(BUILD)/gating-bad/normalizer/run.log
