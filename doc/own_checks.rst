@@ -325,28 +325,65 @@ Mutant survivors
 
 Sign-off's mutant check runs only the locked testbenches, so a survivor that
 they can't reach is answered by a test of our own that fails with the mutant,
-or by a proof that no input reaches it. Each test keeps the mutant's change as
-a patch of a copy of the RTL, and its bad target must fail with it. The
-numbers below are those of the top's draw on the RTL with the partition's
-clock gates.
+or by a proof that no input reaches it. The numbers below are those of the
+check's draw on the RTL of commit 1142a8a, at both levels. The lane, frames
+and router tests keep each mutant's change as a patch of a copy of the RTL,
+and their bad targets must fail with it. The latency simulation was seen to
+fail with each of its three mutants written into a copy of the RTL by hand,
+and its own bad target checks its bound only.
 
-===== ====== ============================================ ======================= ==============================
-Level Number Change                                       Test                    Make targets
-===== ====== ============================================ ======================= ==============================
-top   32     ``~rounded[12]`` inverted in the saturation  ``tests/frames``        ``frames``, ``frames-bad``
-             value of part 14 in ``u_partition_3``'s
-             memory sequencer
-top   107    ``head_first`` stuck at 0 as the condition   ``tests/router``        ``router-test``,
-             of the slot restart in ``u_partition_2``'s                           ``router-test-bad``
-             beat router
-part. 18     bit 42 of the normalizer's ``norm_q``        proof, ``tests/formal`` ``formal``, ``formal-bad``
+===== ====== ============================================ ======================== ==============================
+Level Number Change                                       Test                     Make targets
+===== ====== ============================================ ======================== ==============================
+part. 18     bit 42 of the normalizer's ``norm_q``        proof, ``tests/formal``  ``formal``, ``formal-bad``
              inverted
-part. 20     ``pending_index`` stuck at 0 as the select   proof, ``tests/formal`` ``formal``, ``formal-bad``
+part. 19     ``~recoded[19]`` stuck at 0 in digit 9 of    proof, ``tests/formal``  ``formal``, ``formal-bad``
+             the projector's pair 2
+part. 20     ``pending_index`` stuck at 0 as the select   proof, ``tests/formal``  ``formal``, ``formal-bad``
              of the lane's ``pending_update``
-top   26     ``~recoded[20]`` tied to 0 in digit 9 of     proof, ``tests/formal`` ``formal``, ``formal-bad``
+part. 92     ``issue_energy_q`` stuck at 1 in the         ``tests/lane``           ``lane-gating``,
+             projector's ``product_issue``                                         ``lane-gating-bad``
+part. 103    ``square_moved_q`` stuck at 1 in the         ``tests/lane``           ``lane-gating``,
+             normalizer's ``product_issue``                                        ``lane-gating-bad``
+part. 107    bit 1 of the credit counter's next value     proof, ``tests/formal``  ``formal``, ``formal-bad``
+             inverted in the sequencer's ``CREDIT`` state
+top   20     station 3's ``link_first_q`` stuck at 0      ``tests/latency``        ``latency``
+top   26     ``~recoded[20]`` tied to 0 in digit 9 of     proof, ``tests/formal``  ``formal``, ``formal-bad``
              ``u_partition_1``'s first normalizer
              multiplier
-===== ====== ============================================ ======================= ==============================
+top   32     ``~rounded[12]`` inverted in the saturation  ``tests/frames``         ``frames``, ``frames-bad``
+             value of part 14 in ``u_partition_3``'s
+             memory sequencer
+top   97     ``init_active`` stuck at 1 in the zone       ``tests/latency``        ``latency``
+             table's enable
+top   98     ``stage_q == 5'd0`` stuck at 1 for           ``tests/latency``        ``latency``
+             ``u_partition_3``'s credit count
+top   107    ``head_first`` stuck at 0 as the condition   ``tests/router``         ``router-test``,
+             of the slot restart in ``u_partition_2``'s                            ``router-test-bad``
+             beat router
+===== ====== ============================================ ======================== ==============================
+
+The numbers move with every RTL change, and a mutant is traced from draw to
+draw by its description in ``mutants.csv``. Partition 20 was 7 in
+release 1.1's draw, and partition 107 was 106 there and 104 in the draw on
+commit df2cda6. Top 97 and 98 were 99 and 100 in release 1.1's draw.
+
+Partition mutants 92 and 103 hold the clock gates of the projector's or the
+normalizer's four multipliers open. The operands are masked to zero outside
+the issue cycles, so the rows take a zero product in the first idle cycle,
+and nothing reads them until the unit's next issue loads them again. No
+output changes, and the lane datapath testbench passes with either change
+(run by hand). The specification has the rows load
+only in the cycles whose products the next cycle reads (Presence engine
+specification, Test). ``product_gating_test`` in ``tests/lane`` drives
+``lane_datapath`` with starts 16 or more cycles apart, idle stretches and
+resets in flight, and checks every cycle that each gate's enable follows the
+projector's issue cycles 1 to 14 or the normalizer's cycles 10 to 17 and 22
+to 25, and that the rows never change after any other cycle. In ``make
+lane-gating`` it checked 40,896 cycles with no error. ``make lane-gating-bad``
+applies each change by a patch, and each fails in its own unit alone, the
+projector with its enables off the schedule in 51,988 unit cycles and its
+rows loaded outside it 8,000 times, the normalizer in 68,576 and 9,540.
 
 Top mutant 32 changes the SRAM value of a basis part that rounds past 12 bits
 from 2047 to 0. Only bits 17:5 at 4095, a lane part of at least 131,040 out
@@ -371,17 +408,20 @@ beat restart the count. The router test holds routers of one, two and three
 lanes to that rule over hundreds of restarts inside a frame, and fails with
 the mutant.
 
-The last three rows use other numbers. Partition mutants 18 and 20 are
-numbered as in the Formal checks of the partition, where 20 was mutant 7 of
-release 1.1's draw, and top mutant 26 is numbered as in release 1.1's draw.
-The Formal checks of the partition give the arguments for all three. Partition mutant 18 changes no output at all. Inverting bit 42 of
+The Formal checks of the partition give the arguments for the proofs.
+Partition mutant 18 changes no output at all. Inverting bit 42 of
 the 43-bit norm adds ``2^42`` modulo ``2^43``, the norm is read three times
 while it is summed and once by the inverse square root, and four such
 additions cancel. ``norm-flip`` proves both the bit relation and the count
 of reads on the RTL, with every product free. Partition mutant 20 changes an
 update only when the lane's two pending flags differ at position 3 or 7.
 ``pending-update`` proves on the whole partition that they never do while
-frames arrive whole, and the top delivers only whole frames. Top mutant 26
+frames arrive whole, and the top delivers only whole frames. Partition
+mutant 19 needs an operand from -524,288 to -393,217, ``residual-operand``
+proves that only a residual part reaches it, and every residual part stays
+within 166,478 of zero at the partition. Partition mutant 107 leaves the credit counter at 2
+instead of 0 after the four credits, which nothing reads, and
+``credit-count`` proves that both copies send the same credits. Top mutant 26
 drops the recoding of operands from 196,608 to 262,143. ``square-operand``
 proves that only a residual part or a moved basis part reaches that operand,
 and ``moved_bound.py`` bounds both below 160,000 for every basis of norm
@@ -389,6 +429,15 @@ and ``moved_bound.py`` bounds both below 160,000 for every basis of norm
 with the partition's clock gates and the multipliers' product gates, each
 new proof within 15 seconds, and ``make formal-bad`` ended in the expected
 counterexamples (steps 11 to 39) and the bound's failure at a norm of 1.2.
+
+The latency simulation reads inside the engine for the three top mutants
+that no port shows. Top mutant 20 keeps ``link_first`` from partition 3,
+whose router count already stands at zero at the first beat of every whole
+frame. Mutant 97 lets the zone table read idle words that nothing takes, and
+mutant 98 sends three first credits from partition 3 instead of four, which
+only moves the cycles where ``cube_ready`` falls. The simulation's frame
+start, zone table and first credit checks fail with mutants 20, 97 and 98 in
+turn (Latency simulation, Mutants that no port shows).
 
 The lane's residual clamp, ``sat_20`` of the specification's residual, is
 out of reach of every 12-bit window and 18-bit basis, whose residual parts
