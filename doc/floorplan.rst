@@ -4,7 +4,7 @@ Floorplan
 Partition
 ---------
 
-``clutter_partition`` is 2,327.04 um wide and 892.08 um tall. Its core lies
+``clutter_partition`` is 2,287.20 um wide and 892.08 um tall. Its core lies
 4.80 um inside the die's east and west edges and one row (3.78 um) inside the
 north and south edges. Its five SRAMs lie against the west edge in three horizontal strips,
 never rotated, each with its Metal2 pin edge facing logic:
@@ -13,21 +13,22 @@ never rotated, each with its Metal2 pin edge facing logic:
 SRAM               Lower left (um)             Orientation  Pin edge
 ================== =========================== ============ ================
 ``u_basis_sram_0`` 0, 773.30                   R0           south
-``u_basis_sram_1`` 784.48, 773.30              R0           south
+``u_basis_sram_1`` 789.60, 773.30              R0           south
 ``u_basis_sram_2`` 0, 385.56                   MX           north
 ``u_power_sram_0`` 0, 0                        MX           north
-``u_power_sram_1`` 784.48, 0                   MX           north
+``u_power_sram_1`` 789.60, 0                   MX           north
 ================== =========================== ============ ================
 
 The floorplan script finds the SRAMs by their master and takes them in name
 order, so the basis SRAMs sit in the north strip and the middle, and the power
-SRAMs in the south strip. The SRAMs touch the die edges. A gap of a few
-microns between an SRAM and the edge drew wires that can't route there on an
-earlier trial, so there is none. All the logic lies in one region: the middle
-band between the strips, which is 654.52 um tall, and the 758 um east of the
-strips over the full height. The pins sit at the north end of the east edge,
-between 580 and 880 um, on Metal3 and Metal5, with the link and result buses
-in bit order.
+SRAMs in the south strip. The SRAMs touch the die edges. A gap of a few microns
+between an SRAM and the edge drew wires that can't route there on an earlier
+trial, so there is none. The two SRAMs of a strip stand 5.12 um apart, because
+the SRAM's well and Metal1 reach its edge, and abutted they break the kit's
+NW.b1 and M1.b rules. All the logic lies in one region: the middle band between
+the strips, which is 654.52 um tall, and the 708 um east of the strips over the
+full height. The pins sit at the north end of the east edge, between 580 and
+880 um, on Metal3 and Metal5, with the link and result buses in bit order.
 
 Rows are cut 4.80 um back from every SRAM's end and 7.56 um (two rows) back
 from its long edges. In front of each pin edge a 15.12 um band is a partial
@@ -37,13 +38,19 @@ router must reach.
 Size
 ~~~~
 
-The outline comes from the first synthesis at one lane (run 001): 47,532 cells
-and 701,312 um2 of cells, which the swap to scan flops takes to 789,833 um2.
-Timing-driven global placement adds about 4% of buffers and sizing, and on
-run 003 the cells at global placement came to 819,202 um2. With the SRAMs'
-465,903 um2 that is 1,285,105 um2, so 62% needs a core of 2.07 mm2. The core
-is 2,317.44 x 884.52 um, or 2,049,822 um2, and utilization at global placement
-is 62.7%.
+The core holds the cells at global placement and the five SRAMs at 62%.
+Placement keeps none of the timing-driven placer's own repairs, so the cells
+at global placement are the synthesized cells with their scan flip-flops. On
+the netlist of run record 017 these are 46,846 cells of 783,004 um2. With the
+SRAMs' 465,903 um2 that is 1,248,907 um2, so 62% needs a core of
+2,014,366 um2. The core is 884.52 um tall (see below), so it must be
+2,277.33 um wide, which rounds up to 4,745 sites or 2,277.60 um. The core is
+then 2,014,583 um2, and the place step logs 62.0% at global placement. With
+4.80 um on each side the die is 2,287.20 um wide.
+
+Release 1.1 kept the placer's repairs, which added about 4% of buffers and
+sizing, and sized the core for 819,202 um2 of cells at global placement
+(run 003). Its partition was 2,327.04 um wide, at 62.7%.
 
 The height follows from the strips. Three strips of 118.78 um leave 654.52 um
 for the middle band. The middle SRAM splits the band's west part into two
@@ -84,9 +91,12 @@ Power grid
 Metal1 rails run along the rows. TopMetal1 straps, 4 um wide with a strap of
 each supply every 20 um, cross the whole partition and join the rails through
 via stacks. They are the partition's supply pins, and the top's TopMetal2 grid
-lands on them wherever it crosses. Over each SRAM, 2 um Metal5 straps at a
-14 um pitch cross its upright Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and
-``VSS!``) and rise to the TopMetal1 straps.
+lands on them wherever it crosses. The LEF has no other supply pins. The grid
+generator would also make pins of the SRAM grid's Metal5 straps where they end
+on the west edge, which the top never joins, so the floorplan writes each
+supply pin again with its TopMetal1 shapes alone. Over each SRAM, 2 um Metal5
+straps at a 14 um pitch cross its upright Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``) and rise to the TopMetal1 straps.
 
 The partition's share of the IR budget is 1.0% (12 mV). Nearly all of the
 drop lies on the Metal1 rails between straps, in the dense datapath at the
@@ -99,6 +109,38 @@ with the workload's activity.
 
 Signals route on Metal2 to Metal5, with Metal1 left to the rails and the cell
 pins. Nothing of the partition's signals goes above Metal5.
+
+Clock tree and hold
+~~~~~~~~~~~~~~~~~~~
+
+The clock tree is built after placement, with at most eight sinks on a leaf
+and a skew bound of 0.15 ns. On the layout of run record 017 it reaches 6,093
+sinks (6,088 flip-flops and the five SRAMs) through 1,203 buffers, 858 of them
+on leaves. The SRAMs are clocked 0.45 ns ahead of the registers, which the
+tree builder takes as skew. Their read data then has 0.45 ns more to reach its
+registers at the slow corner, which the write side can give, and their data
+and mask inputs need that much less hold delay. Once the tree stands, the scan
+chains are ordered again by clock leaf, so that more shift paths start and
+end on one leaf (3,109 of 6,084 on record 017, against 1,603 in placement
+order).
+
+Hold is repaired twice, each time to 0.03 ns and only at the ends that miss
+it. The tree step works on estimated wires and took 140 hold buffers on record
+017. After routing, the ECO stage times the extracted wires and repairs what
+they still show, there 211 ends down to -0.263 ns with 99 delay cells.
+Repairing on the global routes had taken 280 buffers for 49 such ends, and
+padding every end by default 485 buffers for 11. Data nets are held to a slew
+of 1.26 ns, the second-last point of the cells' delay tables, because a limit
+of 0.75 ns bought only buffers.
+
+The flow times the cells with the platform's Liberty, as sign-off does. It
+keeps the technology LEF's via resistance of 20 ohms, where the platform's
+estimate gives 2 ohms and had left the clock nets at a fifth of their
+extracted resistance, and it reads the extracted wires with 12% more
+capacitance at the slow corner and 12% less at the fast one, as sign-off
+does. Final timing is read before metal fill, because the flow's extraction
+of the filled layout came out 9% above sign-off's in wire capacitance. On
+record 017 the flow's final setup and hold slacks are both +0.032 ns.
 
 Top level
 ---------
@@ -119,27 +161,27 @@ run.
 Regions
 ~~~~~~~
 
-The table gives the regions for the routed partition of 2,327.04 x 892.08 um,
-whose pins reach 312.16 um down its east edge, as built by the top's flow in
-``build/presence_engine`` (run 013).
+The table gives the regions for the routed partition of 2,287.20 x 892.08 um,
+whose pins reach 312.16 um down its east edge, as built by the top's flow
+(run record 017).
 
 ======= ========================================= ====================================================
 Region  Box                                       Contents
 ======= ========================================= ====================================================
-P1      0, 0 to 2327.04, 892.08                   ``u_partition_1``, R0
-T       2327.04, 0 to 3117.60, 892.08             top logic, presence map, zone table
-P0      3117.60, 0 to 5444.64, 892.08             ``u_partition_0``, MY
-Ch      0, 892.08 to 2327.04, 937.44              AXI4-Lite, zone stream and ``zone_irq`` bus, port strip
-Tf      2327.04, 892.08 to 2471.04, 1311.66       buses of P2 and P3, with rows only in the station strip from x 2407.20
-P2      0, 937.44 to 2327.04, 1829.52             ``u_partition_2``, MX
-P3      0, 1829.52 to 2327.04, 2721.60            ``u_partition_3``, MX
-Cv      2327.04, 1311.66 to 2370.24, 2721.60      P3's buses, no rows
+P1      0, 0 to 2287.20, 892.08                   ``u_partition_1``, R0
+T       2287.20, 0 to 3081.60, 892.08             top logic, presence map, zone table
+P0      3081.60, 0 to 5368.80, 892.08             ``u_partition_0``, MY
+Ch      0, 892.08 to 2287.20, 937.44              AXI4-Lite, zone stream and ``zone_irq`` bus, port strip
+Tf      2287.20, 892.08 to 2431.20, 1311.66       buses of P2 and P3, with rows only in the station strip from x 2367.36
+P2      0, 937.44 to 2287.20, 1829.52             ``u_partition_2``, MX
+P3      0, 1829.52 to 2287.20, 2721.60            ``u_partition_3``, MX
+Cv      2287.20, 1311.66 to 2330.40, 2721.60      P3's buses, no rows
 ======= ========================================= ====================================================
 
-The die is the polygon (0, 0) (5444.64, 0) (5444.64, 892.08) (2471.04,
-892.08) (2471.04, 1311.66) (2370.24, 1311.66) (2370.24, 2721.60) (0,
-2721.60). It covers 9.24 mm2 of a 14.82 mm2 bounding box, so the notch is
-37.7% of the box. The low, wide partition makes the bottom arm long and the
+The die is the polygon (0, 0) (5368.80, 0) (5368.80, 892.08) (2431.20,
+892.08) (2431.20, 1311.66) (2330.40, 1311.66) (2330.40, 2721.60) (0,
+2721.60). It covers 9.10 mm2 of a 14.61 mm2 bounding box, so the notch is
+37.8% of the box. The low, wide partition makes the bottom arm long and the
 vertical arm short, which is why the notch comes out a little under the 40%
 of the first cut.
 
@@ -149,28 +191,31 @@ Sizes and margins
 All sizes snap to the 0.48 um site in x and the 3.78 um row in y.
 
 T is as tall as the partitions, since it fills the bottom arm between P1 and
-P0. Its width is the presence map's 784.48 um plus a gap of at least 3.04 um
-on each side, rounded up so that P0's west edge lies on the router's gcell
-grid of 7.2 um (15 Metal2 pitches). That gives 790.56 um, with the presence
-map 3.36 um from P1 and 2.72 um from P0 once it snaps to the site. The gaps
-carry no pins, since the presence map's pins are all on its north edge, and
-no straps, since the TopMetal1 strap beside P1 and the SRAM grid's Metal5
-straps lie over the SRAM. Rows stay 10.08 um from every SRAM and partition,
-as before. T would grow wider only if the cells needed more room at 62% than
-the rest of the top's area leaves, and they do not (see below).
+P0. Its width is the presence map's 784.48 um plus a gap of at least 3.04 um on
+each side, rounded up so that P0's west edge lies on the router's gcell grid of
+7.2 um (15 Metal2 pitches). The presence map and its gaps need 790.56 um, which
+would leave P0's west edge 3.36 um past a gcell line, so T is 794.40 um wide,
+with the presence map 5.28 um from P1 and 4.64 um from P0 once it snaps to the
+site. On release 1.1's partition, 2,327.04 um wide, the same rule gave 790.56
+um. The gaps carry no pins, since the presence map's pins are all on its north
+edge, and no straps, since the TopMetal1 strap beside P1 and the SRAM grid's
+Metal5 straps lie over the SRAM. Rows stay 10.08 um from every SRAM and
+partition, as before. T would grow wider only if the cells needed more room at
+62% than the rest of the top's area leaves, and they do not (see below).
 
-The limits give the die's bounding box a goal of at most 14,820,000 um2,
-worked out for a top at 62% and a 40% notch. The box is two partitions and T
-wide and three partitions and Ch high, 5,444.64 x 2,721.60 um or 14,818,132
-um2, which meets the goal by 1,868 um2 (run 013). Until run 012, T kept a
-10.08 um halo on each side of the presence map (804.96 um, a box 0.25% over
-the goal). A first narrower T of 791.04 um met the goal but routed worse, and
-run 013 traces why. P0's west edge then fell 0.48 um past a gcell line, so
-the gcells in front of its pins were 93% covered by P0 and offered 10
-horizontal tracks where P0's link wires and the bottom partitions' clock net
-needed 12. The router gave up that clock net's wide-wire rule to fit. With
-the edge on the grid, the global route ends without overflow and every clock
-net keeps its rule.
+The limits give the die's bounding box a goal of at most 14,820,000 um2, worked
+out for a top at 62% and a 40% notch. The box is two partitions and T wide and
+three partitions and Ch high, 5,368.80 x 2,721.60 um or 14,611,726 um2, which
+meets the goal by 208,274 um2 (run record 017). With release 1.1's wider
+partition the box was 14,818,132 um2 and met the goal by 1,868 um2 (run 013).
+Until run 012, T kept a 10.08 um halo on each side of the presence map (804.96
+um, a box 0.25% over the goal). A first narrower T of 791.04 um met the goal
+but routed worse, and run 013 traces why. P0's west edge then fell 0.48 um past
+a gcell line, so the gcells in front of its pins were 93% covered by P0 and
+offered 10 horizontal tracks where P0's link wires and the bottom partitions'
+clock net needed 12. The router gave up that clock net's wide-wire rule to fit.
+With the edge on the grid, the global route ends without overflow and every
+clock net keeps its rule.
 
 Tf's bus part, the 80.16 um next to P2, keeps no rows. With rows there, about
 500 cells of the P2 and P3 stations and of the bus slave were placed in it and
@@ -223,7 +268,7 @@ settings and covers Ch's full height. Its rows start one row in from the west
 edge, at x = 3.84 um, and the halo from P1 and P2 leaves six of them.
 
 The strip is there because the bus plan needs a repeater at every west pin
-(Bus plan, Buses). The pins sit 2,327 um of Ch away from T, since the low
+(Bus plan, Buses). The pins sit 2,287 um of Ch away from T, since the low
 partition is that wide, and the SoC's driver can't drive that far. On run 005,
 which had no repeaters there, sign-off found the input nets at up to 715 fF
 against the 600 fF that the SoC's ``sg13g2_buf_2`` may drive, eight pins over
@@ -232,12 +277,12 @@ the bus plan shows that a repeater is needed, so we count the strip as top
 logic with a box of its own, and the rest of Ch stays a plain channel with no
 rows and no cells.
 
-The strip is an exclusive placement region (the fence ``port_strip``), so
-only the cells that placement assigns to it may stand there, and the placer
-can't pull bus logic 2.3 mm away from the rest of the bus slave. On the layout
-of run record 013, placement put the 138 west port buffers into it and its
-repair added one, and the repairs on the global routes bring the routed strip
-to 141 buffers. The nets between the strip and T run the length of Ch with no
+The strip is an exclusive placement region (the fence ``port_strip``), so only
+the cells that placement assigns to it may stand there, and the placer can't
+pull bus logic 2.3 mm away from the rest of the bus slave. On the layout of run
+record 017, placement put the 138 west port buffers into it and its repair
+added three, and the repairs on the global routes bring the routed strip to 144
+buffers. The nets between the strip and T run the length of Ch with no
 repeater, and their drivers are sized on the global routes. TopMetal1 straps
 reach down into the strip, so that its rails are fed like T's.
 
@@ -278,11 +323,11 @@ the bounding box is larger than the die-area goal in the top's limits.
 
 .. Generated by scripts/top_arrangements.py from here to the end marker. Do not edit.
 
-On the layout of run record 013, each partition holds 820,076 um2 of cells and
-465,903 um2 of SRAM at global placement, and the top 186,203 um2 and 121,308
-um2. The top's own area is T (705,243 um2), Tf (60,420 um2), Ch (105,555 um2)
-and Cv (60,909 um2), 932,126 um2 in all, so the top is at 33.0%. The L covers
-9,235,750 um2 and is at 59.0% as a whole.
+On the layout of run record 017, each partition holds 783,004 um2 of cells and
+465,903 um2 of SRAM at global placement, and the top 186,045 um2 and 121,308
+um2. The top's own area is T (708,668 um2), Tf (60,420 um2), Ch (103,747 um2)
+and Cv (60,909 um2), 933,745 um2 in all, so the top is at 32.9%. The L covers
+9,095,206 um2 and is at 58.3% as a whole.
 
 .. list-table::
    :header-rows: 1
@@ -298,40 +343,40 @@ and Cv (60,909 um2), 932,126 um2 in all, so the top is at 33.0%. The L covers
      - Whole L
      - Targets missed
    * - (a) T in the bottom arm, as built
-     - 790.56 x 892.08
-     - 5,444.64 x 2,721.60, 14,818,132
-     - 9,235,750
-     - 37.7%
-     - 932,126
-     - 33.0%
-     - 59.0%
+     - 794.40 x 892.08
+     - 5,368.80 x 2,721.60, 14,611,726
+     - 9,095,206
+     - 37.8%
+     - 933,745
+     - 32.9%
+     - 58.3%
      - 62% top, 40% notch
    * - (b) T stacked on P1, a partition high
-     - 2,407.20 x 892.08
-     - 4,734.24 x 3,568.32, 16,893,283
-     - 10,613,454
+     - 2,367.36 x 892.08
+     - 4,654.56 x 3,568.32, 16,608,960
+     - 10,435,752
      - 37.2%
-     - 2,309,831
-     - 13.3%
-     - 51.4%
+     - 2,274,291
+     - 13.5%
+     - 50.8%
      - 62% top, 40% notch, die-area goal
    * - (c) T as a strip between P1 and P2
-     - 2,407.20 x 181.44
-     - 4,734.24 x 2,857.68, 13,528,943
-     - 8,902,802
+     - 2,367.36 x 181.44
+     - 4,654.56 x 2,857.68, 13,301,243
+     - 8,753,411
      - 34.2%
-     - 599,178
-     - 51.3%
-     - 61.2%
+     - 591,950
+     - 51.9%
+     - 60.6%
      - 62% top, 40% notch
    * - (a) with T wide enough for a 40% notch
-     - 1,256.05 x 892.08
-     - 5,910.13 x 2,721.60, 16,085,003
-     - 9,651,002
+     - 1,237.35 x 892.08
+     - 5,811.75 x 2,721.60, 15,817,250
+     - 9,490,350
      - 40.0%
-     - 1,347,378
-     - 22.8%
-     - 56.5%
+     - 1,328,889
+     - 23.1%
+     - 55.9%
      - 62% top, die-area goal
 
 In arrangement (a) the targets bound T's width as follows, with the partitions,
@@ -340,10 +385,10 @@ Ch, Tf and Cv as measured:
 =========================================== ============ ==============
 T in arrangement (a)                        Width (um)   Area (um2)
 =========================================== ============ ==============
-as built                                          790.56        705,243
-at most, for the goal of 14,820,000 um2           791.25        705,855
-at most, for 62% at the top                       301.66        269,102
-at least, for a 40% notch                       1,256.05      1,120,495
+as built                                          794.40        708,668
+at most, for the goal of 14,820,000 um2           870.93        776,936
+at most, for 62% at the top                       303.40        270,654
+at least, for a 40% notch                       1,237.35      1,103,812
 =========================================== ============ ==============
 
 .. End of the part generated by scripts/top_arrangements.py.
@@ -360,7 +405,7 @@ on area, with the smallest bounding box and the top and the whole L nearest
 notch further from 40% than (a) does.
 
 We keep (a). Its notch is the nearest to the specification's 40%, and at the
-built width of 790.56 um its bounding box meets the die-area goal, under the
+built width of 794.40 um its bounding box meets the die-area goal, under the
 bound in the second table. Every link starts in T's north half or in Tf behind one
 station, the cube pins run along T's north edge facing the notch, and the bus
 plan, the congestion map and sign-off were all measured on it. (c) would need a new bus region in the bottom arm for the links of P0 and
@@ -373,7 +418,7 @@ The last row of the first table shows how much top region a 40% notch takes:
 about 1.1 mm2 of T in the bottom arm, half a partition and a little more.
 Without any channel it is exactly half a partition, because an L of four
 equal partitions W wide with a region t wide in its bottom arm has a notch of
-(2W + 2t) / (6W + 3t), which is 40% at t = W / 2, here 1.04 mm2. That is
+(2W + 2t) / (6W + 3t), which is 40% at t = W / 2, here 1.02 mm2. That is
 about what the plan's 20,000-cell top would have filled at 62%. At today's
 mean cell area with scan flip-flops (about 29 um2), 20,000 cells and the two
 SRAMs need about 1.13 mm2 of own area, or 0.90 mm2 of T beside Ch, Tf and Cv.
@@ -386,7 +431,7 @@ of both levels, the top's settings and its limits. When the layout changes,
 it is run again and the text above and below holds, since it names no figure
 that T's width moves::
 
-    python3 scripts/top_arrangements.py --run "the layout of run record 013"
+    python3 scripts/top_arrangements.py --run "the layout of run record 017"
 
 Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
@@ -469,25 +514,31 @@ tracks that P3's buses use.
 Clock trees
 ~~~~~~~~~~~
 
-``clk`` reaches the top's 2,155 register, SRAM and partition clock pins
-through one tree. The partition adds its own insertion behind its ``clk``
-pin, which the tree builder reads from the partition's timing views
-(``max_clock_tree_path``), so it drives the four partition pins early and the
-top's registers late by that much. ``axi_clk`` drives the 161 registers of
-the bus side, and its tree comes out shallower than ``clk``'s. Right after
-the trees are built, ``flow/presence_engine/cts.tcl`` puts delay cells at the
-``axi_clk`` root, largest first, until the mean arrival at its registers is
-within 30 ps of ``clk``'s at the slow corner, because the transfers between
-the two clocks are single-cycle paths from the shared edge.
+``clk`` reaches the top's register, SRAM and partition clock pins through one
+tree, 2,158 of them on the layout of run record 017. The partition adds its own
+insertion behind its ``clk`` pin, which the tree builder reads from the
+partition's timing views (``max_clock_tree_path``), so it drives the four
+partition pins early and the top's registers late by that much. ``axi_clk``
+drives the 158 registers of the bus side, and its tree comes out shallower than
+``clk``'s. Right after the trees are built, ``flow/presence_engine/cts.tcl``
+puts delay cells at the ``axi_clk`` root, largest first, until the mean arrival
+at its registers is within 30 ps of ``clk``'s at the slow corner, because the
+transfers between the two clocks are single-cycle paths from the shared edge.
+On record 017 ``axi_clk`` arrived 1.347 ns ahead of ``clk`` before the delay
+cells and 9 ps after it with them.
 
 The balance is only as good as the insertion that the views give. In run 005
-the partition's views left out the extracted wires and gave about 1.1 ns at
-the slow corner, where the partition's own routed clock takes 1.62 ns. Since
-run 009 they are written from the extracted layout. On the layout of run 013
-the flat clock report puts the mean arrival at the slow corner at 2.637 ns at
-the top's ``clk`` port registers, 2.754 ns at the ``axi_clk`` registers and
-2.447 ns at the partitions' registers, and at 1.025, 1.095 and 1.046 ns at
-the fast corner.
+the partition's views left out the extracted wires and gave about 1.1 ns at the
+slow corner, where the partition's own routed clock takes 1.62 ns. Since run
+009 they are written from the extracted layout. Release 1.1's views read the
+vias at the platform estimate's 2 ohms and gave about 1.6 ns. The views of
+record 017 keep the technology LEF's 20 ohms, and their slow view gives the
+rising edge 2.00 to 2.56 ns over its table of clock slews. On the layout of run
+013 the flat clock report puts the mean arrival at the slow corner at 2.637 ns
+at the top's ``clk`` port registers, 2.754 ns at the ``axi_clk`` registers and
+2.447 ns at the partitions' registers, and at 1.025, 1.095 and 1.046 ns at the
+fast corner. The flat clock report has not been run on the layout of record
+017.
 
 Scan chains
 ~~~~~~~~~~~
@@ -509,9 +560,10 @@ holds the last ``clk`` bit through the high phase of ``clk``, so skew between
 the two trees can't lose it. A segment never ends on a synchronizer's first
 stage.
 
-On the layout of run 013 each segment holds 288 or 289 flip-flops, and two of
-the eight (chains 3 and 6) needed a lockup latch. Each latch sits in T
-beside the last ``clk`` flip-flop of its segment.
+On the layout of run record 017 each segment holds 288 or 289 flip-flops, and
+three of the eight (chains 2, 3 and 6) need a lockup latch, where the layout
+of run 013 needed two (chains 3 and 6). Each latch sits in T beside the last
+``clk`` flip-flop of its segment.
 
 Until run 009 the top segment came first, as the specification then had it.
 That order drives each partition's first scan inputs from top flip-flops,
@@ -572,14 +624,14 @@ partition, the 5 um spacing of wide TopMetal2 lines over runs longer than
 strap width on the west edge or at the bottom arm's east end, and the scan
 chains. It exits non-zero on any miss and on any file it
 can't read. On a placed DEF its utilization includes the buffers of placement
-repair and the port buffers (34.6% against the 33.0% at global placement in
-run 013).
+repair and the port buffers (34.6% against the 32.9% at global placement on
+the layout of run record 017).
 
 The check works out the port strip's box from ``port_strip_length`` and Ch's
 height between P1 and P2, and holds the strip to it: the DEF's fence
 ``port_strip`` must be exactly that box, every cell of the fence must lie
 inside it, and every cell inside it must be a buffer, inverter or delay cell
-of the fence. On the placed layout of run record 013 the fence holds 139
+of the fence. On the placed layout of run record 017 the fence holds 141
 cells, every one inside, and the rest of Ch holds no cell and no row.
 
 ::
@@ -704,3 +756,55 @@ Utilization, routed              35.7%
 
 Of the routed cells, 6,050 come from synthesis, 534 are the clock tree, 2,356
 are repair buffers and 225 other added cells, with 2 antenna diodes.
+
+Outlines of release 1.2
+-----------------------
+
+Release 1.2 narrows the partition, as given under Partition (Size), and the L
+follows it. ``make outline-figures`` gives these figures on the routed layouts
+of run record 017 (commit acca5fa), counted as above:
+
+================================ ======================= ===============================
+Figure                           ``clutter_partition``   ``presence_engine``
+================================ ======================= ===============================
+Synthesized cells                46,846                  6,432
+Synthesized cell area            694,392                 152,502
+Same with scan flip-flops        783,004                 186,045
+Routed cells, fill left out      52,650                  9,183
+Routed cell area                 842,353                 212,506
+SRAMs                            5, 465,903              2, 121,308
+Placeable area                   2,014,583 (core)        933,745 (L less partitions)
+Area at 62%, synthesized         2,014,366               495,730
+Area at 62%, routed              2,110,090               538,409
+Outline at 62%, synthesized      2,287.20 x 892.08 um    T 303.40 um wide
+Outline at 62%, routed           2,395.20 x 892.08 um    T 351.24 um wide
+Chosen outline                   2,287.20 x 892.08 um    L with T 794.40 um wide
+Die area                         2,040,365               9,095,206
+Bounding box                     2,040,365               14,611,726
+Utilization, synthesized         62.0%                   32.9%
+Utilization, routed              64.9%                   35.8%
+================================ ======================= ===============================
+
+The partition's core is now exactly the area that 62% needs with the
+synthesized cells, rounded up to whole sites. The routed cells split as
+follows (count, area in um2):
+
+================== ================= =================
+Routed cells       Partition         Top
+================== ================= =================
+From synthesis     45,858, 777,908   6,066, 183,273
+Clock tree         1,203, 18,208     578, 6,929
+Repair buffers     3,911, 34,060     2,343, 20,820
+Other added cells  1,678, 12,178     194, 1,473
+Antenna diodes     0                 2, 11
+Fill, not counted  62,067, 642,914   29,476, 364,201
+================== ================= =================
+
+These counts come from the routed DEFs, as at the freeze. The repair report
+(``make repair-report-LEVEL``), which also splits the repair cells by the
+stage that added them and gives the power of each group, needs sign-off's
+output on the same layout and was not run on it. The partition holds 3,911
+repair buffers and delay cells, where the layout of the freeze held 7,255,
+because placement keeps none of the placer's repairs and hold is repaired
+only at the ends that miss it. With its narrower core the partition reaches
+64.9% routed, against 64.7% at the freeze.
