@@ -8,10 +8,10 @@ link, result, configuration, reset and scan pins sit at the north end of their
 east edges, which the mirroring turns to face T (P0 and P1), Tf (P2) or Cv
 (P3). No bus crosses a partition, so the plan has no feedthroughs.
 
-The figures below are measured on the top of run record 013, with T
-790.56 um wide, routed and filled in ``build/presence_engine`` at commit
-``073ca55``, on the routed partition of
-2,327.04 x 892.08 um with timing views written from its extracted wires. They
+The figures below are measured on the top of run record 017, with T
+794.40 um wide, routed and filled at commit ``acca5fa``, on the routed
+partition of 2,287.20 x 892.08 um with timing views written from its
+extracted wires. They
 come from its routed DEF, counted by
 ``scripts/bus_wiring.py`` as shown at the end. The first estimates, from the
 netlist, are in the Floorplan document.
@@ -36,7 +36,7 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
      - Stations
    * - cube
      - 67
-     - T's north edge (x 2735 to 2862 um), then up to 83 um south to the
+     - T's north edge (x 2697 to 2824 um), then up to 94 um south to the
        cube input register in T's north half
      - none, the cube input register sits at the pins
    * - link and credit, P0
@@ -71,27 +71,27 @@ and both ``prot`` buses are unused inputs, which leaves 139 routed signals of
      - 26 each
      - with the partition's link, from the reset pipeline, the control
        registers and the top's scan segments
-     - reset pipeline, two stages in T and Tf
+     - reset pipeline, two stages in T
 
 Each partition has one register station on its link, credit and result path,
 so all four links have the same latency. The stations sit where the plan puts
 them: P0's and P1's in T, P2's and P3's in Tf.
 
-=================== ========= ========================================
+=================== ========= ==================================================
 Unit                Registers Placed
-=================== ========= ========================================
-cube input          65        T, x 2498 to 2864, y 809 to 881
-link station, P0    84        T, x 2850 to 2952, y 559 to 692
-link station, P1    84        T, x 2337 to 2411, y 552 to 730
-link station, P2    84        Tf, x 2407 to 2454, y 907 to 1213
-link station, P3    84        Tf, x 2407 to 2453, y 926 to 1300
-reset pipeline      8         4 in T and 4 in Tf, y 794 to 919
-bus slave           154       152 in T and 2 in Tf, y 684 to 900
-zone stream         72        T, x 2397 to 2653, y 420 to 718
-=================== ========= ========================================
+=================== ========= ==================================================
+cube input          65        T, x 2427 to 2830, y 798 to 881
+link station, P0    84        T, x 2747 to 2907, y 563 to 752
+link station, P1    84        T, x 2300 to 2396, y 541 to 767
+link station, P2    84        83 in Tf and 1 in T, x 2357 to 2413, y 866 to 1217
+link station, P3    84        Tf, x 2367 to 2412, y 945 to 1304
+reset pipeline      8         T, x 2334 to 2709, y 771 to 866
+bus slave           154       T, x 2297 to 2392, y 476 to 885
+zone stream         72        T, x 2367 to 2525, y 393 to 722
+=================== ========= ==================================================
 
 The plan put the zone stream's output register in Tf. The placer put it in T,
-up to 472 um south of Tf, and the path to the west pins runs on through the
+up to 499 um south of Tf, and the path to the west pins runs on through the
 port strip. That stretch is short next to the 2.3 mm through Ch, so we keep
 it as placed.
 
@@ -101,12 +101,12 @@ describes. These buffers are repeaters that the bus needs, because the SoC's
 driver can't drive a net the length of Ch: without them, sign-off failed the
 west inputs of run 005 on capacitance and slew (Floorplan, Port strip). The
 139 nets through Ch therefore run from those buffers to T and Tf, and
-``bus_wiring.py`` counts them as other top nets. The strip is fenced,
-so nothing but buffers stands in Ch. Placement puts 138 port buffers there.
-Timing repair then rebuilds the write-data and strobe nets at their source
-end, so the routed strip holds 141 buffers, 101 of the port buffers and 40
-from the repairs, all on the nets that cross Ch. ``axi_clk`` crosses Ch unbuffered, to a
-delay cell at T's north-west corner ahead of its tree.
+``bus_wiring.py`` counts them as other top nets. The strip is fenced, so
+nothing but buffers stands in Ch. Placement puts 138 port buffers there.
+Timing repair then rebuilds some of the nets at their source end, so the
+routed strip holds 144 buffers, 101 of the port buffers and 43 from the
+repairs, all on the nets that cross Ch. ``axi_clk`` crosses Ch unbuffered, to
+a delay cell in T's west part ahead of its tree.
 
 The configuration pins (17 of them) and ``test_mode`` hang on nets that two,
 three or all four partitions share, one buffered net for each group of
@@ -127,24 +127,25 @@ port buffers.
 ================================= ====== ====== ====== ====== =========
 Bus                               Metal2 Metal3 Metal4 Metal5 TopMetal1
 ================================= ====== ====== ====== ====== =========
-cube                              0.51   0.38   0.45   0.06   0
-link and credit, P0               0.71   7.78   0.71   5.57   0.00
-link and credit, P1               0.89   3.16   1.17   0.58   0
-link and credit, P2               0.94   6.16   3.02   1.29   0
-link and credit, P3               28.30  2.37   28.29  5.22   0
-result, P0                        0.06   1.46   0.20   1.81   0
-result, P1                        0.18   0.34   0.17   0.02   0
-result, P2                        0.13   1.46   2.87   0.41   0
-result, P3                        0.19   0.37   14.01  1.08   0
-AXI4-Lite, zone stream, zone_irq  0.57   3.37   0.60   5.54   0.14
-reset, configuration and scan, P0 1.27   3.51   6.91   11.19  0.00
-reset, configuration and scan, P1 1.59   2.44   9.83   5.74   0
-reset, configuration and scan, P2 9.29   2.32   15.03  4.70   0
-reset, configuration and scan, P3 10.04  2.49   17.89  4.51   0
+cube                              0.45   1.18   0.31   0      0
+link and credit, P0               0.59   7.82   0.79   7.63   0.00
+link and credit, P1               0.90   3.87   0.84   1.44   0.00
+link and credit, P2               0.80   5.86   2.46   1.32   0
+link and credit, P3               28.08  2.55   26.55  4.98   0
+result, P0                        0.04   2.81   0.19   1.90   0.02
+result, P1                        0.14   0.32   0.32   0.03   0
+result, P2                        0.05   1.24   2.11   0.69   0
+result, P3                        0.39   0.47   14.58  1.27   0
+AXI4-Lite, zone stream, zone_irq  0.45   2.50   0.65   4.89   0.10
+reset, configuration and scan, P0 2.30   1.47   13.62  14.66  0.01
+reset, configuration and scan, P1 3.29   1.78   11.68  6.50   0.00
+reset, configuration and scan, P2 4.52   1.65   22.58  9.55   0.00
+reset, configuration and scan, P3 5.59   1.79   25.85  9.03   0
 ================================= ====== ====== ====== ====== =========
 
 The buses follow the layers that the plan gives them. The cube bus leaves its
-Metal2 and Metal4 pins mostly on Metal2 to Metal4, south to its register.
+Metal2 and Metal4 pins on Metal2 to Metal4, mostly on Metal3, which spreads it
+along T's north edge to its register.
 P0's, P1's and P2's links run east or west to their partitions mostly on
 Metal3 and Metal5, the partitions' pin layers. P2's station stands in Tf's
 strip of rows, east of the bus part, so its link also takes Metal4 along Tf
@@ -176,14 +177,14 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - AXI4-Lite, zone stream, ``zone_irq``
      - Metal3
      - 108
-     - 53
-     - 49%
+     - 50
+     - 46%
    * -
      -
      - Metal5
      - 108
-     - 85
-     - 79%
+     - 89
+     - 82%
    * -
      -
      - both
@@ -194,54 +195,54 @@ horizontal layers, and Cv and Tf carry theirs north on the vertical ones.
      - P3's link, result, reset, configuration and scan, and its clock
      - Metal2
      - 91
-     - 47
-     - 52%
+     - 45
+     - 49%
    * -
      -
      - Metal4
      - 91
-     - 61
-     - 67%
+     - 63
+     - 69%
    * -
      -
      - TopMetal1
-     - 12 of 19
+     - 11 of 19
      - 1
-     - 8%
+     - 9%
    * -
      -
      - all
-     - 194
+     - 193
      - 109
      - 56%
    * - Tf
      - P2's and P3's buses north, the west bus, the stations' feeds
      - Metal2
      - 301
-     - 42
-     - 14%
+     - 54
+     - 18%
    * -
      -
      - Metal4
      - 301
-     - 142
-     - 47%
+     - 135
+     - 45%
    * -
      -
      - TopMetal1
-     - 53 of 64
-     - 2
-     - 4%
+     - 52 of 63
+     - 4
+     - 8%
    * -
      -
      - all
-     - 655
-     - 186
-     - 28%
+     - 654
+     - 191
+     - 29%
 
 Ch carries the 139 routed west signals at every cut, 64% of its 216 tracks,
 against the 149 of 216 (69%) that we sized it for. The router put more of them
-on Metal5 than on Metal3, which takes Metal5 alone to 79%. The channel as a
+on Metal5 than on Metal3, which takes Metal5 alone to 82%. The channel as a
 whole stays under the 70% at which the plan would move a bus, and the global
 route has no overflow in it, so we leave the bus where it is. Should a later
 netlist fill Ch further, the pins' order on the west edge can even out the
@@ -250,29 +251,32 @@ two layers before anything else moves.
 Cv carries 109 of P3's signals (67 link, 17 result, 24 reset, configuration and
 scan, and the clock) against the 126 of the netlist estimate, because the 16
 open result bits and the two scan links between P3's own chains never leave
-P3's pins. Of the 24, 19 are shared with P2 (the configuration nets,
-``scan_en`` and ``test_mode``), five of these also reach P1 and five reach P0.
-P2 and P3 also share one clock net.
-Cv is at 56% of its free tracks, against the 70% it was sized for. Its two
-supply straps take 7 of the 19 TopMetal1 tracks.
+P3's pins. Of the 24, 18 also reach P2, 9 reach P1 and 10 reach P0 (the
+configuration nets, ``scan_en`` and ``test_mode``, which the partitions
+share). P2 and P3 also share one clock net. Cv is at 56% of its free tracks,
+against the 70% it was sized for. Its two supply straps take 8 of the 19
+TopMetal1 tracks.
 
 Tf holds the P2 and P3 stations in a strip of rows, so most of the buses that
-pass through it end there. Its busiest cut, at y = 1,144 um, 252 um north of
-T, crosses 186 nets, of which 108 reach no partition or port. Nearly all of
-those are the two stations' feeds and clocks. That is 28% of Tf's tracks.
+pass through it end there. Its busiest cut, at y = 1,102 um, 210 um north of
+T, crosses 191 nets, of which 119 reach no partition or port. Nearly all of
+those are the two stations' feeds and clocks. That is 29% of Tf's tracks.
 
 Global route
 ------------
 
 Both global routes, before and after the repairs, end with no overflow on
 any layer, so the router writes no congestion report. The detailed route
-finishes with no violation. The router names x 2332.8 to 2361.6 um and
-y 820.8 to 849.6 um as its tightest area, at 116% of what detailed routing
-can fill after the first global route and 115% after the second, with no part
-of the die above 100%. That area lies in T's north-west corner, beside P1's
-pins and just south of the strip kept free of cells, where the west bus turns
-south into T past the bus slave's registers. Until run record 013 it was the
-west end of Ch, at 107%. Run record 013 has the congestion map.
+finishes with no violation. The router names x 2304.0 to 2332.8 um and
+y 820.8 to 849.6 um as its tightest area after the first global route, and
+x 2289.6 to 2318.4 um at the same height after the second, each at 110% of
+what detailed routing can fill, with no part of the die above 100%. That area
+lies in T's north-west corner, beside P1's pins and just south of the strip
+kept free of cells, where the west bus turns south into T past the bus
+slave's registers. On the top of run record 013 the same corner stood at 116%
+and 115%, and until then the tightest area was the west end of Ch, at 107%.
+Run record 017 has the congestion map, estimated from the router's guides,
+with no edge over its tracks.
 
 Until commit ``d894d36`` both global routes left one Metal2 gcell edge one
 track over at T's north-west corner (x 2325.6 to 2332.8 um, y 885.6 to
@@ -319,5 +323,6 @@ Open points
 * The zone stream's output register sits in T rather than in Tf.
 * The nets from the port strip to T cross Ch with no repeater. Sign-off's
   slew and capacitance checks (``electrical``) pass on the top of run record
-  013 with their drivers sized. A longer partition would need repeater rows
-  along Ch.
+  013 with their drivers sized, and have not yet run on the top of record
+  017, whose Ch is 39.84 um shorter. A longer partition would need repeater
+  rows along Ch.
