@@ -12,9 +12,11 @@ is given in the Presence engine interface document, and the arithmetic and
 the order of beats in the Presence engine specification.
 
 Figures that depend on the layout stand in tables, each with the run that
-made it. Most are those of run 013, the layout with T narrowed to
-790.56 um, and all are taken again from the release build, whose metal fill
-can differ a little.
+made it. The outline, the pins and the scan chains are those of run record
+017, the layout of release 1.2 with its narrower partition. Timing, clock
+insertion, drop and power are still those of run 013, the layout of release
+1.1, until release 1.2 is built and signed off. All are taken again from the
+release build, whose metal fill can differ a little.
 
 Outline
 -------
@@ -36,16 +38,16 @@ region.
 ================ ================================================ ====
 Figure           Value                                            Run
 ================ ================================================ ====
-Die polygon      (0, 0) (5444.64, 0) (5444.64, 892.08)            013
-                 (2471.04, 892.08) (2471.04, 1311.66)
-                 (2370.24, 1311.66) (2370.24, 2721.60)
+Die polygon      (0, 0) (5368.80, 0) (5368.80, 892.08)            017
+                 (2431.20, 892.08) (2431.20, 1311.66)
+                 (2330.40, 1311.66) (2330.40, 2721.60)
                  (0, 2721.60)
-Bounding box     5,444.64 x 2,721.60 um, 14.82 mm2                013
-Die area (the L) 9.24 mm2                                         013
-Notch            37.7% of the bounding box                        013
-Bottom arm       5,444.64 x 892.08 um                             013
-Vertical arm     2,370.24 um wide above y = 1,311.66 and          013
-                 2,471.04 um wide below it, where Tf stands
+Bounding box     5,368.80 x 2,721.60 um, 14.61 mm2                017
+Die area (the L) 9.10 mm2                                         017
+Notch            37.8% of the bounding box                        017
+Bottom arm       5,368.80 x 892.08 um                             017
+Vertical arm     2,330.40 um wide above y = 1,311.66 and          017
+                 2,431.20 um wide below it, where Tf stands
 ================ ================================================ ====
 
 The edges face the following, with the pins that each carries:
@@ -65,7 +67,7 @@ The edges face the following, with the pins that each carries:
    * - South, y = 0
      - the SoC
      - none
-   * - East end of the bottom arm, x = 5444.64
+   * - East end of the bottom arm, x = 5368.80
      - the SoC's supply ring
      - a supply pin at the east end of each TopMetal2 strap of the bottom arm
    * - North edge of the bottom arm, y = 892.08
@@ -73,7 +75,7 @@ The edges face the following, with the pins that each carries:
      - cube port, ``clk``, ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``
        and ``scan_out``, on T's part of the edge
    * - East and north edges of Tf, and the inner edge of the vertical arm
-       (x = 2370.24)
+       (x = 2330.40)
      - the notch
      - none
    * - North end of the vertical arm, y = 2721.60
@@ -99,13 +101,13 @@ north pins follow from the same pitch.
 ========= ================================== ===================== =========== ====
 Order     Pins                               x of centres (um)     First layer Run
 ========= ================================== ===================== =========== ====
-1, 2      ``test_mode``, ``scan_en``         2712.00, 2713.92      Metal2      013
-3 to 10   ``scan_in[0]`` to ``scan_in[7]``   2715.84 to 2729.28    Metal2      013
-11, 12    ``rst_n``, ``clk``                 2731.20, 2733.12      Metal2      013
-13 to 79  ``cube_valid``, ``cube_first``,    2735.04 to 2861.76    Metal2      013
+1, 2      ``test_mode``, ``scan_en``         2674.08, 2676.00      Metal2      017
+3 to 10   ``scan_in[0]`` to ``scan_in[7]``   2677.92 to 2691.36    Metal2      017
+11, 12    ``rst_n``, ``clk``                 2693.28, 2695.20      Metal2      017
+13 to 79  ``cube_valid``, ``cube_first``,    2697.12 to 2823.84    Metal2      017
           ``cube_data[0]`` to
           ``cube_data[63]``, ``cube_ready``
-80 to 87  ``scan_out[0]`` to ``scan_out[7]`` 2863.68 to 2877.12    Metal4      013
+80 to 87  ``scan_out[0]`` to ``scan_out[7]`` 2825.76 to 2839.20    Metal4      017
 ========= ================================== ===================== =========== ====
 
 On the west edge, 149 pins sit in the middle of the mouth of Ch, which spans
@@ -294,12 +296,12 @@ output pin must cover its register's hold time.
    * - ``scan_en``, ``scan_in``
      - in
      - ``clk``
-     - 2.6
+     - 2.2
      - 0
    * - ``scan_out``
      - out
      - ``clk``
-     - 2.6
+     - 2.2
      - 0
    * - ``test_mode``
      - in
@@ -312,20 +314,28 @@ output pin must cover its register's hold time.
      - none (see Resets)
      - none
 
-The cube port has 2.6 ns because the front end is adjacent. The zone stream
-and the interrupt have 3.3 ns, and AXI4-Lite has 7.0 ns of its 13.333 ns
-period for the far interconnect. In the functional mode ``scan_en`` is timed
-at the full ``clk`` rate, and its path into ``u_partition_3`` is the worst
-setup path of the top's sign-off. The SoC can take no more than its 2.6 ns.
-Each input is timed as driven by an ``sg13g2_buf_2``, and each output may
-drive 15 fF, about one buffer's input with a short stub. The SoC therefore
-puts a buffer close to each output pin.
+The cube port has 2.6 ns because the front end is adjacent. The zone stream and
+the interrupt have 3.3 ns, and AXI4-Lite has 7.0 ns of its 13.333 ns period for
+the far interconnect. In the functional mode ``scan_en`` is timed at the full
+``clk`` rate and fans out to every flip-flop and clock gate of the four
+partitions. The scan ports get 2.2 ns, less than the cube port, because the
+budgets count from the mean clock arrival at the top's registers, and these are
+clocked up to 0.4 ns after the partitions' registers, which ``scan_en`` and
+``scan_in`` reach, at the slow corner. With 2.6 ns ``scan_en`` missed setup
+into the partitions by 0.07 to 0.20 ns once the partitions' views carried their
+full clock insertion. The SoC can take no more than these 2.2 ns. Each input is
+timed as driven by an ``sg13g2_buf_2``, and each output may drive 15 fF, about
+one buffer's input with a short stub. The SoC therefore puts a buffer close to
+each output pin.
 
 In the ``shift`` mode ``scan_in`` and ``scan_out`` get 20 ns, half the 40 ns
 period. The cube and zone ports keep 3.3 ns and AXI4-Lite 7.0 ns.
 
 With these budgets the block's timing passes in both modes at both corners.
-The table gives the worst slack over all of them.
+The table gives the worst slack over all of them. The sign-off and flat
+figures are those of the layout of run 013, timed with release 1.1's budget
+of 2.6 ns on the scan ports. Sign-off has not run on the layout of record
+017, and the flow's own figures for it are given as the last two rows.
 
 ============================= ======================================= ====
 Check                         Worst slack                             Run
@@ -335,6 +345,8 @@ Top sign-off, setup           +0.258 ns (``scan_en`` into             013
 Top sign-off, hold            +0.101 ns (fast)                        013
 Flat, both levels, setup      +0.279 ns (run F, ``func``, slow)       013
 Flat, both levels, hold       +0.040 ns (run F, fast)                 013
+Top flow, setup               +0.034 ns (before fill, slow)           017
+Top flow, hold                +0.072 ns (before fill, fast)           017
 ============================= ======================================= ====
 
 The partitions' own port budgets (3.3 ns outside in the functional mode and
@@ -421,18 +433,20 @@ are given under Port budgets.
 ============================== ======================================== ====
 Figure                         Value                                    Run
 ============================== ======================================== ====
-Top chains                     8                                        013
-Partition chains               4 in each partition, 1,522 flip-flops    013
+Top chains                     8                                        017
+Partition chains               4 in each partition, 1,522 flip-flops    017
                                each (6,088 in all)
-Top segments                   288 or 289 flip-flops (2,307 in all)     013
-Chain length                   3,332 or 3,333 flip-flops                013
-Lockup latches                 2, in chains 3 and 6, on ``clk``         013
-Shift cycles for one load      3,333 (133.3 us at 25 MHz)               013
+Top segments                   288 or 289 flip-flops (2,307 in all)     017
+Chain length                   3,332 or 3,333 flip-flops                017
+Lockup latches                 3, in chains 2, 3 and 6, on ``clk``      017
+Shift cycles for one load      3,333 (133.3 us at 25 MHz)               017
 ============================== ======================================== ====
 
-The chain lengths are those that the scan shift simulation read from the
-routed netlists of both levels and shifted through in run 013. All chains
-passed, and the same simulation with two chains swapped failed. The
+The chains are those that the floorplan check reads from the placed layout
+of run record 017. The scan shift simulation has not run on that layout yet.
+On the routed netlists of run 013 it read the same lengths, with latches in
+chains 3 and 6 only, and shifted through every chain. All chains passed,
+and the same simulation with two chains swapped failed. The
 partitions' 20 SRAMs and the top's two have their BIST inputs tied off. The
 zone table and the presence map can be written and read over AXI4-Lite, but
 the partitions' SRAMs are reachable only through the engine.
@@ -443,6 +457,10 @@ What was not checked
 Release 1.1 (run 014) is signed off at both levels. What follows rests on
 models or was not checked:
 
+* The layout of release 1.2 (run record 017) has not been through sign-off,
+  the flat timing, the flat clock report, the scan shift simulation or the
+  drop analysis. Its outline, pins and chains are given above, and the other
+  figures still come from release 1.1's layout.
 * Sign-off's DRC and LVS take the partition as a black box that passed its
   own decks, and the kit's SRAMs as black boxes whose pins and metal are
   checked but not their insides.
@@ -473,14 +491,16 @@ Views
 -----
 
 The views below are those of release 1.1 (run 014), written by ``make
-view-table`` from a clean checkout after ``make signoff``. ``doc/views_table.rst``
-is generated by ``scripts/views_table.py`` in that build and copied here
-unchanged. The top's LEF carries the L on its OVERLAP layer and blocks every
-layer over the L only, so the SoC can route over the notch. Its supply pins
-are the 90 VDD and 91 VSS feed points given above. The LEF, the Liberty files
-and the SDC files of both levels were read back in the layout tool and the
-timer and held to the final layouts (run 014): 238 pins of the top, 456 arcs
-at each corner, and constraints that time every port as the committed files
-do, within 10 ps.
+view-table`` from a clean checkout after ``make signoff``. They have release
+1.1's outline, with the partition 2,327.04 um wide and the L of run 013, and
+stay in place until release 1.2 is built and its views are written.
+``doc/views_table.rst`` is generated by ``scripts/views_table.py`` in that
+build and copied here unchanged. The top's LEF carries the L on its OVERLAP
+layer and blocks every layer over the L only, so the SoC can route over the
+notch. Its supply pins are the 90 VDD and 91 VSS feed points given above. The
+LEF, the Liberty files and the SDC files of both levels were read back in the
+layout tool and the timer and held to the final layouts (run 014): 238 pins of
+the top, 456 arcs at each corner, and constraints that time every port as the
+committed files do, within 10 ps.
 
 .. include:: views_table.rst
