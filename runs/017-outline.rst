@@ -34,13 +34,12 @@ settings changed. Its floorplan step reports::
     top cells 186045 um2, SRAMs 121308 um2, own area 933745 um2, utilization 32.9%
     die 0 0 5368.800 0 5368.800 892.08 2431.200 892.08 2431.200 1311.660 2330.400 1311.660 2330.400 2721.600 0 2721.600
 
-P0 and T move 39.84 um west with P1's east edge. T needs at least 790.56 um
-for the presence map and its gaps, which would put P0's west edge at
-3,077.76 um, 3.36 um past a gcell line, so T is rounded up to 794.40 um and
-P0 starts on the next line, at 3,081.60 um. The presence map
-snaps to the site 5.28 um from P1 and 4.64 um from P0. The pins reach as far
-down the partition's east edge as before, so Tf, Cv and Ch keep their widths,
-and Ch is 39.84 um shorter.
+P0 and T move 39.84 um west with P1's east edge. T needs at least 790.56 um for
+the presence map and its gaps, which would put P0's west edge at 3,077.76 um,
+3.36 um past a gcell line, so T is rounded up to 794.40 um and P0 starts on the
+next line, at 3,081.60 um. The presence map snaps to the site 5.28 um from P1
+and 4.64 um from P0. The pins reach as far down the partition's east edge as
+before, so Tf, Cv and Ch keep their widths, and Ch is 39.84 um shorter.
 
 Results
 -------
