@@ -124,16 +124,17 @@ $(FLOW_BUILD)/$(1)/reports/%.png: $(FLOW_BUILD)/$(1)/%.odb
 	  $(VIEWER) -no_init -exit flow/common/picture.tcl > $(FLOW_BUILD)/$(1)/logs/picture_$$*.log 2>&1 \
 	  || (tail -20 $(FLOW_BUILD)/$(1)/logs/picture_$$*.log; exit 1)
 
-# The views come from the latest layout: placed until a routed one exists.
+# The views come from the latest layout before metal fill, which sign-off's
+# extraction does not see either: placed until a routed one exists.
 $(FLOW_BUILD)/$(1)/stamps/abstract.sha: FORCE
-	$$(call content_stamp,$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) $(call flow_common,$(1)) flow/common/abstract.tcl flow/common/extraction.tcl)
+	$$(call content_stamp,$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) $(call flow_common,$(1)) flow/common/abstract.tcl flow/common/extraction.tcl)
 
 $(FLOW_BUILD)/$(1)/$(1).lef: $(FLOW_BUILD)/$(1)/stamps/abstract.sha
-	@test -n "$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb))" \
+	@test -n "$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb))" \
 	  || (echo "no placed layout of $(1) yet"; exit 1)
 	for corner in slow fast typ; do \
 	  LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) CORNER=$$$$corner ABSTRACT_VIEW=1 \
-	    STAGE_IN=$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/5_final.odb $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) \
+	    STAGE_IN=$$(firstword $$(wildcard $(FLOW_BUILD)/$(1)/4_eco.odb $(FLOW_BUILD)/$(1)/4_route.odb $(FLOW_BUILD)/$(1)/2_place.odb)) \
 	    $(LAYOUT) -threads $(THREADS) -exit flow/common/abstract.tcl > $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log 2>&1 \
 	    || { tail -20 $(FLOW_BUILD)/$(1)/logs/abstract_$$$$corner.log; exit 1; }; \
 	done
