@@ -11,7 +11,7 @@ set ::clock_tree_built [expr {![string match *2_place* [file tail $::env(STAGE_I
 read_sdc flow/$level/$level.sdc
 source flow/common/rc.tcl
 
-if {[string match *_final* [file tail $::env(STAGE_IN)]] || [string match *_route* [file tail $::env(STAGE_IN)]]} {
+if {![string match *2_place* [file tail $::env(STAGE_IN)]]} {
   # Without the extracted wires the views left out every wire, and the clock
   # tree path came out 0.6 ns short of the partition's real insertion at the
   # slow corner.
