@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Congestion map of the top's global route, estimated from the router's guides.
 
-usage: congestion_map.py GUIDES DEF PARTITION.lef [--settings ROUTE.tcl]
+usage: congestion_map.py GUIDES DEF PARTITION.lef [--settings ROUTING_LAYERS.tcl]
                          [--png FILE] [--text FILE] [--fail-over PERCENT]
 
 This is an estimate, not the router's own capacity model: an edge holds the
@@ -524,7 +524,7 @@ def main():
     parser.add_argument("guides")
     parser.add_argument("layout", metavar="DEF")
     parser.add_argument("lef", metavar="PARTITION.lef")
-    parser.add_argument("--settings", default="flow/presence_engine/route.tcl")
+    parser.add_argument("--settings", default="flow/presence_engine/routing_layers.tcl")
     parser.add_argument("--gcell", type=float, default=7.2, help="gcell size in um where the DEF has no GCELLGRID")
     parser.add_argument("--png")
     parser.add_argument("--text")
