@@ -116,10 +116,12 @@ Clock tree and hold
 The clock tree is built after placement, with at most eight sinks on a leaf
 and a skew bound of 0.15 ns. On the layout of run record 017 it reaches 6,093
 sinks (6,088 flip-flops and the five SRAMs) through 1,203 buffers, 858 of them
-on leaves. The SRAMs are clocked 0.45 ns ahead of the registers, which the
-tree builder takes as skew. Their read data then has 0.45 ns more to reach its
-registers at the slow corner, which the write side can give, and their data
-and mask inputs need that much less hold delay. Once the tree stands, the scan
+on leaves. The SRAMs are clocked 0.45 ns ahead of the registers at the slow
+corner, which the tree builder takes as skew. Their read data then has 0.45 ns
+more to reach its registers, which the write side can give. At the fast
+corner, where hold is repaired, the tree's delays are about half as long and
+the advance is 0.2 to 0.3 ns, so the data and mask inputs need that much less
+hold delay. Once the tree stands, the scan
 chains are ordered again by clock leaf, so that more shift paths start and
 end on one leaf (3,109 of 6,084 on record 017, against 1,603 in placement
 order).

@@ -699,8 +699,11 @@ about 0.35 ns of it, so the path has about 0.6 ns to spare. ``A_DOUT`` may
 drive only 64 fF. The read register therefore sits at the SRAM's pin edge and
 is loaded through a clock gate, since a multiplexer in front of it would take
 most of the 0.6 ns. SRAM data and mask inputs need up to 1.05 ns of hold at
-the slow corner and 0.64 ns at the fast corner, which the router's hold repair
-covers with delay cells.
+the slow corner and 0.64 ns at the fast corner. The clock tree therefore
+clocks the SRAMs ahead of the registers, by 0.45 ns at the slow corner and 0.2
+to 0.3 ns at the fast one, so that the read path gains that much and the data
+and mask inputs need less hold delay, and hold repair covers the rest with
+delay cells.
 
 Reference model
 ---------------
