@@ -10,9 +10,10 @@ set build $::env(BUILD_DIR)
 
 # Clock tree
 # Leaves take at most eight sinks, the fanout limit of the library.
-# The SRAMs are clocked 0.45 ns ahead of the registers. Their read data then
-# has 0.45 ns more to reach its registers at the slow corner, which the write
-# side can give, and the data and mask inputs need that much less hold delay.
+# The SRAMs are clocked 0.45 ns ahead of the registers at the slow corner.
+# Their read data then has 0.45 ns more to reach its registers, which the
+# write side can give. At the fast corner the advance is 0.2 to 0.3 ns, and the
+# data and mask inputs need that much less hold delay.
 estimate_parasitics -placement
 set_clock_latency -0.45 [get_pins -hierarchical */A_CLK]
 clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -latency_as_skew
