@@ -13,6 +13,8 @@ ROWS = {
     "setup_failing": "Setup violators",
     "hold": "Worst hold slack (ns)",
     "hold_failing": "Hold violators",
+    "hold_slow": "Hold at slow (ns)",
+    "hold_slow_failing": "Hold violators, slow",
     "slew": "Slew violators",
     "capacitance": "Capacitance violators",
     "fanout": "Fanout violators",
@@ -36,14 +38,15 @@ def main(argv):
         print(f"FAIL cannot read the ECO report ({error})")
         return 1
 
-    # Table of figures before and after
+    # Table of figures: before, after each round, and after the last
     before, after = {}, {}
     for name, label in ROWS.items():
-        found = re.search(rf"^{re.escape(label)}\s+(-?[\d.]+)\s+(-?[\d.]+)$", text, re.MULTILINE)
+        found = re.search(rf"^{re.escape(label)}((?:\s+-?[\d.]+){{2,}})$", text, re.MULTILINE)
         if not found:
             print(f"FAIL no before and after figures for '{label}'")
             return 1
-        before[name], after[name] = float(found.group(1)), float(found.group(2))
+        figures = [float(value) for value in found.group(1).split()]
+        before[name], after[name] = figures[0], figures[-1]
     counts = {}
     for name, pattern in COUNTS.items():
         found = re.search(pattern, text, re.MULTILINE)
@@ -52,12 +55,12 @@ def main(argv):
             return 1
         counts[name] = int(found.group(1))
 
-    violations = ("setup_failing", "hold_failing", "slew", "capacitance", "fanout")
+    violations = ("setup_failing", "hold_failing", "hold_slow_failing", "slew", "capacitance", "fanout")
     results = [
-        ("violations before", before["setup"] < 0 or before["hold"] < 0 or any(before[name] for name in violations),
+        ("violations before", before["setup"] < 0 or before["hold"] < 0 or before["hold_slow"] < 0 or any(before[name] for name in violations),
          f"setup {before['setup']:g}, hold {before['hold']:g}, "
          + ", ".join(f"{name} {before[name]:g}" for name in violations)),
-        ("none after", after["setup"] >= 0 and after["hold"] >= 0 and not any(after[name] for name in violations),
+        ("none after", after["setup"] >= 0 and after["hold"] >= 0 and after["hold_slow"] >= 0 and not any(after[name] for name in violations),
          f"setup {after['setup']:g}, hold {after['hold']:g}, "
          + ", ".join(f"{name} {after[name]:g}" for name in violations)),
         ("cells added or resized", counts["added"] + counts["resized"] > 0,

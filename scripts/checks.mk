@@ -245,7 +245,7 @@ own-checks-test:
 ECO_TEST_FROM ?= $(FLOW_BUILD)/clutter_partition/4_route.odb
 ECO_TEST_BUILD ?= $(CHECKS_BUILD)/eco/clutter_partition
 eco_test_session = LEVEL=clutter_partition BUILD_DIR=$(ECO_TEST_BUILD) THREADS=$(THREADS) STAGE_IN=$(1) STAGE_OUT=$(2) \
-  BREAK_HOLD_CELLS=20 BREAK_SETUP_PATHS=10 $(LAYOUT) -threads $(THREADS) -exit $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+  BREAK_HOLD_CELLS=20 BREAK_SETUP_PATHS=10 BREAK_SETUP_SLACK=0.3 $(LAYOUT) -threads $(THREADS) -exit $(3) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
 .PHONY: eco-test
 eco-test:

@@ -51,7 +51,9 @@ proc timing_figures {label} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   lassign [slack_figures max slow] setup setup_failing
   lassign [slack_figures min fast] hold hold_failing
+  lassign [slack_figures min slow] hold_slow hold_slow_failing
   set figures [dict create setup $setup setup_failing $setup_failing hold $hold hold_failing $hold_failing \
+    hold_slow $hold_slow hold_slow_failing $hold_slow_failing \
     slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
     fanout [sta::max_fanout_violation_count]]
   puts "eco: $label: $figures"
@@ -62,7 +64,8 @@ proc timing_figures {label} {
 proc write_figures {report titles runs} {
   puts $report [format "%-24s[string repeat " %10s" [llength $titles]]" Figure {*}$titles]
   foreach {name label} {setup "Worst setup slack (ns)" setup_failing "Setup violators" hold "Worst hold slack (ns)"
-      hold_failing "Hold violators" slew "Slew violators" capacitance "Capacitance violators" fanout "Fanout violators"} {
+      hold_failing "Hold violators" hold_slow "Hold at slow (ns)" hold_slow_failing "Hold violators, slow"
+      slew "Slew violators" capacitance "Capacitance violators" fanout "Fanout violators"} {
     puts $report [format "%-24s[string repeat " %10s" [llength $runs]]" $label {*}[lmap run $runs {dict get $run $name}]]
   }
   puts $report ""
@@ -91,11 +94,12 @@ proc net_pins {block} {
 read_extracted_wires $build/4_route.spef
 set before [timing_figures before]
 set to_fix [expr {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_margin
+  || [dict get $before hold_slow] < $hold_margin
   || [dict get $before slew] + [dict get $before capacitance] + [dict get $before fanout] > 0}]
 
 set report [open $build/reports/4_eco.rpt w]
 puts $report "ECO of $level on [file tail $::env(STAGE_IN)]"
-puts $report "Extracted with rcx_patterns.rules; setup at the slow corner, hold at the fast one."
+puts $report "Extracted with rcx_patterns.rules; setup at the slow corner, hold at the fast and the slow one."
 puts $report "Margins: setup $setup_margin ns, hold $hold_margin ns."
 puts $report ""
 
@@ -119,60 +123,118 @@ no slew, capacitance or fanout violators. The database is written unchanged and 
   exit
 }
 
-# State before the repair
-set cells_before {}
-foreach inst [$block getInsts] {
-  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+# Cells and nets as routed
+proc cell_places {block} {
+  set places {}
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]
+  }
+  return $places
 }
-set pins_before [net_pins $block]
+set routed_cells [cell_places $block]
 
-# Repair
-# Setup repair sets apart the few ends that lie far behind all others, and a
-# second round takes them on.
+# Rounds
+# A round repairs, legalizes and routes again the nets it touched. Setup
+# repair sets apart the few ends that lie far behind all others, and a second
+# pass takes them on. Hold delay cells can take setup back from paths that
+# share them, so setup is repaired once more after hold. A reroute of a few
+# hundred nets took up to 0.08 ns from paths near the partition's worst, so
+# another round follows while setup or hold still misses, up to three.
 # No cell that stays moves: the repair may add and resize cells only.
+set max_rounds 3
+set rerouted {}
+set rounds {}
 source flow/$level/routing_layers.tcl
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+for {set round 1} {$round <= $max_rounds} {incr round} {
+  set cells_before [cell_places $block]
+  set pins_before [net_pins $block]
 
-# Legalization
-# Cells that kept their master are locked, so only new and resized cells
-# move. Design-rule repair shifts a few buffers and tie cells that it keeps
-# towards their loads, and those go back to their places first.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
-    continue
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only -skip_cell_moves
+  repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+
+  # Legalization
+  # Cells that kept their master are locked, so only new and resized cells
+  # move. Design-rule repair shifts a few buffers and tie cells that it keeps
+  # towards their loads, and those go back to their places first.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} {
+      continue
+    }
+    lassign [dict get $cells_before $name] master x y orient
+    if {$master eq [[$inst getMaster] getName]} {
+      $inst setOrient $orient
+      $inst setOrigin $x $y
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
   }
-  lassign [dict get $cells_before $name] master x y orient
-  if {$master eq [[$inst getMaster] getName]} {
-    $inst setOrient $orient
-    $inst setOrigin $x $y
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+
+  # Nets whose pins changed or moved
+  set touched {}
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name 1
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getOrigin] [$inst getOrient]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [dict keys $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set rerouted [lsort -unique [concat $rerouted [dict keys $touched]]]
+  puts "eco: round $round, [dict size $touched] nets to reroute"
+
+  # Routing
+  global_route -end_incremental
+  detailed_route -output_drc $build/reports/4_eco_drc.rpt -verbose 1
+  set router_violations [drt::detailed_route_num_drvs]
+
+  # Timing after the round
+  read_extracted_wires $build/4_eco.spef
+  set after [timing_figures "after round $round"]
+  lappend rounds $after
+  if {[dict get $after setup] >= 0 && [dict get $after hold] >= 0 && [dict get $after hold_slow] >= 0} {
+    break
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement
+set antenna_violations [check_antennas -report_file $build/reports/4_eco_antenna.rpt]
 
-# Changes
+# Changes against the routed database
 set added {}
 set resized {}
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {![dict exists $cells_before $name]} {
+  if {![dict exists $routed_cells $name]} {
     lappend added [list $name $master]
     continue
   }
-  set old [dict get $cells_before $name]
+  set old [dict get $routed_cells $name]
   if {[lindex $old 0] ne $master} {
     lappend resized [list $name [lindex $old 0] $master]
   } elseif {[lrange $old 1 end] ne [list {*}[$inst getOrigin] [$inst getOrient]]} {
@@ -180,52 +242,23 @@ foreach inst [$block getInsts] {
   }
 }
 set removed {}
-foreach name [dict keys $cells_before] {
+foreach name [dict keys $routed_cells] {
   if {[$block findInst $name] eq "NULL"} {
-    lappend removed [list $name [lindex [dict get $cells_before $name] 0]]
+    lappend removed [list $name [lindex [dict get $routed_cells $name] 0]]
   }
 }
-
-# Nets whose pins changed or moved
-set touched {}
-dict for {name pins} [net_pins $block] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    dict set touched $name 1
-  }
-}
-foreach name [concat [lmap cell $added {lindex $cell 0}] [lmap cell $resized {lindex $cell 0}] $moved] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] 1
-    }
-  }
-}
-set rerouted [lsort [dict keys $touched]]
-foreach name $rerouted {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed,\
-[llength $moved] others moved, [llength $rerouted] nets to reroute"
-
-# Routing
-global_route -end_incremental
-detailed_route -output_drc $build/reports/4_eco_drc.rpt -verbose 1
-set router_violations [drt::detailed_route_num_drvs]
-set antenna_violations [check_antennas -report_file $build/reports/4_eco_antenna.rpt]
-
-# Timing after
-read_extracted_wires $build/4_eco.spef
-set after [timing_figures after]
+puts "eco: [llength $rounds] rounds, [llength $added] cells added, [llength $resized] resized,\
+[llength $removed] removed, [llength $moved] others moved, [llength $rerouted] nets rerouted"
 
 write_db $::env(STAGE_OUT)
 write_def $stage_out.def
 
 # Report
-write_figures $report {Before After} [list $before $after]
+set titles [list Before]
+for {set round 1} {$round <= [llength $rounds]} {incr round} {
+  lappend titles [expr {$round == [llength $rounds] ? "After" : "Round $round"}]
+}
+write_figures $report $titles [concat [list $before] $rounds]
 puts $report "Router violations: $router_violations"
 puts $report "Antenna violations: $antenna_violations"
 puts $report ""

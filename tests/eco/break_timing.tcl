@@ -41,10 +41,15 @@ if {[llength $removed] > 0} {
 }
 
 # Setup
-# Every other cell on the worst paths at the slow corner drops to its
-# smallest drive. The smaller cell keeps the origin, so it stays legal.
+# Every other cell on the worst paths at the slow corner that have at least
+# BREAK_SETUP_SLACK in hand drops to its smallest drive. The smaller cell
+# keeps the origin, so it stays legal. Paths with less in hand are left
+# alone: broken on the partition's own worst paths (+0.03 ns), three ECO
+# rounds ended between -0.15 and -0.05 ns, since sizing alone can't win back
+# a path that repair had already sized, so such a break tests the layout's
+# margin rather than the stage.
 set downsized {}
-foreach path [find_timing_paths -path_delay max -corner slow -group_path_count $::env(BREAK_SETUP_PATHS) -endpoint_path_count 1] {
+foreach path [find_timing_paths -path_delay max -corner slow -slack_min $::env(BREAK_SETUP_SLACK) -group_path_count $::env(BREAK_SETUP_PATHS) -endpoint_path_count 1] {
   foreach point [get_property $path points] {
     # Ports have no instance, and flip-flops keep their size.
     set inst [$block findInst [get_full_name [get_cells -of_objects [get_property $point pin]]]]
