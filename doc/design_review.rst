@@ -247,3 +247,53 @@ Second review
        62% at the top stays open, listed in ``signoff/pending`` with its
        cause.
      - open
+
+Review of the release 1.2 changes
+---------------------------------
+
+The changes for release 1.2 touched the clocking plan, the clock gating and
+the top's port budgets, so they were reviewed in the same way: a reader who
+had no part in them worked cases through the gated registers' schedules, scan
+shift through the new gates and the reordered chains, the SRAM clock advance
+and the scan port budget. The gated registers, their resets, the link input
+gate and scan shift gave no failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - 20
+     - The integration notes still gave the scan ports 2.6 ns of the SoC's
+       budget after the top's constraints had gone to 2.2 ns. An SoC built to
+       2.6 ns misses setup into the partitions by about 0.24 ns.
+     - medium
+     - The integration notes give 2.2 ns with its reason.
+     - Top sign-off timing at 2.2 ns (run record 018).
+     - closed
+   * - 21
+     - The clock tree script and the floorplan document said the SRAMs'
+       0.45 ns advance saves as much hold delay, but hold is repaired at the
+       fast corner, where the advance is 0.2 to 0.3 ns. At the slow corner an
+       SRAM data input kept only +0.065 ns of hold, and the ECO stage timed
+       hold at the fast corner alone.
+     - low
+     - The documents give the advance at both corners, and the ECO stage
+       reports and repairs hold at the slow corner too.
+     - Repair report's SRAM clock table, the ECO report's slow-corner rows,
+       sign-off hold at the slow corner (run record 018).
+     - closed
+   * - 22
+     - Final timing is read before metal fill, as sign-off reads the layout.
+       The flow's own extraction of the filled partition read the worst path
+       0.19 ns below sign-off's figure, and no report kept that figure.
+     - low
+     - The run record keeps the filled layout's figure beside sign-off's, and
+       the README lists the disagreement as a known weakness.
+     - Run record 016.
+     - closed

@@ -27,3 +27,7 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "013", "presence_engine", "T 790.56 um with P0 on the gcell grid, Tf's bus part without rows; die-area goal met; timing, layout checks and goals run", "+0.258", "0", "+0.101", "none", "0", "own area 0.93", "013-presence_engine-narrow-t"
    "014", "clutter_partition", "release 1.1 from a clean checkout, whole run and release run SIGNOFF PASS", "+0.312", "0", "+0.065", "", "0", "2.05", "014-release-1.1"
    "014", "presence_engine", "release 1.1 from a clean checkout, whole run and release run SIGNOFF PASS", "+0.258", "0", "+0.101", "none", "0", "own area 0.93", "014-release-1.1"
+   "015", "clutter_partition", "release 1.1 measured: repair buffers by kind, SRAM clock arrival, workload power split", "+0.312", "0", "+0.065", "", "0", "2.05", "015-repair-and-power-before"
+   "015", "presence_engine", "release 1.1 measured: repair buffers by kind, SRAM clock arrival, workload power split", "+0.258", "0", "+0.101", "none", "0", "own area 0.93", "015-repair-and-power-before"
+   "016", "clutter_partition", "repair and power attempts on release 1.1's netlist, then RTL clock gating; 3,911 repair buffers, 30.2 mW", "+0.032 (flow)", "0", "+0.032 (flow)", "", "0", "2.01", "016-partition-repair-and-power"
+   "017", "presence_engine", "outline of release 1.2: partition 2,287.20 um wide, T 794.40 um, box 14,611,726 um2", "+0.034 (flow)", "0", "+0.072 (flow)", "none", "0", "own area 0.93", "017-outline"
