@@ -5,8 +5,8 @@ BUILD ?= $(ROOT)/build/lane
 UPDATES ?= 3000
 VERILATOR ?= verilator
 
-CLAMP_FILES := $(ROOT)/model/lane_model.sv $(ROOT)/tb/cells/sg13g2_slgcp_1.v $(ROOT)/rtl/clock_gate.sv \
-               $(ROOT)/rtl/lane_multiplier.sv
+CLAMP_FILES := $(ROOT)/model/lane_model.sv lane_stimulus_pkg.sv $(ROOT)/tb/cells/sg13g2_slgcp_1.v \
+               $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/lane_multiplier.sv
 CLAMP_FLAGS := --binary --timing -j 4 -Wno-fatal --top-module residual_clamp_test
 
 GATING_FILES := $(ROOT)/tb/cells/sg13g2_slgcp_1.v $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/lane_multiplier.sv \

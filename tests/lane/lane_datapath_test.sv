@@ -1,34 +1,12 @@
 // Self-checking testbench of lane_datapath against the lane model
 module lane_datapath_test;
   import lane_model::*;
+  import lane_stimulus_pkg::*;
 
   localparam int MAX_LATENCY = 28;
   localparam int SPACING = 16;
 
-  logic         clk = 1'b0;
-  logic         rst_n = 1'b0;
-  logic         start = 1'b0;
-  logic [191:0] window = '0;
-  logic [287:0] basis = '0;
-  logic [3:0]   step = '0;
-  logic         done;
-  logic [287:0] basis_next;
-  logic [34:0]  residual_power;
-
-  lane_datapath u_dut (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (1'b0),
-    .start          (start),
-    .window         (window),
-    .basis          (basis),
-    .step           (step),
-    .done           (done),
-    .basis_next     (basis_next),
-    .residual_power (residual_power)
-  );
-
-  always #5 clk = ~clk;
+  `include "lane_datapath_rig.svh"
 
   // Stimulus list
   typedef struct {
@@ -114,59 +92,10 @@ module lane_datapath_test;
     end
   end
 
-  // Random values
-  function automatic logic [11:0] random_sample(int magnitude);
-    int value;
-    value = int'($urandom_range(2 * magnitude, 0)) - magnitude;
-    if (value > 2047) value = 2047;
-    if (value < -2048) value = -2048;
-    return 12'(value);
-  endfunction
-
-  function automatic logic [17:0] random_part(int magnitude);
-    int value;
-    value = int'($urandom_range(2 * magnitude, 0)) - magnitude;
-    if (value > 131071) value = 131071;
-    if (value < -131072) value = -131072;
-    return 18'(value);
-  endfunction
-
-  function automatic window_t random_window(int magnitude);
-    window_t result;
-    for (int index = 0; index < 16; index++) begin
-      result[12*index +: 12] = random_sample(magnitude);
-    end
-    return result;
-  endfunction
-
-  function automatic basis_t random_basis(int magnitude);
-    basis_t result;
-    for (int index = 0; index < 16; index++) begin
-      result[18*index +: 18] = random_part(magnitude);
-    end
-    return result;
-  endfunction
-
   function automatic sram_basis_t random_sram_basis();
     sram_basis_t result;
     for (int index = 0; index < 16; index++) begin
       result[12*index +: 12] = random_sample(2048);
-    end
-    return result;
-  endfunction
-
-  function automatic window_t constant_window(int value_i, int value_q);
-    window_t result;
-    for (int index = 0; index < 8; index++) begin
-      result[24*index +: 24] = {12'(value_q), 12'(value_i)};
-    end
-    return result;
-  endfunction
-
-  function automatic basis_t constant_basis(int value_i, int value_q);
-    basis_t result;
-    for (int index = 0; index < 8; index++) begin
-      result[36*index +: 36] = {18'(value_q), 18'(value_i)};
     end
     return result;
   endfunction

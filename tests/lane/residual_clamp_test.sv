@@ -1,6 +1,7 @@
 // Residual clamp of the lane projector against the specification's rule
 module residual_clamp_test;
   import lane_model::*;
+  import lane_stimulus_pkg::*;
 
   localparam int GAP = 20;
   localparam longint RESIDUAL_HIGH = 524287;
@@ -43,42 +44,6 @@ module residual_clamp_test;
   int clamped_low = 0;
   int break_index = -1;
   int updates = 0;
-
-  function automatic basis_t constant_basis(longint value_i, longint value_q);
-    basis_t result;
-    for (int index = 0; index < 8; index++) begin
-      result[36*index +: 36] = {18'(value_q), 18'(value_i)};
-    end
-    return result;
-  endfunction
-
-  function automatic window_t constant_window(longint value_i, longint value_q);
-    window_t result;
-    for (int index = 0; index < 8; index++) begin
-      result[24*index +: 24] = {12'(value_q), 12'(value_i)};
-    end
-    return result;
-  endfunction
-
-  function automatic basis_t random_basis(int magnitude);
-    basis_t result;
-    longint value;
-    for (int index = 0; index < 16; index++) begin
-      value = longint'($urandom_range(2 * magnitude, 0)) - magnitude;
-      result[18*index +: 18] = 18'(saturate(value, 18));
-    end
-    return result;
-  endfunction
-
-  function automatic window_t random_window(int magnitude);
-    window_t result;
-    longint value;
-    for (int index = 0; index < 16; index++) begin
-      value = longint'($urandom_range(2 * magnitude, 0)) - magnitude;
-      result[12*index +: 12] = 12'(saturate(value, 12));
-    end
-    return result;
-  endfunction
 
   // Expected residual and moved basis of one element, by the specification's
   // rule, with p taken from the projection basis and u from the update basis

@@ -6,6 +6,7 @@ build=${BUILD:-$root/build/lane/test}
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal --top-module lane_datapath_test -Mdir "$build" \
   "$root/model/lane_model.sv" \
+  "$root/tests/lane/lane_stimulus_pkg.sv" \
   "$root/tb/cells/sg13g2_slgcp_1.v" \
   "$root/rtl/clock_gate.sv" \
   "$root/rtl/lane_multiplier.sv" \

@@ -10,89 +10,10 @@ module latency_tb;
   localparam int CHIRPS = 16;
   localparam int FRAME_BEATS = 512 * CHIRPS;
 
-  logic        clk = 1'b0;
-  logic        axi_clk = 1'b0;
-  logic        rst_n = 1'b0;
-  logic        axi_rst_n = 1'b0;
-  logic        cube_valid = 1'b0;
-  logic        cube_first = 1'b0;
-  logic [63:0] cube_data = '0;
-  logic        cube_ready;
-  logic        zone_valid;
-  logic [31:0] zone_data;
-  logic        zone_irq;
-  logic [11:0] s_axi_awaddr = '0;
-  logic        s_axi_awvalid = 1'b0;
-  logic        s_axi_awready;
-  logic [31:0] s_axi_wdata = '0;
-  logic        s_axi_wvalid = 1'b0;
-  logic        s_axi_wready;
-  logic [1:0]  s_axi_bresp;
-  logic        s_axi_bvalid;
-  logic [11:0] s_axi_araddr = '0;
-  logic        s_axi_arvalid = 1'b0;
-  logic        s_axi_arready;
-  logic [31:0] s_axi_rdata;
-  logic [1:0]  s_axi_rresp;
-  logic        s_axi_rvalid;
-  logic [7:0]  scan_out;
+  `include "../common/presence_engine_rig.svh"
 
-  presence_engine dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .axi_clk       (axi_clk),
-    .axi_rst_n     (axi_rst_n),
-    .cube_valid    (cube_valid),
-    .cube_first    (cube_first),
-    .cube_data     (cube_data),
-    .cube_ready    (cube_ready),
-    .zone_valid    (zone_valid),
-    .zone_data     (zone_data),
-    .zone_ready    (1'b1),
-    .zone_irq      (zone_irq),
-    .s_axi_awaddr  (s_axi_awaddr),
-    .s_axi_awprot  (3'd0),
-    .s_axi_awvalid (s_axi_awvalid),
-    .s_axi_awready (s_axi_awready),
-    .s_axi_wdata   (s_axi_wdata),
-    .s_axi_wstrb   (4'hF),
-    .s_axi_wvalid  (s_axi_wvalid),
-    .s_axi_wready  (s_axi_wready),
-    .s_axi_bresp   (s_axi_bresp),
-    .s_axi_bvalid  (s_axi_bvalid),
-    .s_axi_bready  (1'b1),
-    .s_axi_araddr  (s_axi_araddr),
-    .s_axi_arprot  (3'd0),
-    .s_axi_arvalid (s_axi_arvalid),
-    .s_axi_arready (s_axi_arready),
-    .s_axi_rdata   (s_axi_rdata),
-    .s_axi_rresp   (s_axi_rresp),
-    .s_axi_rvalid  (s_axi_rvalid),
-    .s_axi_rready  (1'b1),
-    .test_mode     (1'b0),
-    .scan_en       (1'b0),
-    .scan_in       (8'd0),
-    .scan_out      (scan_out)
-  );
-
-  int     bound = 4;
-  int     loop_bound = 32;
-  int     errors = 0;
-  longint cycle = 0;
-  real    period_ns = 6.667;
-
-  // Registers are read at the falling edge, after the rising edge has set them
-  initial begin
-    void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0);
-      clk = 1'b1;
-      axi_clk = ~axi_clk;
-      cycle++;
-      #(period_ns / 2.0);
-      clk = 1'b0;
-    end
-  end
+  int bound = 4;
+  int loop_bound = 32;
 
   // Beat i of the frame goes to partition i mod 4, and beats 0 to 3 carry link_first
   longint beat_cycles [4][$];
@@ -225,30 +146,6 @@ module latency_tb;
     end
   end
 
-  task automatic axi_write(logic [11:0] address, logic [31:0] data);
-    @(negedge clk iff axi_clk);
-    s_axi_awaddr = address;
-    s_axi_wdata = data;
-    s_axi_awvalid = 1'b1;
-    s_axi_wvalid = 1'b1;
-    do @(negedge clk iff !axi_clk); while (!(s_axi_awready && s_axi_wready));
-    @(negedge clk iff axi_clk);
-    s_axi_awvalid = 1'b0;
-    s_axi_wvalid = 1'b0;
-    do @(negedge clk iff !axi_clk); while (!s_axi_bvalid);
-  endtask
-
-  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
-    @(negedge clk iff axi_clk);
-    s_axi_araddr = address;
-    s_axi_arvalid = 1'b1;
-    do @(negedge clk iff !axi_clk); while (!s_axi_arready);
-    @(negedge clk iff axi_clk);
-    s_axi_arvalid = 1'b0;
-    do @(negedge clk iff !axi_clk); while (!s_axi_rvalid);
-    data = s_axi_rdata;
-  endtask
-
   function automatic bit enough();
     for (int partition = 0; partition < 4; partition++) begin
       if (forward[partition].size() < SAMPLES || backward[partition].size() < 4) return 1'b0;
@@ -283,9 +180,7 @@ module latency_tb;
       end
     end
 
-    repeat (4) @(negedge clk);
-    rst_n = 1'b1;
-    axi_rst_n = 1'b1;
+    release_resets();
 
     // One write and one read of the zone table window before the engine starts
     table_bus_writes++;
