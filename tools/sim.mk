@@ -60,7 +60,7 @@ $(SIM_BUILD)/bench/presence_engine_tb: tb/presence_engine_tb.sv $(SIM_MODEL) $(S
 $(SIM_BUILD)/partition/clutter_partition_tb: tb/clutter_partition_tb.sv $(SIM_MODEL) $(SIM_RTL)
 	$(call sim_build,clutter_partition_tb,$(SIM_BUILD)/partition,$(SIM_MODEL) tb/clutter_partition_tb.sv)
 
-$(SIM_BUILD)/latency/latency_tb: tests/latency/latency_tb.sv $(SIM_RTL)
+$(SIM_BUILD)/latency/latency_tb: tests/latency/latency_tb.sv tests/common/presence_engine_rig.svh $(SIM_RTL)
 	$(call sim_build,latency_tb,$(SIM_BUILD)/latency,tests/latency/latency_tb.sv)
 
 bench: $(SIM_BUILD)/bench/presence_engine_tb
