@@ -29,11 +29,16 @@ FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mod
 flat_setting = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) $(if $(FLAT_SDC),FLAT_SDC=$(FLAT_SDC))
 
+# Sign-off's resolved constraints of the top, for the port reference registers
+flat_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+flat_reference = $(wildcard $(FLAT_TOP)/timing/$(1)/$(call flat_corner,$(2))/effective.sdc)
+
 # One sta session, its log and last lines
 define flat_run
 @mkdir -p $(FLAT_RESULTS)
 @echo "$(2): $(3) $(4)"
 @FLAT_MODE=$(3) FLAT_CORNER=$(4) FLAT_OUT=$(FLAT_RESULTS) CLOCK_OUT=$(FLAT_RESULTS) $(flat_setting) \
+  $(if $(call flat_reference,$(3),$(4)),FLAT_REFERENCE_SDC=$(call flat_reference,$(3),$(4))) \
   $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/$(1).tcl > $(FLAT_RESULTS)/$(2)_$(3)_$(4).log 2>&1; \
   status=$$?; grep -v '^Warning' $(FLAT_RESULTS)/$(2)_$(3)_$(4).log | tail -$(5); exit $$status
 endef
