@@ -274,10 +274,17 @@ ECO stage
 ---------
 
 ``make eco-test`` breaks the routed partition on purpose and has the flow's
-eco stage repair it, in under a minute. ``tests/eco/break_timing.tcl`` takes
-out the 20 delay cells with the least hold slack, drops every gate and
-buffer on the ten worst setup paths to its smallest drive, routes the
-changed nets again and writes a routed database. The eco stage then runs on
+eco stage repair it, in about a minute. ``tests/eco/break_timing.tcl`` takes
+out the 20 delay cells with the least hold slack, drops every other gate and
+buffer on the ten worst setup paths that have at least 0.3 ns in hand to its
+smallest drive, routes the changed nets again and writes a routed database.
+On the partition of release 1.2, whose own worst paths have +0.03 ns, a
+break on those paths could not be won back by sizing alone: three rounds
+ended at -0.055, -0.147 and -0.071 ns. With 0.3 ns in hand the break gave
+-1.893 ns of setup and -0.299 ns of hold (-0.411 ns at the slow corner), and
+the stage reached -0.047 ns after its first round and +0.101 ns and +0.031 ns
+after its second, with 155 cells added, 78 resized and 447 nets rerouted
+(run record 016). The eco stage then runs on
 that database, and ``scripts/check_eco_report.py`` requires its report to
 show violations before and none after, cells added or resized, no other
 cell moved, nets rerouted and no router violation. The check fails on

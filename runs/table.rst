@@ -31,3 +31,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "015", "presence_engine", "release 1.1 measured: repair buffers by kind, SRAM clock arrival, workload power split", "+0.258", "0", "+0.101", "none", "0", "own area 0.93", "015-repair-and-power-before"
    "016", "clutter_partition", "repair and power attempts on release 1.1's netlist, then RTL clock gating; 3,911 repair buffers, 30.2 mW", "+0.032 (flow)", "0", "+0.032 (flow)", "", "0", "2.01", "016-partition-repair-and-power"
    "017", "presence_engine", "outline of release 1.2: partition 2,287.20 um wide, T 794.40 um, box 14,611,726 um2", "+0.034 (flow)", "0", "+0.072 (flow)", "none", "0", "own area 0.93", "017-outline"
+   "018", "clutter_partition", "layouts of commit 949ba4a in a worktree, whole run SIGNOFF PASS, figures recorded", "+0.109", "0", "+0.025", "", "0", "2.01", "018-signoff-release-1.2-layouts"
+   "018", "presence_engine", "layouts of commit 949ba4a in a worktree, whole run SIGNOFF PASS, figures recorded; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "018-signoff-release-1.2-layouts"
