@@ -323,6 +323,6 @@ Open points
 * The zone stream's output register sits in T rather than in Tf.
 * The nets from the port strip to T cross Ch with no repeater. Sign-off's
   slew and capacitance checks (``electrical``) pass on the top of run record
-  013 with their drivers sized, and have not yet run on the top of record
-  017, whose Ch is 39.84 um shorter. A longer partition would need repeater
-  rows along Ch.
+  013 with their drivers sized, and on the top of release 1.2 (record 019),
+  whose Ch is 39.84 um shorter. A longer partition would need repeater rows
+  along Ch.

@@ -12,11 +12,9 @@ is given in the Presence engine interface document, and the arithmetic and
 the order of beats in the Presence engine specification.
 
 Figures that depend on the layout stand in tables, each with the run that
-made it. The outline, the pins and the scan chains are those of run record
-017, the layout of release 1.2 with its narrower partition. Timing, clock
-insertion, drop and power are still those of run 013, the layout of release
-1.1, until release 1.2 is built and signed off. All are taken again from the
-release build, whose metal fill can differ a little.
+made it. They are those of release 1.2 (run record 019), built from a clean
+checkout and signed off at both levels. The outline and the pins were laid
+out in run record 017, and the release keeps them unchanged.
 
 Outline
 -------
@@ -143,8 +141,8 @@ release 1.0 had 180 and 203.
 ==== ========= ===================== ===== ========= =======
 Net  West edge Bottom arm's east end All   Layer     Run
 ==== ========= ===================== ===== ========= =======
-VDD  68        22                    90    TopMetal2 073ca55
-VSS  68        23                    91    TopMetal2 073ca55
+VDD  68        22                    90    TopMetal2 019
+VSS  68        23                    91    TopMetal2 019
 ==== ========= ===================== ===== ========= =======
 
 The SoC's ring or grid meets the block at both edges and lands on all of its
@@ -165,22 +163,19 @@ one lane update every 16 cycles.
 Rail Partition (mV) Top grid (mV) Both levels  Left to the SoC    Run
                                   (mV)         (mV)
 ==== ============== ============= ============ ================== ============
-VDD  0.17           1.97          2.14         33.86              009, 073ca55
-VSS  0.19           1.41          1.60         34.40              009, 073ca55
+VDD  0.22           1.76          1.98         34.02              019
+VSS  0.24           1.23          1.47         34.53              019
 ==== ============== ============= ============ ================== ============
 
-The partition's figure comes from its whole sign-off run (run 009). The top
-grid's comes from sign-off's grid, power and ir checks on the layout built
-from commit 073ca55, fed at exactly the pins above, and the sum from the
-check of both levels on the same two reports (Checks beyond sign-off, IR
-drop of both levels). The same floorplan built with the grid generator's
-pins (commit b434c65) read 1.97 mV on VDD and 1.14 mV on VSS, because
-sign-off then also fed VSS along the whole southern strap, where the SoC
-does not feed it. Release 1.0, with the wider T, read 2.37 mV and 1.37 mV
-(run 010). The drop is taken at the typical corner on the workload's
-activity and is an estimate (see What was not checked). On the same workload
-the block draws 156.1 mW with its partitions (073ca55), about 130 mA at
-1.2 V.
+The partition's figure comes from its whole sign-off run, and the top
+grid's from the top's whole sign-off run, fed at exactly the pins above,
+both in the release build of run 019. The sum comes from the check of both
+levels on the same two reports (Checks beyond sign-off, IR drop of both
+levels). Release 1.1 read 2.14 mV on VDD and 1.60 mV on VSS (run 014), with
+36.5 mW in each partition where release 1.2 draws 30.2 mW. The drop is taken
+at the typical corner on the workload's activity and is an estimate (see What
+was not checked). On the same workload the block draws 131.4 mW with its
+partitions (run 019), about 110 mA at 1.2 V.
 
 Clocks
 ------
@@ -198,8 +193,8 @@ uncertainty.
 
 Inside the block the two trees are balanced to each other from the pins.
 The ``axi_clk`` tree has delay cells at its root, which bring its registers'
-mean arrival close to that of ``clk`` at the slow corner (Floorplan, Clock
-trees). The SoC must therefore deliver the shared edges to both pins at the
+mean arrival to within 0.3 ns of that of ``clk`` at the slow corner
+(Floorplan, Clock trees). The SoC must therefore deliver the shared edges to both pins at the
 same time, although ``clk`` enters on the north edge of the bottom arm and
 ``axi_clk`` on the west edge, about 2.7 mm apart.
 
@@ -226,19 +221,19 @@ the flat timing of both levels (run F in Checks beyond sign-off, Last runs).
      - Run
    * - Top registers at the cube and zone ports
      - ``clk``
-     - 2.637
-     - 1.025
-     - 013
+     - 2.615
+     - 1.083
+     - 019
    * - Top registers at the AXI4-Lite ports
      - ``axi_clk``
-     - 2.754
-     - 1.095
-     - 013
+     - 2.877
+     - 1.153
+     - 019
    * - Registers of all four partitions
      - ``clk``
-     - 2.447
-     - 1.046
-     - 013
+     - 2.111
+     - 0.932
+     - 019
 
 The figures assume an ``sg13g2_buf_2`` driving each clock pin, as the
 constraints assume for each input. A weaker driver adds to them.
@@ -332,21 +327,17 @@ In the ``shift`` mode ``scan_in`` and ``scan_out`` get 20 ns, half the 40 ns
 period. The cube and zone ports keep 3.3 ns and AXI4-Lite 7.0 ns.
 
 With these budgets the block's timing passes in both modes at both corners.
-The table gives the worst slack over all of them. The sign-off and flat
-figures are those of the layout of run 013, timed with release 1.1's budget
-of 2.6 ns on the scan ports. Sign-off has not run on the layout of record
-017, and the flow's own figures for it are given as the last two rows.
+The table gives the worst slack over all of them, in the release build.
 
 ============================= ======================================= ====
 Check                         Worst slack                             Run
 ============================= ======================================= ====
-Top sign-off, setup           +0.258 ns (``scan_en`` into             013
-                              ``u_partition_3``, ``func``, slow)
-Top sign-off, hold            +0.101 ns (fast)                        013
-Flat, both levels, setup      +0.279 ns (run F, ``func``, slow)       013
-Flat, both levels, hold       +0.040 ns (run F, fast)                 013
-Top flow, setup               +0.034 ns (before fill, slow)           017
-Top flow, hold                +0.072 ns (before fill, fast)           017
+Top sign-off, setup           +0.422 ns (``scan_en`` into             019
+                              ``u_partition_2``, ``func``, slow)
+Top sign-off, hold            +0.070 ns (into the presence map's      019
+                              SRAM address, fast)
+Flat, both levels, setup      +0.108 ns (``func``, slow)              019
+Flat, both levels, hold       +0.025 ns (fast)                        019
 ============================= ======================================= ====
 
 The partitions' own port budgets (3.3 ns outside in the functional mode and
@@ -433,20 +424,19 @@ are given under Port budgets.
 ============================== ======================================== ====
 Figure                         Value                                    Run
 ============================== ======================================== ====
-Top chains                     8                                        017
-Partition chains               4 in each partition, 1,522 flip-flops    017
+Top chains                     8                                        019
+Partition chains               4 in each partition, 1,522 flip-flops    019
                                each (6,088 in all)
-Top segments                   288 or 289 flip-flops (2,307 in all)     017
-Chain length                   3,332 or 3,333 flip-flops                017
-Lockup latches                 3, in chains 2, 3 and 6, on ``clk``      017
-Shift cycles for one load      3,333 (133.3 us at 25 MHz)               017
+Top segments                   288 or 289 flip-flops (2,307 in all)     019
+Chain length                   3,332 or 3,333 flip-flops                019
+Lockup latches                 3, in chains 2, 3 and 6, on ``clk``      019
+Shift cycles for one load      3,333 (133.3 us at 25 MHz)               019
 ============================== ======================================== ====
 
-The chains are those that the floorplan check reads from the placed layout
-of run record 017. The scan shift simulation has not run on that layout yet.
-On the routed netlists of run 013 it read the same lengths, with latches in
-chains 3 and 6 only, and shifted through every chain. All chains passed,
-and the same simulation with two chains swapped failed. The
+The chains are those that the scan shift simulation traced in the final
+netlists of the release build (run 019), which shifted through every chain
+of both levels. All chains passed, and the same simulation with two of the
+partition's scan inputs swapped fails (``make scan-bad``). The
 partitions' 20 SRAMs and the top's two have their BIST inputs tied off. The
 zone table and the presence map can be written and read over AXI4-Lite, but
 the partitions' SRAMs are reachable only through the engine.
@@ -454,13 +444,9 @@ the partitions' SRAMs are reachable only through the engine.
 What was not checked
 --------------------
 
-Release 1.1 (run 014) is signed off at both levels. What follows rests on
+Release 1.2 (run 019) is signed off at both levels. What follows rests on
 models or was not checked:
 
-* The layout of release 1.2 (run record 017) has not been through sign-off,
-  the flat timing, the flat clock report, the scan shift simulation or the
-  drop analysis. Its outline, pins and chains are given above, and the other
-  figures still come from release 1.1's layout.
 * Sign-off's DRC and LVS take the partition as a black box that passed its
   own decks, and the kit's SRAMs as black boxes whose pins and metal are
   checked but not their insides.
@@ -479,28 +465,29 @@ models or was not checked:
 * No test patterns have been generated and no fault coverage has been
   measured. Only the shift through the chains was simulated.
 * The constraints set no slew limit on the clock paths. Sign-off reads the
-  slew at the registers' clock pins at the typical corner only (78 ps, run
-  013).
+  slew at the registers' clock pins at the typical corner only (75 ps, run
+  019).
 * How much skew between ``clk`` and ``axi_clk`` at the pins the transfers
   between them can take was not measured beyond the uncertainty that they
   were timed with.
-* The pending list holds the top's utilization (33.0% against 62%), the
-  project's own floorplan target. It does not change the boundary.
+* The pending list holds the top's utilization (32.9% at global placement
+  against 62%) and the partition's repair buffers (3,911 against the goal of
+  3,600), both the project's own targets. Neither changes the boundary.
 
 Views
 -----
 
-The views below are those of release 1.1 (run 014), written by ``make
-view-table`` from a clean checkout after ``make signoff``. They have release
-1.1's outline, with the partition 2,327.04 um wide and the L of run 013, and
-stay in place until release 1.2 is built and its views are written.
-``doc/views_table.rst`` is generated by ``scripts/views_table.py`` in that
+The views below are those of release 1.2 (run 019), written by ``make
+view-table`` from a clean checkout after ``make signoff``, with the partition
+2,287.20 um wide and the L of run 017. ``doc/views_table.rst`` is generated by ``scripts/views_table.py`` in that
 build and copied here unchanged. The top's LEF carries the L on its OVERLAP
 layer and blocks every layer over the L only, so the SoC can route over the
 notch. Its supply pins are the 90 VDD and 91 VSS feed points given above. The
 LEF, the Liberty files and the SDC files of both levels were read back in the
-layout tool and the timer and held to the final layouts (run 014): 238 pins of
+layout tool and the timer and held to the final layouts (run 019): 238 pins of
 the top, 456 arcs at each corner, and constraints that time every port as the
-committed files do, within 10 ps.
+committed files do, within 4.2 ps. The partition's 131 pins and 222 arcs at
+each corner were read back in the same way, within 6.5 ps. Each corner's
+timing view was written in a session that loaded that corner alone.
 
 .. include:: views_table.rst

@@ -471,7 +471,8 @@ after the partitions (record 009). Run E used the top placed with cells kept
 out of T's north-west corner (record 010), read from the top's sign-off
 timing run of that record. Run F used the top with T narrowed to 790.56 um
 (record 013), read from the top's sign-off timing run on that layout, with
-the same partition.
+the same partition. Run G is release 1.2 (record 019), both levels read from
+the release build's whole sign-off runs.
 
 === ===== ====== ============== ================= ============= =================
 Run Mode  Corner Setup WNS (ns) Setup failing     Hold WNS (ns) Hold failing
@@ -493,6 +494,10 @@ F   func  slow   0.279          0                 0.194         0
 F   func  fast   1.902          0                 0.040         0
 F   shift slow   17.636         0                 0.194         0
 F   shift fast   18.989         0                 0.040         0
+G   func  slow   0.108          0                 0.096         0
+G   func  fast   2.036          0                 0.025         0
+G   shift slow   17.362         0                 0.096         0
+G   shift fast   18.927         0                 0.025         0
 === ===== ====== ============== ================= ============= =================
 
 In run C the setup misses were ``scan_en`` paths into the partitions' clock
@@ -502,13 +507,13 @@ pulled 0.5 ns later, and the hold misses were link stations into
 shows what the new views changed (late rising edge of ``clk``, mean arrival
 in ns).
 
-========================== ======= ======= ======= ======= ======= ======= ======= =======
-Registers                  C slow  C fast  D slow  D fast  E slow  E fast  F slow  F fast
-========================== ======= ======= ======= ======= ======= ======= ======= =======
-Top port registers (clk)   1.677   0.695   2.559   1.018   2.547   1.021   2.637   1.025
-Top registers (axi_clk)    1.915   0.731   2.393   0.955   2.623   1.046   2.754   1.095
-Partition registers        2.201   0.978   2.478   1.056   2.415   1.040   2.447   1.046
-========================== ======= ======= ======= ======= ======= ======= ======= =======
+========================== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Registers                  C slow  C fast  D slow  D fast  E slow  E fast  F slow  F fast  G slow  G fast
+========================== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
+Top port registers (clk)   1.677   0.695   2.559   1.018   2.547   1.021   2.637   1.025   2.615   1.083
+Top registers (axi_clk)    1.915   0.731   2.393   0.955   2.623   1.046   2.754   1.095   2.877   1.153
+Partition registers        2.201   0.978   2.478   1.056   2.415   1.040   2.447   1.046   2.111   0.932
+========================== ======= ======= ======= ======= ======= ======= ======= ======= ======= =======
 
 Inside each partition the insertion is 1.76 ns at the slow corner and
 0.78 ns at the fast one, with 0.17 ns and 0.14 ns of skew. The top's port
@@ -526,6 +531,17 @@ partitions' mean at the slow corner and 0.02 ns before it at the fast one,
 and the ``axi_clk`` registers 0.12 ns after the ``clk`` port registers
 (0.08 ns in run E).
 
+Run G is the one of record now, and it passes in both modes at both
+corners. Its worst setup path in ``func`` lies inside ``u_partition_1``, from
+a multiplier's carry register to the normalizer's pair register (0.108 ns),
+and its worst hold path runs in ``u_partition_3`` from the sequencer into a
+basis SRAM (0.025 ns at the fast corner). The top's port registers sit
+0.50 ns after the partitions' mean at the slow corner and 0.15 ns after it at
+the fast one, and the ``axi_clk`` registers 0.26 ns after the ``clk`` port
+registers. Flat timing takes each clock's port reference
+register from sign-off's resolved constraints of the top, so the ports are
+timed as the SoC sees them.
+
 ``make check-tm2-spacing`` on the assembled top GDS of record 013 found 136
 TopMetal2 shapes, all wider than 5 um, and no place under 5 um beside them.
 ``make check-ir-total`` on the partition's whole sign-off run and the top's
@@ -536,3 +552,10 @@ of record 010, with the wider T and the grid generator's own pins, it added
 gcell edge over its tracks. The worst edges reach 100% on Metal2, Metal3 and
 Metal4, and 7.1% of the horizontal and 0.3% of the vertical edges are over
 80% (8.6% and 0.4% on the top of record 010).
+
+In the release build of record 019 (release 1.2), ``make check-tm2-spacing``
+found the same 136 shapes and no place under 5 um beside them, ``make
+check-ir-total`` added 0.22 and 1.76 mV on VDD (1.98 mV) and 0.24 and
+1.23 mV on VSS (1.47 mV), and ``make congestion-map`` found no edge over its
+tracks, with the worst edges at 100% on every layer from Metal2 to TopMetal1
+and 8.5% of the horizontal and 0.15% of the vertical edges over 80%.

@@ -33,3 +33,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "017", "presence_engine", "outline of release 1.2: partition 2,287.20 um wide, T 794.40 um, box 14,611,726 um2", "+0.034 (flow)", "0", "+0.072 (flow)", "none", "0", "own area 0.93", "017-outline"
    "018", "clutter_partition", "layouts of commit 949ba4a in a worktree, whole run SIGNOFF PASS, figures recorded", "+0.109", "0", "+0.025", "", "0", "2.01", "018-signoff-release-1.2-layouts"
    "018", "presence_engine", "layouts of commit 949ba4a in a worktree, whole run SIGNOFF PASS, figures recorded; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "018-signoff-release-1.2-layouts"
+   "019", "clutter_partition", "release 1.2 from a clean checkout of commit 3d01b59, whole run and release run SIGNOFF PASS", "+0.109", "0", "+0.025", "", "0", "2.01", "019-release-1.2"
+   "019", "presence_engine", "release 1.2 from a clean checkout of commit 3d01b59, whole run and release run SIGNOFF PASS; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "019-release-1.2"
