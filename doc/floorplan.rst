@@ -810,3 +810,14 @@ repair buffers and delay cells, where the layout of the freeze held 7,255,
 because placement keeps none of the placer's repairs and hold is repaired
 only at the ends that miss it. With its narrower core the partition reaches
 64.9% routed, against 64.7% at the freeze.
+
+In the release 1.2 build (run record 019), ``make outline-figures`` gives the
+partition's figures above unchanged. The top's differ from those of record
+017, whose layout came from an earlier commit: 6,455 synthesized cells of
+152,733 um2 (186,275 um2 with scan flip-flops), 8,867 routed cells of
+210,004 um2, of which 503 clock tree cells, 2,116 repair buffers and 206
+other added cells, and 32.9% synthesized and 35.5% routed. The outline is
+the same. The repair report on that build, which sign-off's output now
+allows, counts the same partition and 2,115 repair buffers in the top
+(run record 019). The two counts of the top differ by one cell, which was not
+traced.
