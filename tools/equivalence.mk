@@ -12,7 +12,9 @@ EQUIVALENCE_BUILD ?= build/equivalence
 EQUIVALENCE_WALL_S ?= 1800
 EQUIVALENCE_THREADS ?= $(or $(THREADS),4)
 
-equivalence_json = $(firstword $(wildcard designs/$(1).json) $(if $(filter presence_engine,$(1)),$(wildcard design.json)))
+# EQUIVALENCE_DESIGN_SUFFIX=_eco takes the design files of the ECO's RTL.
+equivalence_json = $(firstword $(wildcard designs/$(1)$(EQUIVALENCE_DESIGN_SUFFIX).json) \
+  $(if $(filter presence_engine,$(1)),$(if $(EQUIVALENCE_DESIGN_SUFFIX),,$(wildcard design.json))))
 
 equivalence_environment = DESIGN_FILE=$(call equivalence_json,$(1)) BLOCKS="$($(1)_BLOCKS)" \
   THREADS=$(EQUIVALENCE_THREADS) WALL_S=$(EQUIVALENCE_WALL_S) FLOW_BUILD=$(or $(FLOW_BUILD),build)
