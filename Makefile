@@ -15,6 +15,7 @@ help:
 
 include tools/flow.mk
 include tools/views.mk
+include tools/eco.mk
 -include tools/sim.mk
 -include tools/equivalence.mk
 -include tools/xcheck.mk
@@ -120,20 +121,34 @@ ci-flow-results:
 	grep -q "^FAIL *bad drc 12" build/ci/flow_results_bad.log
 	grep -q "^FAIL *bad setup -0.12" build/ci/flow_results_bad.log
 
-# Every level from a clean build to GDS, then sign-off and the project's own checks
-.PHONY: signoff-flow signoff-partition signoff-top own-checks-all
+# Every level from a clean build to GDS, the base layouts and their ECO, then
+# sign-off of the ECO's layouts and the project's own checks on them
+.PHONY: signoff-flow signoff-partition signoff-top signoff-base own-checks-all
 signoff-flow:
 	$(MAKE) finish-clutter_partition abstract-clutter_partition gds-clutter_partition
 	$(MAKE) finish-presence_engine gds-presence_engine
+	$(MAKE) eco-layout
 
 signoff-partition: signoff-flow
-	$(SIGNOFF) run signoff/clutter_partition.toml -j 8
+	$(SIGNOFF) run signoff/clutter_partition_eco.toml -j 8
 
 signoff-top: signoff-partition
-	$(SIGNOFF) run signoff/presence_engine.toml -j 8
+	$(SIGNOFF) run signoff/presence_engine_eco.toml -j 8
+
+# The project's own checks on the ECO's layouts
+ECO_CHECKS := FLAT_TOP=build/signoff/presence_engine_eco FLAT_PARTITION=build/signoff/clutter_partition_eco \
+  TM2_GDS=$(ECO_BUILD)/presence_engine/presence_engine.gds \
+  IR_REPORTS="build/signoff/clutter_partition_eco/report.json build/signoff/presence_engine_eco/report.json" \
+  SCAN_FLOW=$(ECO_BUILD) XCHECK_NETLISTS=$(ECO_BUILD)
 
 signoff: signoff-top
-	$(MAKE) own-checks outline-figures scan xcheck equivalence
+	$(MAKE) own-checks outline-figures scan xcheck $(ECO_CHECKS)
+	$(MAKE) equivalence FLOW_BUILD=$(ECO_BUILD) EQUIVALENCE_DESIGN_SUFFIX=_eco
+
+# The base layouts alone, as the ECO found them
+signoff-base: signoff-flow
+	$(SIGNOFF) run signoff/clutter_partition.toml -j 8
+	$(SIGNOFF) run signoff/presence_engine.toml -j 8
 
 # Hand-off views of both levels from their final layouts (tools/views.mk)
 views: signoff-flow
