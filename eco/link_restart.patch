@@ -117,26 +117,31 @@ diff -ru a/rtl/partition_beat_router.sv b/rtl/partition_beat_router.sv
  );
  
    localparam int ROUNDS = (presence_pkg::GROUPS_PER_PARTITION + LANES - 1) / LANES;
-@@ -59,6 +60,23 @@
+@@ -59,6 +60,28 @@
    assign first_update = (pair == 6'd3);
    assign last_pair = (pair == frame_last_pair);
  
 +  // The first beat of the frame's second chirp pair has the lanes' bases of
-+  // round 0 loaded again. By then every update of a cut frame has returned and
-+  // no update of the new frame has started.
++  // round 0 loaded again in the next cycle. By then every update of a cut
++  // frame has returned and no update of the new frame has started.
 +  logic reload_pending_q;
-+
-+  assign reload_bases = pop & reload_pending_q & (pair == 6'd1);
++  logic reload_bases_q;
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
 +      reload_pending_q <= 1'b0;
-+    end else if (pop & head_first) begin
-+      reload_pending_q <= 1'b1;
-+    end else if (reload_bases) begin
-+      reload_pending_q <= 1'b0;
++      reload_bases_q <= 1'b0;
++    end else begin
++      reload_bases_q <= pop & reload_pending_q & (pair == 6'd1);
++      if (pop & head_first) begin
++        reload_pending_q <= 1'b1;
++      end else if (pop & (pair == 6'd1)) begin
++        reload_pending_q <= 1'b0;
++      end
 +    end
 +  end
++
++  assign reload_bases = reload_bases_q;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
