@@ -1,13 +1,17 @@
 #!/usr/bin/env python3
-"""Holds a block's LEF and Liberty, as the layout tool and the timer read them back, to its final layout, and its
-written constraints, as the timer reads them back, to the committed ones.
+"""Holds a block's LEF and Liberty, as the layout tool and the timer read them back, to its final layout, its
+written constraints, as the timer reads them back, to the committed ones, and each SPEF view to the flow's
+extraction at the view's corner.
 
 usage: check_views.py wrapper DEF OUT.v PORTS.txt
        check_views.py check DEF LAYOUT_READBACK TIMING_READBACK
        check_views.py sdc WRITTEN.sdc READBACK_FOLDER
+       check_views.py spef VIEW.spef NOMINAL.spef SPEF_READBACK
 
 READBACK_FOLDER holds committed.txt and written.txt, the timer's reports on the committed and the written
 constraints, and committed.sdc and written.sdc, the same constraints as the timer wrote them out again.
+SPEF_READBACK is the timer's wire capacitance of every net, read from the view at its corner and from the
+flow's nominal extraction.
 """
 
 import re
@@ -44,6 +48,17 @@ REFERENCE_PIN = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]")
 # because their delays differ in the last picoseconds. Port times may differ
 # by that much.
 PORT_TIME_TOLERANCE_NS = 0.010
+
+# A SPEF view must read back as the flow's nominal extraction times the
+# corner's scale. Both come from the same layout and rules, so only the
+# file's five decimals of a picofarad may differ.
+CAP_TOLERANCE = 0.005
+CAP_FLOOR_FF = 0.01
+RESISTANCE_TOLERANCE = 0.005
+LARGEST_LISTED = 5
+SPEF_ESCAPE = re.compile(r"\\(.)")
+CAP_UNITS = {"PF": 1.0, "FF": 1e-3, "NF": 1e3}
+RES_UNITS = {"OHM": 1.0, "KOHM": 1e3}
 
 # DEF orientation: where a shape's corner (x, y) goes
 TURNS = {"N": lambda x, y: (x, y), "S": lambda x, y: (-x, -y), "E": lambda x, y: (y, -x),
@@ -584,6 +599,137 @@ def check_sdc(written_sdc, folder):
     return 1 if faults else 0
 
 
+def spef_nets(path, wanted):
+    """Header units and design of a SPEF, and the total capacitance (pF) and resistance (ohm) of the wanted
+    nets, each in the file's own units scaled to picofarads and ohms."""
+    header, index, nets, current, section = {}, {}, {}, None, None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*D_NET "):
+                words = line.split()
+                name = index.get(words[1]) or SPEF_ESCAPE.sub(r"\1", words[1])
+                current = name if name in wanted else None
+                if current:
+                    nets[current] = [float(words[2]), 0.0]
+                section = None
+                continue
+            if current is None:
+                if line.startswith(("*C_UNIT", "*R_UNIT", "*DESIGN ")):
+                    words = line.split()
+                    header[words[0]] = tuple(word.strip('"') for word in words[1:])
+                elif line.startswith("*") and line[1:2].isdigit():
+                    words = line.split()
+                    name = SPEF_ESCAPE.sub(r"\1", words[1]) if len(words) == 2 else None
+                    if name in wanted:
+                        index[words[0]] = name
+                continue
+            if line.startswith("*END"):
+                current = None
+            elif line.startswith("*"):
+                section = line.split()[0]
+            elif section == "*RES":
+                words = line.split()
+                if len(words) >= 4:
+                    nets[current][1] += float(words[3])
+    for key in ("*C_UNIT", "*R_UNIT", "*DESIGN"):
+        if key not in header:
+            raise ViewError(f"{path}: no {key[1:]} line")
+    capacitance, resistance = unit_value(path, header["*C_UNIT"], CAP_UNITS), unit_value(path, header["*R_UNIT"], RES_UNITS)
+    return header, {name: (cap * capacitance, res * resistance) for name, (cap, res) in nets.items()}
+
+
+def unit_value(path, unit, scales):
+    if len(unit) != 2 or unit[1].upper() not in scales:
+        raise ViewError(f"{path}: can't read the unit '{' '.join(unit)}'")
+    return float(unit[0]) * scales[unit[1].upper()]
+
+
+def read_spef_readback(path):
+    design, corner, scale, nets, complete = None, None, None, {}, False
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "design":
+                design = words[1]
+            elif words[0] == "corner" and len(words) == 4:
+                corner, scale = words[1], float(words[3])
+            elif words[0] in ("net", "port") and len(words) == 4:
+                nets[words[1]] = (words[0], float(words[2]), float(words[3]))
+            elif words[0] == "end":
+                complete = True
+            else:
+                raise ViewError(f"{path}: can't read '{line.strip()[:60]}'")
+    if not complete or design is None or corner is None or not nets:
+        raise ViewError(f"{path}: the timer's read-back ended early")
+    return design, corner, scale, nets
+
+
+def check_spef(view_spef, nominal_spef, readback):
+    design, corner, scale, nets = read_spef_readback(readback)
+    faults = []
+
+    # Wire capacitance of every net as the timer reads it
+    expected = {name: nominal * scale for name, (_, _, nominal) in nets.items()}
+    off = []
+    for name, (_, read, _) in nets.items():
+        gap = read - expected[name]
+        if abs(gap) > CAP_TOLERANCE * expected[name] + CAP_FLOOR_FF:
+            off.append((abs(gap) / max(expected[name], CAP_FLOOR_FF), name))
+    wired = sum(1 for _, _, nominal in nets.values() if nominal > 0)
+    ports = sum(1 for kind, _, _ in nets.values() if kind == "port")
+    total_read = sum(read for _, read, _ in nets.values())
+    total_nominal = sum(nominal for _, _, nominal in nets.values())
+    if off:
+        worst = max(off)[1]
+        faults.append(f"wire capacitance of {len(off)} of {len(nets)} nets off by more than {CAP_TOLERANCE:.1%}, worst "
+                      f"{worst} {nets[worst][1]:.3f} fF read against {expected[worst]:.3f} fF")
+
+    # Header and named nets in the files
+    largest = sorted((name for name in nets if name != "clk"), key=lambda name: -nets[name][2])[:LARGEST_LISTED]
+    listed = (["clk"] if "clk" in nets else []) + largest
+    view_header, view_nets = spef_nets(view_spef, set(listed))
+    nominal_header, nominal_nets = spef_nets(nominal_spef, set(listed))
+    if view_header["*DESIGN"][0] != design:
+        faults.append(f"{view_spef}: DESIGN {view_header['*DESIGN'][0]}, the netlist's is {design}")
+    view_c, nominal_c = view_header["*C_UNIT"], nominal_header["*C_UNIT"]
+    wanted = float(nominal_c[0]) * scale
+    if view_c[1].upper() != nominal_c[1].upper() or abs(float(view_c[0]) - wanted) > 1e-9 * wanted:
+        faults.append(f"C_UNIT {' '.join(view_c)}, the {corner} corner's is {wanted:g} {nominal_c[1]} "
+                      f"(the nominal {' '.join(nominal_c)} times {scale:g})")
+    if [word.upper() for word in view_header["*R_UNIT"]] != [word.upper() for word in nominal_header["*R_UNIT"]]:
+        faults.append(f"R_UNIT {' '.join(view_header['*R_UNIT'])}, the nominal file's is "
+                      f"{' '.join(nominal_header['*R_UNIT'])}, and resistance is not scaled by corner")
+    for name in listed:
+        if name not in view_nets or name not in nominal_nets:
+            faults.append(f"net {name}: not in {view_spef if name not in view_nets else nominal_spef}")
+            continue
+        view_r, nominal_r = view_nets[name][1], nominal_nets[name][1]
+        if abs(view_r - nominal_r) > RESISTANCE_TOLERANCE * nominal_r + 0.01:
+            faults.append(f"net {name}: resistance {view_r:.2f} ohm, {nominal_r:.2f} ohm in the nominal file")
+
+    print(f"{view_spef}: DESIGN {view_header['*DESIGN'][0]}, C_UNIT {' '.join(view_c)}, "
+          f"R_UNIT {' '.join(view_header['*R_UNIT'])}")
+    print(f"{nominal_spef}: C_UNIT {' '.join(nominal_c)}, R_UNIT {' '.join(nominal_header['*R_UNIT'])}")
+    print(f"{corner} corner, wire capacitance scale {scale:g}")
+    print(f"nets read back: {len(nets)} ({ports} ports), {wired} with wires; wire capacitance {total_read / 1000:.4f} pF "
+          f"read, {total_nominal * scale / 1000:.4f} pF expected ({total_nominal / 1000:.4f} pF nominal)")
+    worst_gap = max(((abs(read - expected[name]), name) for name, (_, read, _) in nets.items()), default=(0.0, "none"))
+    print(f"largest difference {worst_gap[0]:.5f} fF ({worst_gap[1]})")
+    print(f"{'net':<44}{'read (fF)':>11}{'expected':>10}{'nominal':>10}{'R (ohm)':>10}{'nominal':>10}")
+    for name in listed:
+        _, read, nominal = nets[name]
+        view_r = f"{view_nets[name][1]:.2f}" if name in view_nets else "none"
+        nominal_r = f"{nominal_nets[name][1]:.2f}" if name in nominal_nets else "none"
+        print(f"{name:<44}{read:>11.3f}{expected[name]:>10.3f}{nominal:>10.3f}{view_r:>10}{nominal_r:>10}")
+
+    for fault in faults:
+        print(f"FAIL {fault}")
+    print(f"spef check: {'FAIL, ' + str(len(faults)) + ' faults' if faults else 'PASS'}")
+    return 1 if faults else 0
+
+
 def main(argv):
     try:
         if len(argv) == 5 and argv[1] == "wrapper":
@@ -593,6 +739,8 @@ def main(argv):
             return check(argv[2], argv[3], argv[4])
         if len(argv) == 4 and argv[1] == "sdc":
             return check_sdc(argv[2], argv[3])
+        if len(argv) == 5 and argv[1] == "spef":
+            return check_spef(argv[2], argv[3], argv[4])
     except (OSError, ViewError, KeyError, ValueError) as error:
         print(f"views check: FAIL, {error}")
         return 1

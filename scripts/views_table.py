@@ -18,7 +18,27 @@ CORNERS = {"slow": "slow corner (1.08 V, 125 C)", "typ": "typical corner (1.20 V
 ORDER = [".gds", ".lef", ".lib", ".v", ".spef", ".sdc"]
 
 
-def contents(name, levels):
+def spef_scaling(path):
+    """How a SPEF view scales the extracted wires, from its C_UNIT and R_UNIT against 1 PF and 1 OHM."""
+    units = {}
+    with open(path) as stream:
+        for line in stream:
+            words = line.split()
+            if words and words[0] in ("*C_UNIT", "*R_UNIT") and len(words) == 3:
+                units[words[0]] = (float(words[1]), words[2].upper())
+            if line.startswith(("*NAME_MAP", "*PORTS", "*D_NET")):
+                break
+    if units.get("*C_UNIT", (0, ""))[1] != "PF" or units.get("*R_UNIT", (0, ""))[1] != "OHM":
+        raise ValueError(f"{path}: no C_UNIT in PF or R_UNIT in OHM")
+    parts = []
+    for quantity, key, unit in (("wire capacitance", "*C_UNIT", "PF"), ("resistance", "*R_UNIT", "OHM")):
+        value = units[key][0]
+        how = "as extracted" if value == 1 else f"scaled by {value:g}"
+        parts.append(f"{quantity} {how} ({key[1:]} {value:g} {unit})")
+    return ", ".join(parts)
+
+
+def contents(name, levels, views):
     stem, kind = os.path.splitext(name)
     committed = kind == ".sdc" and stem.endswith(".committed")
     stem = stem.removesuffix(".committed") if committed else stem
@@ -35,7 +55,7 @@ def contents(name, levels):
                            "(it sources the sign-off set-up)")
         return level, f"{KINDS[kind]}, {mode} mode, written on the final layout with every value a number"
     if rest in CORNERS and kind == ".spef":
-        return level, f"SPEF for the {rest} corner, with the kit's one set of RC rules"
+        return level, f"SPEF, {CORNERS[rest]}, {spef_scaling(os.path.join(views, name))}"
     if rest in CORNERS:
         return level, f"{KINDS[kind]}, {CORNERS[rest]}"
     if rest:
@@ -63,7 +83,7 @@ def main(argv):
                     key=len, reverse=True)
     rows = []
     for name in names:
-        level, text = contents(name, levels)
+        level, text = contents(name, levels, views)
         with open(os.path.join(made, name)) as stream:
             lines = stream.read().splitlines()
         if len(lines) != 2 or not lines[0] or not lines[1]:
