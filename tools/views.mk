@@ -3,7 +3,8 @@
 #
 #   make view-files   every view in build/views/
 #   make view-check   each level's LEF, Liberty and SDC read back and held to
-#                     its layout and its committed constraints
+#                     its layout and its committed constraints, and each SPEF
+#                     to the flow's extraction at its corner
 #   make view-table   build/views/views.rst, each view with what made it
 #
 # VIEWS_FROM names another build folder to take the layouts from.
@@ -85,6 +86,17 @@ $(call view_sdc_session,$(1),$(2),$(3),$(4),$(5),$(7),committed)
 $(call view_sdc_session,$(1),$(2),$(3),$(4),$(6),$(7),written)
 endef
 
+# A level's SPEF of one corner read back by the timer beside the flow's
+# nominal extraction, one session a corner
+# $(call view_spef_readback,TOP,NETLIST,CORNER {LIBERTY ...} ...,CORNER,SPEF,NOMINAL,FOLDER)
+define view_spef_readback
+@mkdir -p $(7)
+READBACK_TOP=$(1) READBACK_NETLIST=$(2) READBACK_LIBERTY='$(3)' READBACK_CORNER=$(4) READBACK_SPEF=$(5) \
+  READBACK_NOMINAL=$(6) READBACK_OUT=$(7)/readback.txt \
+  $(STA) -no_init -no_splash -threads $(THREADS) -exit scripts/views_readback_spef.tcl > $(7)/readback.log 2>&1 \
+  || { tail -20 $(7)/readback.log; exit 1; }
+endef
+
 top_final := $(VIEWS_FROM)/$(VIEW_TOP)/5_final.odb
 partition_final := $(VIEWS_FROM)/$(VIEW_PARTITION)/5_final.odb
 partition_abstract := $(VIEWS_FROM)/$(VIEW_PARTITION)/$(VIEW_PARTITION).lef
@@ -98,7 +110,8 @@ VIEW_FILES := $(foreach level,$(VIEW_TOP) $(VIEW_PARTITION),$(addprefix $(VIEWS)
 view-files: $(VIEW_FILES)
 
 # Top timing views and parasitics, one session a corner
-$(VIEWS)/$(VIEW_TOP)_%.lib $(VIEWS)/$(VIEW_TOP)_%.spef: $(top_final) flow/common/views.tcl flow/$(VIEW_TOP)/$(VIEW_TOP).sdc $(partition_abstract)
+$(VIEWS)/$(VIEW_TOP)_%.lib $(VIEWS)/$(VIEW_TOP)_%.spef: $(top_final) flow/common/views.tcl flow/common/extraction.tcl \
+  flow/$(VIEW_TOP)/$(VIEW_TOP).sdc $(partition_abstract)
 	@mkdir -p $(VIEWS_WORK)
 	$(call view_session,$(VIEW_TOP),$*,spef lib)
 	$(call view_made,$(VIEW_TOP)_$*.lib,$(call view_session_text,$(VIEW_TOP),$*,spef lib))
@@ -111,7 +124,7 @@ $(VIEWS)/$(VIEW_TOP).lef: $(top_final) flow/common/views.tcl $(partition_abstrac
 	$(call view_made,$@,$(call view_session_text,$(VIEW_TOP),slow,lef))
 
 # Partition parasitics, one session a corner
-$(VIEWS)/$(VIEW_PARTITION)_%.spef: $(partition_final) flow/common/views.tcl
+$(VIEWS)/$(VIEW_PARTITION)_%.spef: $(partition_final) flow/common/views.tcl flow/common/extraction.tcl
 	@mkdir -p $(VIEWS_WORK)
 	$(call view_session,$(VIEW_PARTITION),$*,spef)
 	$(call view_made,$@,$(call view_session_text,$(VIEW_PARTITION),$*,spef))
@@ -161,11 +174,25 @@ view-check-$(1)-$(2): $(VIEWS)/$(call view_sdc,$(1),$(2)) $(VIEWS)/$(1).v $(fore
 
 endef
 
+# Read-back of a corner's SPEF against the flow's nominal extraction, which
+# the finishing step wrote beside the final layout
+define spef_views
+
+view-check-$(1)-spef-$(2): $(VIEWS)/$(1)_$(2).spef $(VIEWS)/$(1).v $(VIEWS_FROM)/$(1)/5_final.spef \
+  $(foreach block,$(call view_blocks,$(1)),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(block)_$(corner).lib))
+	$$(call view_spef_readback,$(1),$(VIEWS)/$(1).v,$(call view_liberty,$(1)),$(2),$(VIEWS)/$(1)_$(2).spef,$(VIEWS_FROM)/$(1)/5_final.spef,$(VIEWS_WORK)/readback/$(1)_spef_$(2))
+	$(PYTHON) scripts/check_views.py spef $(VIEWS)/$(1)_$(2).spef $(VIEWS_FROM)/$(1)/5_final.spef $(VIEWS_WORK)/readback/$(1)_spef_$(2)/readback.txt \
+	  > $(VIEWS_WORK)/readback/$(1)_spef_$(2)/check.txt; status=$$$$?; cat $(VIEWS_WORK)/readback/$(1)_spef_$(2)/check.txt; exit $$$$status
+
+endef
+
 $(foreach level,$(VIEW_TOP) $(VIEW_PARTITION),$(eval $(call level_views,$(level))) \
-  $(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(level),$(mode)))))
+  $(foreach mode,$(VIEW_MODES),$(eval $(call mode_views,$(level),$(mode)))) \
+  $(foreach corner,$(VIEW_CORNERS),$(eval $(call spef_views,$(level),$(corner)))))
 
 # Read-back of every level's views
-VIEW_CHECKS := $(foreach level,$(VIEW_TOP) $(VIEW_PARTITION),view-check-$(level) $(foreach mode,$(VIEW_MODES),view-check-$(level)-$(mode)))
+VIEW_CHECKS := $(foreach level,$(VIEW_TOP) $(VIEW_PARTITION),view-check-$(level) $(foreach mode,$(VIEW_MODES),view-check-$(level)-$(mode)) \
+  $(foreach corner,$(VIEW_CORNERS),view-check-$(level)-spef-$(corner)))
 .PHONY: $(VIEW_CHECKS)
 
 view-check: $(VIEW_CHECKS)
