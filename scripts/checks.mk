@@ -236,11 +236,19 @@ own-checks-test:
 	$(call view_sdc_readback,views_sdc_case,$(CASES)/views_sdc_case.v,$(case_sdc_liberty),,$(CASES)/views_sdc_committed.sdc,$(CASES)/views_sdc_bad.sdc,$(CASE_RESULTS)/views_sdc_bad)
 	! $(CHECK_PYTHON) scripts/check_views.py sdc $(CASES)/views_sdc_bad.sdc $(CASE_RESULTS)/views_sdc_bad > $(CASE_RESULTS)/views_sdc_bad.log
 	grep -q '^FAIL set_output_delay: 2 committed, 1 in the file, 2 read back$$' $(CASE_RESULTS)/views_sdc_bad.log
+	$(call view_spef_readback,views_sdc_case,$(CASES)/views_sdc_case.v,$(case_sdc_liberty),slow,$(CASES)/views_spef_slow.spef,$(CASES)/views_spef_nominal.spef,$(CASE_RESULTS)/views_spef_good)
+	$(CHECK_PYTHON) scripts/check_views.py spef $(CASES)/views_spef_slow.spef $(CASES)/views_spef_nominal.spef \
+	  $(CASE_RESULTS)/views_spef_good/readback.txt > $(CASE_RESULTS)/views_spef_good.log
+	$(call view_spef_readback,views_sdc_case,$(CASES)/views_sdc_case.v,$(case_sdc_liberty),slow,$(CASES)/views_spef_nominal.spef,$(CASES)/views_spef_nominal.spef,$(CASE_RESULTS)/views_spef_bad)
+	! $(CHECK_PYTHON) scripts/check_views.py spef $(CASES)/views_spef_nominal.spef $(CASES)/views_spef_nominal.spef \
+	  $(CASE_RESULTS)/views_spef_bad/readback.txt > $(CASE_RESULTS)/views_spef_bad.log
+	grep -q '^FAIL C_UNIT 1 PF, the slow corner.s is 1.12 PF (the nominal 1 PF times 1.12)$$' $(CASE_RESULTS)/views_spef_bad.log
+	grep -q '^FAIL wire capacitance of 6 of 7 nets off by more than 0.5%, ' $(CASE_RESULTS)/views_spef_bad.log
 	! $(CHECK_PYTHON) scripts/repair_report.py --level clutter_partition --flow-build $(CASES)/repair_report_missing_stage \
 	  --signoff $(CASE_RESULTS) --sessions $(CASE_RESULTS) --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --liberty $(word 2,$(case_sdc_liberty)) --out $(CASE_RESULTS)/repair_report > $(CASE_RESULTS)/repair_missing_stage.log 2>&1
 	grep -q 'missing input .*repair_report_missing_stage/clutter_partition/4_route.def$$' $(CASE_RESULTS)/repair_missing_stage.log
-	@echo "own checks: 10 passed their good cases and failed their bad ones, and the repair report failed on a missing stage"
+	@echo "own checks: 11 passed their good cases and failed their bad ones, and the repair report failed on a missing stage"
 
 # ECO on a routed partition broken on purpose
 # Twenty delay cells come out and the cells of the ten worst setup paths
