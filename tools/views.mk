@@ -59,7 +59,12 @@ READBACK_TOP=$(1) READBACK_CORNERS='$(4)' READBACK_WRAPPER=$(5)/soc_wrapper.v RE
 endef
 
 # Liberty of a level's cells, SRAMs and blocks, one list a corner
+# The cells are read with the flow platform's Liberty, with which the layout
+# and sign-off time them. With the kit's newer revision the written
+# constraints' reference register arrived 11.6 ps from the timer's own pick at
+# the slow corner, against 2.0 ps with the same Liberty.
 view_kit = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+view_cell_liberty = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 view_cells_slow := slow_1p08V_125C
 view_cells_typ := typ_1p20V_25C
 view_cells_fast := fast_1p32V_m40C
@@ -68,7 +73,7 @@ view_srams_typ := typ_1p20V_25C
 view_srams_fast := fast_1p32V_m55C
 view_macros = $(shell sed -n 's/^set macros {\(.*\)}$$/\1/p' flow/$(1)/config.tcl)
 view_blocks = $(if $(filter $(VIEW_TOP),$(1)),$(VIEW_PARTITION))
-view_liberty = $(foreach corner,$(VIEW_CORNERS),$(corner) {$(view_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_$(view_cells_$(corner)).lib \
+view_liberty = $(foreach corner,$(VIEW_CORNERS),$(corner) {$(view_cell_liberty)/sg13g2_stdcell_$(view_cells_$(corner)).lib \
   $(foreach macro,$(call view_macros,$(1)),$(view_kit)/sg13g2_sram/lib/$(macro)_$(view_srams_$(corner)).lib) \
   $(foreach block,$(call view_blocks,$(1)),$(VIEWS)/$(block)_$(corner).lib)})
 
