@@ -32,9 +32,14 @@ report_design_area
 # Metal fill
 # Routing alone leaves Metal2 to Metal5 at 15 to 19% and Metal1 at 30%, under
 # the kit's 35% global density. Fill goes up to 5 um square, 0.42 um from
-# wires and other fill. TopMetal1 meets its 25% with the straps alone, and
-# TopMetal2 is the top's.
-density_fill -rules flow/common/metal_fill.json
+# wires and other fill, and stays clear of the nets with little setup slack.
+# TopMetal1 meets its 25% with the straps alone, and TopMetal2 is the top's.
+source flow/common/metal_fill.tcl
+
+# Timing after fill
+read_extracted_wires $build/5_final_filled.spef
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/5_final_filled_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/reports/5_final_filled_hold.rpt
 
 # Wiring check
 source $::env(WIRING_CHECK)

@@ -32,7 +32,12 @@ report_design_area
 # Metal fill
 # The top's rows and channels carry far less wire than the partitions, so
 # they get the same fill up to the kit's 35% on Metal1 to Metal5.
-density_fill -rules flow/common/metal_fill.json
+source flow/common/metal_fill.tcl
+
+# Timing after fill
+read_extracted_wires $build/5_final_filled.spef
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/5_final_filled_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/reports/5_final_filled_hold.rpt
 
 # Wiring check
 source $::env(WIRING_CHECK)
