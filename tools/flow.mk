@@ -52,7 +52,7 @@ stage_script = $(or $($(2)_SCRIPT),flow/$(1)/$(2).tcl)
 eco_READS = flow/$(1)/routing_layers.tcl flow/common/extraction.tcl
 route_READS = flow/$(1)/routing_layers.tcl
 cts_READS = flow/common/scan_order.tcl
-finish_READS := flow/common/metal_fill.json flow/common/extraction.tcl tools/wiring_check.tcl
+finish_READS := flow/common/metal_fill.tcl flow/common/metal_fill.json flow/common/extraction.tcl tools/wiring_check.tcl
 
 # Checks of the layout tool, each sourced by a stage through its variable
 finish_HOOKS := WIRING_CHECK=tools/wiring_check.tcl
@@ -78,7 +78,7 @@ block_views = $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).lef $(foreach c
 
 # Helper scripts of a level, such as the top's scan stitching, count for every stage.
 level_helpers = $(filter-out $(foreach s,config floorplan pdn place cts route finish routing_layers,flow/$(1)/$(s).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
-flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/eco.tcl flow/common/extraction.tcl flow/common/picture.tcl flow/common/scan_order.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
+flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/eco.tcl flow/common/extraction.tcl flow/common/metal_fill.tcl flow/common/picture.tcl flow/common/scan_order.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
 
 define level_rules
 
@@ -180,6 +180,12 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 # $(call write_guides,LEVEL,DATABASE,GUIDES,LOG)
 write_guides = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) STAGE_IN=$(2) GUIDES_OUT=$(3) \
   $(LAYOUT) -threads $(THREADS) -exit tools/write_guides.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+# A script of the layout tool on one level, outside the stages. The recipe's
+# next command finds the tool's exit status in $$?.
+# $(call layout_run,LEVEL,SCRIPT,LOG,VARIABLES)
+layout_run = LEVEL=$(1) BUILD_DIR=$(FLOW_BUILD)/$(1) THREADS=$(THREADS) $(4) \
+  $(LAYOUT) -threads $(THREADS) -exit $(2) > $(3) 2>&1
 
 # LEVEL=name with a bare stage name
 ifdef LEVEL
