@@ -2,10 +2,10 @@ Checks beyond sign-off
 ======================
 
 The sign-off command judges the partition and the top one at a time, with
-the partition seen from the top through its LEF and Liberty. Five short
-scripts in ``scripts/`` measure what that leaves out. ``scripts/checks.mk``
-holds their make targets, and ``make own-checks`` runs all five on the
-sign-off runs' and the flow's results. Each check fails when it can't read an input or finds
+the partition seen from the top through its LEF and Liberty, and reads the
+layout without its metal fill. Six short scripts in ``scripts/`` measure what
+that leaves out. ``scripts/checks.mk`` holds their make targets, and ``make
+own-checks`` runs all six on the sign-off runs' and the flow's results. Each check fails when it can't read an input or finds
 a report without the section it needs.
 
 ======================= =========================== ============================== ======================
@@ -23,6 +23,9 @@ Target                  Script                      Measures                    
 ``congestion-map``      ``congestion_map.py``       use of each gcell edge of the  100% of the adjusted
                                                     top's global route, per layer  tracks
                                                     and direction, and a map
+``filled-timing``       ``filled_timing.tcl``       setup at the slow corner and   no negative slack
+                                                    hold at the fast one of each
+                                                    level's filled layout
 ======================= =========================== ============================== ======================
 
 Flat timing
@@ -102,6 +105,36 @@ the worst edge of each layer and of each region (T, Tf, Ch and Cv). It is an
 estimate, not the router's own capacity model, since the top's SRAMs and
 supply straps are not taken off the tracks. Near them the map can show less
 congestion than the router sees.
+
+Timing of the filled layouts
+----------------------------
+
+Sign-off extracts the final layout without its metal fill, and the flow reads
+its final timing before the fill as well, so neither times the layout that
+goes to the foundry. ``make filled-timing`` does, one level at a time
+(``filled-timing-clutter_partition`` and ``filled-timing-presence_engine``).
+The layout tool reads the level's ``5_final.odb`` with the functional SDC,
+extracts it with the flow's own rules and corner scaling
+(``flow/common/extraction.tcl``, 12% more wire capacitance at the slow corner
+and 12% less at the fast one), and reports setup at the slow corner and hold
+at the fast one: the worst slack over all path groups, the total negative
+slack and the number of failing endpoints. Any negative slack fails the
+check, and so does a layout with no fill shape, since it is not the layout
+that the check is meant for. The shift mode is not timed here.
+
+On release 1.2's layouts it failed the partition (run record 020)::
+
+    clutter_partition: clutter_partition_5_final.odb, 413883 fill shapes, clutter_partition.sdc
+          Corner   Check    Worst (ns)   TNS (ns)    Failing
+    FAIL  slow     setup        -0.007     -0.007          1
+    pass  fast     hold         +0.027      0.000          0
+
+``make filled-timing-test`` runs the check on the flow's filled partition with
+``tests/cases/filled_timing_tight.sdc``, the functional constraints with
+0.3 ns more clock uncertainty for setup and for hold, and on the partition's
+``4_eco.odb``, which has no fill. Both must fail, the first with negative
+setup and hold, the second for the missing fill. The test needs the flow's
+partition, so it is not part of ``make own-checks-test``.
 
 GDS merge of the top
 --------------------

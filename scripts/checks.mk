@@ -7,9 +7,9 @@ THREADS ?= 4
 CHECKS_BUILD ?= build/own-checks
 
 .PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures \
-  congestion-map repair-report
+  congestion-map repair-report filled-timing filled-timing-test
 
-own-checks: flat-timing clock-report check-tm2-spacing check-ir-total congestion-map
+own-checks: flat-timing clock-report check-tm2-spacing check-ir-total congestion-map filled-timing
 
 # Flat timing and clock report
 # Sign-off's final netlists and parasitics by default. The SPEF folders may
@@ -78,6 +78,45 @@ dry-views:
 flat-timing-dry: dry-views
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) -k flat-timing clock-report FLAT_TOP=$(DRY_VIEWS)/presence_engine FLAT_PARTITION=$(DRY_VIEWS)/clutter_partition \
 	  FLAT_RESULTS=$(CHECKS_BUILD)/flat-dry
+
+# Timing of the filled layouts
+# Each level's final layout with its metal fill, which sign-off's extraction
+# leaves out, extracted and timed as the flow does. Setup at the slow corner
+# and hold at the fast one must not be negative.
+FILLED_LEVELS ?= clutter_partition presence_engine
+FILLED_RESULTS ?= $(CHECKS_BUILD)/filled
+
+# $(call filled_run,LEVEL,NAME,DATABASE,SDC)
+define filled_run
+@mkdir -p $(FILLED_RESULTS)
+@rm -f $(FILLED_RESULTS)/$(2).txt
+@$(call layout_run,$(1),scripts/filled_timing.tcl,$(FILLED_RESULTS)/$(2).log,FILLED_DB=$(3) FILLED_SDC=$(4) \
+  FILLED_REPORT=$(FILLED_RESULTS)/$(2).txt); status=$$?; \
+  if [ -f $(FILLED_RESULTS)/$(2).txt ]; then cat $(FILLED_RESULTS)/$(2).txt; else tail -20 $(FILLED_RESULTS)/$(2).log; fi; \
+  exit $$status
+endef
+
+filled-timing: $(addprefix filled-timing-,$(FILLED_LEVELS))
+
+.PHONY: $(addprefix filled-timing-,$(FILLED_LEVELS))
+$(addprefix filled-timing-,$(FILLED_LEVELS)): filled-timing-%:
+	$(call filled_run,$*,$*,$(FLOW_BUILD)/$*/5_final.odb,flow/$*/$*.sdc)
+
+# The partition's filled layout under a tightened clock, and its layout
+# before fill, must both fail.
+FILLED_CASES = $(FILLED_RESULTS)/cases
+
+filled-timing-test:
+	@mkdir -p $(FILLED_CASES)
+	! $(call layout_run,clutter_partition,scripts/filled_timing.tcl,$(FILLED_CASES)/tight.log,FILLED_DB=$(FLOW_BUILD)/clutter_partition/5_final.odb \
+	  FILLED_SDC=$(CASES)/filled_timing_tight.sdc FILLED_REPORT=$(FILLED_CASES)/tight.txt)
+	cat $(FILLED_CASES)/tight.txt
+	grep -q '^FAIL  slow     setup *-' $(FILLED_CASES)/tight.txt
+	grep -q '^FAIL  fast     hold *-' $(FILLED_CASES)/tight.txt
+	! $(call layout_run,clutter_partition,scripts/filled_timing.tcl,$(FILLED_CASES)/unfilled.log,FILLED_DB=$(FLOW_BUILD)/clutter_partition/4_eco.odb \
+	  FILLED_SDC=flow/clutter_partition/clutter_partition.sdc FILLED_REPORT=$(FILLED_CASES)/unfilled.txt)
+	cat $(FILLED_CASES)/unfilled.txt
+	grep -q '^FAIL  clutter_partition: no metal fill in ' $(FILLED_CASES)/unfilled.txt
 
 # TopMetal2 spacing
 TM2_GDS ?= build/presence_engine/presence_engine.gds
