@@ -144,6 +144,13 @@ does. Final timing is read before metal fill, because the flow's extraction
 of the filled layout came out 9% above sign-off's in wire capacitance. On
 record 017 the flow's final setup and hold slacks are both +0.032 ns.
 
+The fill itself cost the partition's worst path 0.039 ns, mostly through the
+fill above and below its long Metal4 and Metal5 wires. Nets with under
+0.15 ns of setup slack before fill therefore get no fill within 1.26 um
+beside them or within 0.84 um of their footprint on the next layers, and the
+filled layout of release 1.2 then reads +0.041 ns setup and +0.036 ns hold
+(run record 020).
+
 Top level
 ---------
 

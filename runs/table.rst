@@ -35,3 +35,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "018", "presence_engine", "layouts of commit 949ba4a in a worktree, whole run SIGNOFF PASS, figures recorded; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "018-signoff-release-1.2-layouts"
    "019", "clutter_partition", "release 1.2 from a clean checkout of commit 3d01b59, whole run and release run SIGNOFF PASS", "+0.109", "0", "+0.025", "", "0", "2.01", "019-release-1.2"
    "019", "presence_engine", "release 1.2 from a clean checkout of commit 3d01b59, whole run and release run SIGNOFF PASS; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "019-release-1.2"
+   "020", "clutter_partition", "release 1.2's layout finished again with fill clear of the 255 nets under 0.15 ns; filled layout timed by the flow's extraction (-0.007 / +0.027 before)", "+0.041 (flow, filled)", "0", "+0.036 (flow, filled)", "", "", "2.01", "020-fill-timing"
+   "020", "presence_engine", "release 1.2's layout finished again, no net under 0.15 ns; filled layout timed by the flow's extraction", "+0.274 (flow, filled)", "0", "+0.071 (flow, filled)", "", "", "own area 0.93", "020-fill-timing"
