@@ -34,3 +34,10 @@ set pin_edge_span {580.0 880.0}
 # Cells and SRAMs over the core at global placement
 set target_utilization 0.62
 set place_density 0.70
+
+# Spare cells
+# Islands on a grid over the logic rows, which comes to a pitch of about
+# 195 um
+set spare_islands 40
+set spare_fence {}
+set spare_fence_cells {}

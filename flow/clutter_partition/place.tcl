@@ -12,13 +12,20 @@ set build $::env(BUILD_DIR)
 # resize but not remove.
 set_opt_config -keep_port_buffers 1
 
+# Spare cells
+# Their grid needs no placed logic, so the islands go in first, fixed, and
+# global placement spreads the logic around them.
+source flow/common/utilization.tcl
+set utilization [report_utilization]
+source flow/common/spare_cells.tcl
+
 # Global placement
 # Timing-driven placement buffers and sizes on the way. Kept, its repairs
 # left 5,700 buffers after placement, and the later repairs rebuilt most of
 # them, so here they only weight the nets. Design-rule repair below then adds
 # about 3,200.
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
-source flow/common/utilization.tcl
+report_utilization
 
 # Scan chains by location
 source flow/common/scan_stitch.tcl

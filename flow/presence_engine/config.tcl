@@ -51,3 +51,10 @@ set row_strap_pitch 40.0
 
 # Placement
 set place_density 0.70
+
+# Spare cells
+# Islands on a grid over T and Tf's station strip, and one of repeaters and
+# inverters in the port strip
+set spare_islands 8
+set spare_fence port_strip
+set spare_fence_cells {sg13g2_buf_2 2 sg13g2_buf_8 1 sg13g2_inv_1 2}

@@ -23,27 +23,8 @@ foreach bterm [$block getBTerms] {
 # Utilization of the top's own area
 # The own area is the L less the partitions, channels included. Cells and
 # the two SRAMs count as they go into global placement, fill does not.
-set points [[$block getDieAreaPolygon] getPoints]
-set twice_area 0.0
-foreach point $points next [concat [lrange $points 1 end] [lrange $points 0 0]] {
-  set twice_area [expr {$twice_area + double([lindex $point 0]) * [lindex $next 1] - double([lindex $next 0]) * [lindex $point 1]}]
-}
-set own_area [expr {abs($twice_area) / 2 / $dbu / $dbu}]
-set cell_area 0.0
-set sram_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
-  if {[$master getName] eq "clutter_partition"} {
-    set own_area [expr {$own_area - $area}]
-  } elseif {[$master isBlock]} {
-    set sram_area [expr {$sram_area + $area}]
-  } elseif {![$master isFiller]} {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
-puts [format "utilization: %.1f%% (cells %.0f um2, SRAMs %.0f um2, own area %.0f um2)" \
-  [expr {100 * ($cell_area + $sram_area) / $own_area}] $cell_area $sram_area $own_area]
+source flow/common/utilization.tcl
+set utilization [report_utilization]
 
 # Port strip
 # Only the west pins' buffers may sit in the strip at the mouth of Ch. Left
@@ -65,6 +46,11 @@ set corner [[$block findInst u_partition_1] getBBox]
 set above [[$block findInst u_partition_2] getBBox]
 odb::dbBlockage_create $block [$corner xMax] [expr {[$corner yMax] - round(20 * $dbu)}] \
   [expr {[$corner xMax] + round(20 * $dbu)}] [$above yMin]
+
+# Spare cells
+# The islands go in ahead of global placement, fixed, like the partition's.
+source flow/common/spare_cells.tcl
+report_utilization
 
 # Global placement
 global_placement -timing_driven -density $place_density
