@@ -93,16 +93,23 @@ FLOORPLAN_LEFS := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(KIT_LE
 ci-floorplan:
 	$(PYTHON) scripts/check_floorplan.py clutter_partition build/clutter_partition/2_place.def $(FLOORPLAN_LEFS)
 	$(PYTHON) scripts/check_floorplan.py presence_engine build/presence_engine/2_place.def $(FLOORPLAN_LEFS) build/clutter_partition/clutter_partition.lef
+	$(PYTHON) scripts/check_floorplan.py clutter_partition build/clutter_partition/5_final.def $(FLOORPLAN_LEFS) --spares
+	$(PYTHON) scripts/check_floorplan.py presence_engine build/presence_engine/5_final.def $(FLOORPLAN_LEFS) build/clutter_partition/clutter_partition.lef --spares
 	mkdir -p build/ci
 	! $(PYTHON) scripts/check_floorplan.py presence_engine tests/cases/floorplan_bad_top.def $(FLOORPLAN_LEFS) tests/cases/floorplan_partition.lef \
 	  > build/ci/floorplan_bad_top.log
-	grep -q "^MISS  port strip cells inside their fence: 1 of 2 \['input2'\]" build/ci/floorplan_bad_top.log
-	grep -q "^MISS  port strip holds only its repeaters: 1 of 2 \['_00001_'\]" build/ci/floorplan_bad_top.log
+	grep -q "^MISS  port strip cells inside their fence: 3 of 4 \['input2'\]" build/ci/floorplan_bad_top.log
+	grep -q "^MISS  port strip holds only its repeaters: 2 of 4 \['_00001_', 'spare_8_nand2_1_0'\]" build/ci/floorplan_bad_top.log
 	grep -q "^MISS  Ch outside the port strip .* 1 cells \['u_zone_stream.valid_q'\], 1 rows" build/ci/floorplan_bad_top.log
 	grep -q "^MISS  supply pins at the feed points (10 x 10 um TopMetal2): VDD 1 west and 1 east, VSS 0 west and 0 east, 3 of 5 shapes elsewhere \['VDD TopMetal2 0.00,20.00 to 2.00,30.00', 'VSS TopMetal2 0.00,33.00 to 1280.16,43.00', 'VSS TopMetal1 1499.00,0.00 to 1501.00,2.00'\]" build/ci/floorplan_bad_top.log
 	! $(PYTHON) scripts/check_floorplan.py clutter_partition tests/cases/floorplan_bad_partition.def $(FLOORPLAN_LEFS) \
 	  > build/ci/floorplan_bad_partition.log
 	grep -q "^MISS  supply pins on TopMetal1 only: 2 shapes on TopMetal1 (VDD, VSS), 1 of 3 elsewhere \['VDD Metal5 0.00,108.00 to 0.20,110.00'\]" build/ci/floorplan_bad_partition.log
+	grep -q "^MISS  spare islands: 1 of 40 planned, 2 cells \['island 0 holds 2 cells, 2 of the 36 planned'" build/ci/floorplan_bad_partition.log
+	grep -q "^MISS  spare cells fixed: 1 of 2 \['spare_0_nand2_1_0'\]" build/ci/floorplan_bad_partition.log
+	grep -q "^MISS  spare cells outside placement blockages: 1 inside \['spare_0_nand2_1_0'\]" build/ci/floorplan_bad_partition.log
+	grep -q "^MISS  spare inputs on their island's tie cells: 1 of 2 \['spare_0_nand2_1_0/A'\]" build/ci/floorplan_bad_partition.log
+	grep -q "^MISS  spare outputs open: 0 of 1 \['spare_0_nand2_1_0/Y'\]" build/ci/floorplan_bad_partition.log
 
 # Cube-port pin order, generated from the top's latest layout
 TOP_LAYOUT_DEF = $(firstword $(wildcard build/presence_engine/5_final.def build/presence_engine/4_route.def build/presence_engine/3_cts.def build/presence_engine/2_place.def) build/presence_engine/2_place.def)

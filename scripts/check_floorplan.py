@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Holds a placed level to its floorplan and scan targets.
 
-usage: check_floorplan.py LEVEL DEF LEF [LEF ...] [--before-scan]
+usage: check_floorplan.py LEVEL DEF LEF [LEF ...] [--before-scan | --spares]
+
+With --spares only the spare cells are judged, as on a routed or final DEF.
 """
 
 import math
@@ -36,6 +38,10 @@ PORT_STRIP = "port_strip"
 SUPPLY_NETS = ("VDD", "VSS")
 FEED_LAYER = "TopMetal2"
 PARTITION_SUPPLY_LAYER = "TopMetal1"
+SPARE = re.compile(r"spare_(\d+)_(\w+)_(\d+)$")
+FANOUT_LIMIT = 8
+SPARE_TIE = re.compile(r"sg13g2_tie(hi|lo)$")
+CELL_CHOICES = Path("flow") / "common" / "cells.tcl"
 ORIENTATIONS = {
     "N": lambda x, y: (x, y),
     "S": lambda x, y: (-x, -y),
@@ -166,6 +172,7 @@ def read_def(path):
         instances[name] = {
             "master": master,
             "placed": bool(place),
+            "status": place.group(1) if place else "",
             "x": int(place.group(2)) / scale if place else None,
             "y": int(place.group(3)) / scale if place else None,
             "orient": place.group(4) if place else None,
@@ -405,9 +412,11 @@ def port_strip(report, channel, cells, instances, settings, regions):
     report.item("port strip cells inside their fence", f"{len(members) - len(astray)} of {len(members)} {astray[:3]}",
                 members and not astray)
 
+    # Spare repeaters may stand there too, with the tie cells of their inputs.
     held = [name for name, box in cells if overlap(box, strip, -1e-3)]
     others = [name for name in held
-              if instances[name]["region"] != PORT_STRIP or not PASS_THROUGH.match(instances[name]["master"])]
+              if instances[name]["region"] != PORT_STRIP or not (PASS_THROUGH.match(instances[name]["master"])
+                                                                 or SPARE.match(name) and SPARE_TIE.match(instances[name]["master"]))]
     report.item("port strip holds only its repeaters", f"{len(held) - len(others)} of {len(held)} {others[:3]}", not others)
     return strip
 
@@ -575,6 +584,186 @@ def partition_supply_pins(report, supply):
                 not elsewhere and nets == sorted(SUPPLY_NETS))
 
 
+# Spare cells
+
+def spare_settings(settings):
+    """Each island's expected cells by kind, the grid islands first and the
+    fence island last, with the tie cells that the flow adds to them."""
+    text = CELL_CHOICES.read_text()
+    values = {}
+    for name in ("spare_island_cells", "spare_high_pins", "spare_tie_fanout", "tie_low_cell", "tie_high_cell"):
+        match = re.search(rf"^set\s+{name}\s+(\{{[^}}]*\}}|\S+)", text, re.M)
+        if not match:
+            raise Unreadable(f"{CELL_CHOICES}: no {name}")
+        values[name] = match.group(1).strip("{}").split()
+    count = settings.get("spare_islands")
+    if not count:
+        raise Unreadable("no spare_islands in the level's settings")
+    mixes = [values["spare_island_cells"]] * int(count[0])
+    if settings.get("spare_fence"):
+        mixes.append(settings.get("spare_fence_cells", []))
+    return mixes, values
+
+
+def island_cells(mix, values, macros):
+    expected = {}
+    low = high = 0
+    for master, count in zip(mix[::2], mix[1::2]):
+        if master not in macros:
+            raise Unreadable(f"no LEF for spare cell {master}")
+        expected[master] = int(count)
+        for pin, data in macros[master]["pins"].items():
+            if data["direction"] == "INPUT" and data["use"] not in ("POWER", "GROUND"):
+                if pin in values["spare_high_pins"]:
+                    high += int(count)
+                else:
+                    low += int(count)
+    fanout = int(values["spare_tie_fanout"][0])
+    for tie, pins in ((values["tie_low_cell"][0], low), (values["tie_high_cell"][0], high)):
+        if pins:
+            expected[tie] = expected.get(tie, 0) + -(-pins // fanout)
+    return expected
+
+
+def placement_blockages(def_path, scale):
+    text = Path(def_path).read_text()
+    found = section(text, "BLOCKAGES") or ""
+    boxes = []
+    for entry in found.split(";"):
+        if "PLACEMENT" not in entry:
+            continue
+        for x0, y0, x1, y1 in re.findall(r"RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry):
+            boxes.append(tuple(int(v) / scale for v in (x0, y0, x1, y1)))
+    return boxes
+
+
+def spare_cells(report, settings, instances, macros, connections, blockages):
+    """Every island holds its whole mix, fixed and outside the blockages, with
+    each input on a tie net of its own island and each output open."""
+    mixes, values = spare_settings(settings)
+    ties = {values["tie_low_cell"][0]: values["tie_low_cell"][1], values["tie_high_cell"][0]: values["tie_high_cell"][1]}
+    fanout = int(values["spare_tie_fanout"][0])
+    islands = {}
+    for name, instance in instances.items():
+        match = SPARE.match(name)
+        if match:
+            islands.setdefault(int(match.group(1)), []).append(name)
+
+    wrong = []
+    for island in sorted(set(islands) | set(range(len(mixes)))):
+        if island >= len(mixes):
+            wrong.append(f"island {island} is not planned")
+            continue
+        expected = island_cells(mixes[island], values, macros)
+        found = {}
+        for name in islands.get(island, []):
+            found[instances[name]["master"]] = found.get(instances[name]["master"], 0) + 1
+        if found != expected:
+            matching = sum(min(count, found.get(master, 0)) for master, count in expected.items())
+            wrong.append(f"island {island} holds {sum(found.values())} cells, {matching} of the {sum(expected.values())} planned")
+    names = sorted(n for members in islands.values() for n in members)
+    report.item("spare islands", f"{len(islands)} of {len(mixes)} planned, {len(names)} cells {wrong[:2]}", not wrong)
+
+    loose = [n for n in names if instances[n]["status"] != "FIXED"]
+    report.item("spare cells fixed", f"{len(names) - len(loose)} of {len(names)} {loose[:3]}", names and not loose)
+
+    blocked = [n for n in names if instances[n]["placed"]
+               and any(overlap(placed_box(instances[n], macros[instances[n]["master"]]), box, -1e-3) for box in blockages)]
+    report.item("spare cells outside placement blockages", f"{len(blocked)} inside {blocked[:3]}", not blocked)
+
+    pin_net = {}
+    for net, pins in connections.items():
+        for owner, pin in pins:
+            pin_net[(owner, pin)] = net
+    inputs = outputs = 0
+    floating, open_outputs = [], []
+    for name in names:
+        master = instances[name]["master"]
+        island = SPARE.match(name).group(1)
+        for pin, data in macros[master]["pins"].items():
+            if data["use"] in ("POWER", "GROUND"):
+                continue
+            net = pin_net.get((name, pin))
+            if data["direction"] == "INPUT":
+                inputs += 1
+                members = connections.get(net, [])
+                drivers = [owner for owner, other in members if owner != "PIN" and instances.get(owner, {}).get("master") in ties
+                           and ties[instances[owner]["master"]] == other]
+                own = len(drivers) == 1 and SPARE.match(drivers[0]) and SPARE.match(drivers[0]).group(1) == island
+                if not own or len(members) - 1 > fanout:
+                    floating.append(f"{name}/{pin}")
+            elif master not in ties:
+                outputs += 1
+                if net is not None:
+                    open_outputs.append(f"{name}/{pin}")
+    report.item("spare inputs on their island's tie cells", f"{inputs - len(floating)} of {inputs} {floating[:3]}", inputs and not floating)
+    report.item("spare outputs open", f"{outputs - len(open_outputs)} of {outputs} {open_outputs[:3]}", outputs and not open_outputs)
+
+
+def spare_clock_leaves(instances, macros, connections, limit):
+    """How far each island lies from a leaf net of a free-running clock that
+    can take one more sink, for the ECO that clocks a spare flip-flop."""
+    driver_of, sinks = {}, {}
+    for net, pins in connections.items():
+        for owner, pin in pins:
+            if owner == "PIN" or owner not in instances:
+                continue
+            if macros[instances[owner]["master"]]["pins"].get(pin, {}).get("direction") == "OUTPUT":
+                driver_of[net] = owner
+            else:
+                sinks.setdefault(net, []).append(owner)
+    # The tree's buffers, and the delay cells at a root, lead back to a
+    # clock port; a clock gate on the way makes a leaf gated.
+    input_net, ports = {}, {}
+    for net, pins in connections.items():
+        for owner, pin in pins:
+            if owner == "PIN":
+                ports[net] = pin
+            elif PASS_THROUGH.match(instances[owner]["master"]) and \
+                    macros[instances[owner]["master"]]["pins"].get(pin, {}).get("direction") == "INPUT":
+                input_net[owner] = net
+
+    def root(net):
+        for _ in range(64):
+            if net in ports and net not in driver_of:
+                return ports[net]
+            owner = driver_of.get(net)
+            if owner is None or not PASS_THROUGH.match(instances[owner]["master"]):
+                return None
+            net = input_net.get(owner)
+        return None
+
+    leaves = {}
+    for net, owner in driver_of.items():
+        if not owner.startswith("clkbuf_"):
+            continue
+        loads = sinks.get(net, [])
+        if not loads or any(n.startswith("clkbuf_") for n in loads) or len(loads) >= limit:
+            continue
+        clock = root(input_net.get(owner))
+        if clock:
+            leaves.setdefault(clock, []).extend((instances[n]["x"], instances[n]["y"]) for n in loads if instances[n]["placed"])
+    if not leaves:
+        print("note  spare flip-flop clocks: no free-running clock leaf with room found, so no tree is built yet")
+        return
+    centres = {}
+    for name, instance in instances.items():
+        match = SPARE.match(name)
+        if match and instance["placed"]:
+            centres.setdefault(match.group(1), []).append((instance["x"], instance["y"]))
+    if not centres:
+        return
+    for clock, points in sorted(leaves.items()):
+        reach = []
+        for members in centres.values():
+            x = sum(p[0] for p in members) / len(members)
+            y = sum(p[1] for p in members) / len(members)
+            reach.append(min(abs(x - px) + abs(y - py) for px, py in points))
+        reach.sort()
+        print(f"note  spare flip-flop clocks: a free-running {clock} leaf with fewer than {limit} sinks lies within "
+              f"{reach[len(reach) // 2]:.0f} um of the median island and {reach[-1]:.0f} um of the farthest")
+
+
 # Scan chains
 
 def scan_chains(report, level, instances, macros, ports, connections):
@@ -708,7 +897,8 @@ def scan_chains(report, level, instances, macros, ports, connections):
 
 def main(argv):
     before_scan = "--before-scan" in argv
-    argv = [a for a in argv if a != "--before-scan"]
+    spares_only = "--spares" in argv
+    argv = [a for a in argv if a not in ("--before-scan", "--spares")]
     if len(argv) < 3 or argv[0] not in LAYER_LIMIT:
         print(__doc__.strip())
         return 2
@@ -722,6 +912,12 @@ def main(argv):
             if instance["master"] not in macros:
                 raise Unreadable(f"no LEF for {instance['master']} ({name})")
         print(f"{level}: {def_path}")
+        scale = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", Path(def_path).read_text()).group(1))
+        if spares_only:
+            spare_cells(report, settings, instances, macros, connections, placement_blockages(def_path, scale))
+            spare_clock_leaves(instances, macros, connections, FANOUT_LIMIT)
+            print(f"{report.misses} misses")
+            return 1 if report.misses else 0
         utilization(report, level, points, rows, instances, macros, settings)
         boxes = orientations(report, level, instances, macros)
         keepouts(report, level, points, rows, instances, macros, settings, boxes, regions)
@@ -736,6 +932,7 @@ def main(argv):
             feed_points(report, points, supply, settings)
         else:
             partition_supply_pins(report, supply)
+        spare_cells(report, settings, instances, macros, connections, placement_blockages(def_path, scale))
         if before_scan:
             print("note  scan chains: not judged, since the DEF is from before stitching")
         else:

@@ -5,9 +5,11 @@ DESIGN clutter_partition ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2327040 892080 ) ;
 ROW ROW_0 CoreSite 4800 3780 N DO 4800 BY 1 STEP 480 0 ;
-COMPONENTS 2 ;
+COMPONENTS 4 ;
     - u_basis_sram_0.u_macro RM_IHPSG13_1P_256x64_c2_bm_bist + FIXED ( 0 773300 ) N ;
     - u_sequencer.state_q sg13g2_sdfrbpq_1 + PLACED ( 2000000 800000 ) N ;
+    - spare_0_tielo_0 sg13g2_tielo + FIXED ( 2000000 700000 ) N ;
+    - spare_0_nand2_1_0 sg13g2_nand2_1 + PLACED ( 100000 760000 ) N ;
 END COMPONENTS
 PINS 3 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
@@ -25,7 +27,12 @@ PINS 3 ;
       + LAYER Metal3 ( -100 -100 ) ( 100 100 )
       + PLACED ( 2326940 800000 ) N ;
 END PINS
-NETS 1 ;
+BLOCKAGES 1 ;
+    - PLACEMENT + PARTIAL 50.000000 RECT ( 0 758180 ) ( 789280 773300 ) ;
+END BLOCKAGES
+NETS 3 ;
     - clk ( PIN clk ) ( u_sequencer.state_q CLK ) ;
+    - spare_0_low_0 ( spare_0_tielo_0 L_LO ) ( spare_0_nand2_1_0 B ) ;
+    - spare_0_patch ( spare_0_nand2_1_0 Y ) ( u_sequencer.state_q D ) ;
 END NETS
 END DESIGN

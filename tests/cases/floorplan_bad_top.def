@@ -9,7 +9,7 @@ ROW ROW_1 CoreSite 480 1103760 N DO 2900 BY 1 STEP 480 0 ;
 REGIONS 1 ;
     - port_strip ( 0 1099980 ) ( 199680 1145340 ) + TYPE FENCE ;
 END REGIONS
-COMPONENTS 11 ;
+COMPONENTS 13 ;
     - u_partition_0 clutter_partition + FIXED ( 2085120 0 ) FN ;
     - u_partition_1 clutter_partition + FIXED ( 0 0 ) W ;
     - u_partition_2 clutter_partition + FIXED ( 0 1145340 ) FS ;
@@ -21,6 +21,8 @@ COMPONENTS 11 ;
     - input1 sg13g2_buf_1 + PLACED ( 20160 1107540 ) N + REGION port_strip ;
     - input2 sg13g2_buf_1 + PLACED ( 1500000 600000 ) N + REGION port_strip ;
     - _00001_ sg13g2_nand2_1 + PLACED ( 60000 1115100 ) N ;
+    - spare_8_tielo_0 sg13g2_tielo + FIXED ( 100800 1107540 ) N + REGION port_strip ;
+    - spare_8_nand2_1_0 sg13g2_nand2_1 + FIXED ( 102720 1107540 ) N + REGION port_strip ;
 END COMPONENTS
 PINS 5 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
