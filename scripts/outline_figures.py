@@ -10,7 +10,7 @@ import re
 import sys
 from pathlib import Path
 
-from check_floorplan import (PARTITION, TARGET_UTILIZATION, TOP, Unreadable, polygon_area,
+from check_floorplan import (PARTITION, SPARE, TARGET_UTILIZATION, TOP, Unreadable, polygon_area,
                              read_lef, read_settings, unescape)
 
 LEVELS = (PARTITION, TOP)
@@ -212,7 +212,8 @@ def routed(path, macros, synthesized_names):
                 if master and master["pins"].get(pin, {}).get("direction") == "OUTPUT":
                     tree_drivers.add(owner)
 
-    groups = {key: [0, 0.0] for key in ("logic", "tree", "buffers", "other", "antenna", "taps", "fill", "decap", "srams", "partitions")}
+    groups = {key: [0, 0.0] for key in ("logic", "tree", "buffers", "spares", "other", "antenna", "taps", "fill", "decap",
+                                        "srams", "partitions")}
     blocks = []
     for name, (master_name, place) in components.items():
         macro = macros.get(master_name)
@@ -228,6 +229,8 @@ def routed(path, macros, synthesized_names):
             key = "antenna"
         elif kind[0] == "ENDCAP" or "WELLTAP" in kind:
             key = "taps"
+        elif SPARE.match(name):
+            key = "spares"
         elif name in synthesized_names:
             key = "logic"
         elif name in tree_drivers:
@@ -238,7 +241,7 @@ def routed(path, macros, synthesized_names):
             key = "other"
         groups[key][0] += 1
         groups[key][1] += area_of(macro)
-    counted = ("logic", "tree", "buffers", "other", "antenna", "taps")
+    counted = ("logic", "tree", "buffers", "spares", "other", "antenna", "taps")
     cells = sum(groups[key][0] for key in counted)
     area = sum(groups[key][1] for key in counted)
     return {"points": points, "rows": rows, "groups": groups, "cells": cells, "area": area, "blocks": blocks}
@@ -387,7 +390,7 @@ def main(argv):
 
     lines.append(("routed cells by kind", "", ""))
     for key, label in (("logic", "from synthesis"), ("tree", "clock tree"), ("buffers", "repair buffers"),
-                       ("other", "other added cells"), ("antenna", "antenna diodes"), ("taps", "taps"),
+                       ("spares", "spare cells"), ("other", "other added cells"), ("antenna", "antenna diodes"), ("taps", "taps"),
                        ("fill", "fill (not counted)"), ("decap", "decap (not counted)")):
         lines.append((f"  {label}", *(f"{columns[level]['layout']['groups'][key][0]:,}, "
                                        f"{grouped(columns[level]['layout']['groups'][key][1])} um2" for level in LEVELS)))

@@ -27,8 +27,9 @@ KINDS = (
     ("clkbuf", r"clkbuf_", "clock tree"),
     ("axi_clk_delay", r"axi_clk_delay\d", "clock delay cells"),
     ("remap", r"remap\d", "logic rebuilt by setup repair"),
+    ("spare", r"spare_\d+_", "spare cells and their tie cells"),
 )
-REPAIR_KINDS = [kind for kind, _, _ in KINDS if kind not in ("clkbuf", "axi_clk_delay", "remap")]
+REPAIR_KINDS = [kind for kind, _, _ in KINDS if kind not in ("clkbuf", "axi_clk_delay", "remap", "spare")]
 
 HOLD_GROUPS = (
     ("sram", "into SRAM inputs"),
@@ -232,7 +233,9 @@ def power_split(rows, components, registers, gated):
         if name not in components:
             unmatched += 1
         kind = kind_of(name)
-        if cell.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
+        if kind == "spare":
+            add("spare cells", watts)
+        elif cell.startswith(("sg13g2_fill", "sg13g2_decap", "sg13g2_antenna")):
             add("fill, decap and antenna cells", watts)
         elif cell.startswith("sg13g2_tie"):
             add("tie cells", watts)
@@ -373,7 +376,7 @@ def main():
                     + [f"{area:,.0f}", f"{100 * area / final_area:.1f}%"])
     repair_count = [sum(counts[stage][0][kind][0] for kind in REPAIR_KINDS) for stage in stages]
     repair_area = sum(final_tally[kind][1] for kind in REPAIR_KINDS)
-    rows.append(["all repair buffers", "without clock tree and remap"] + [f"{count:,}" for count in repair_count]
+    rows.append(["all repair buffers", "without clock tree, remap and spares"] + [f"{count:,}" for count in repair_count]
                 + [f"{repair_area:,.0f}", f"{100 * repair_area / final_area:.1f}%"])
     sections.append(("Repair cells by stage",
                      f"Cell counts in each stage's DEF of {args.flow_build}/{level}. Area is taken "
