@@ -7,7 +7,7 @@ THREADS ?= 4
 CHECKS_BUILD ?= build/own-checks
 
 .PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures \
-  congestion-map repair-report
+  congestion-map repair-report spare-picture
 
 own-checks: flat-timing clock-report check-tm2-spacing check-ir-total congestion-map
 
@@ -99,6 +99,19 @@ OUTLINE_BUILD ?= build
 
 outline-figures:
 	$(CHECK_PYTHON) scripts/outline_figures.py --build $(OUTLINE_BUILD)
+
+# Spare cells of each level, shown on its final layout
+SPARE_LEVELS ?= clutter_partition presence_engine
+SPARE_PICTURES ?= $(CHECKS_BUILD)/spares
+
+spare-picture: $(addprefix spare-picture-,$(SPARE_LEVELS))
+
+.PHONY: $(addprefix spare-picture-,$(SPARE_LEVELS))
+$(addprefix spare-picture-,$(SPARE_LEVELS)): spare-picture-%:
+	@mkdir -p $(SPARE_PICTURES)
+	LEVEL=$* BUILD_DIR=$(FLOW_BUILD)/$* IMAGE_IN=$(FLOW_BUILD)/$*/5_final.def IMAGE_OUT=$(SPARE_PICTURES)/$*_spares.png \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit scripts/spare_picture.tcl > $(SPARE_PICTURES)/$*.log 2>&1 \
+	  || { tail -20 $(SPARE_PICTURES)/$*.log; exit 1; }
 
 # Congestion map of the top's global route
 # Estimated from the guides kept in the routed database, with the DEF written
