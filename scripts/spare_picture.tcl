@@ -16,12 +16,20 @@ read_def $::env(IMAGE_IN)
 
 # An island is a few pixels wide on a whole level, and the picture viewer
 # highlights nothing without a window. So every other standard cell is taken
-# out in this session, and the picture frames the islands alone.
+# out in this session. At a level with hardened blocks the picture frames
+# the islands and the SRAMs only, which leaves out most of the partitions.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set frame {}
+if {![llength $blocks]} {
+  set die [$block getDieArea]
+  set frame [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
+set spare_count 0
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  set spare [string match spare_* [$inst getName]]
+  incr spare_count $spare
+  if {$spare || [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $blocks} {
     set box [$inst getBBox]
     if {![llength $frame]} {
       set frame [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -29,11 +37,12 @@ foreach inst [$block getInsts] {
     lassign $frame x0 y0 x1 y1
     set frame [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
       [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-  } elseif {![[$inst getMaster] isBlock]} {
+  }
+  if {!$spare && ![[$inst getMaster] isBlock]} {
     odb::dbInst_destroy $inst
   }
 }
-if {![llength $frame]} {
+if {!$spare_count} {
   error "no spare cells in $::env(IMAGE_IN)"
 }
 lassign $frame x0 y0 x1 y1
@@ -41,7 +50,7 @@ set margin [expr {0.05 * max($x1 - $x0, $y1 - $y0)}]
 set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
   expr {$value / double($dbu)}
 }]
-puts "spare cells framed in $area"
+puts "$spare_count spare cells framed in $area"
 save_image -width 1280 -area $area \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
