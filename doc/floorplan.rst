@@ -633,8 +633,9 @@ The check works out the port strip's box from ``port_strip_length`` and Ch's
 height between P1 and P2, and holds the strip to it: the DEF's fence
 ``port_strip`` must be exactly that box, every cell of the fence must lie
 inside it, and every cell inside it must be a buffer, inverter or delay cell
-of the fence. On the placed layout of run record 017 the fence holds 141
-cells, every one inside, and the rest of Ch holds no cell and no row.
+of the fence, or a spare cell of the fence's own island (see Spare cells). On
+the placed layout of run record 017 the fence holds 141 cells, every one
+inside, and the rest of Ch holds no cell and no row.
 
 ::
 
@@ -650,11 +651,190 @@ pin on the wrong edges, a flip-flop and a row in Ch outside the port strip, a
 buffer of the strip's fence placed in T, a gate in the strip that is not of
 the fence, two TopMetal2 straps 3 um apart, supply pins such as the grid
 generator makes (a 2 um piece inside a VDD feed point, the southern VSS strap
-and a TopMetal1 piece on T's south edge, with no VSS feed point) and no scan
-chains. The check fails it with nine misses, and ``make ci-floorplan`` also
-requires the three misses of Ch and the strip and the supply pin miss by
-name. Its utilization miss shows as open, because
+and a TopMetal1 piece on T's south edge, with no VSS feed point), a spare
+NAND2 in the strip beside a spare tie cell, and no scan chains. The check
+fails it with eleven misses, and ``make ci-floorplan`` also requires the
+three misses of Ch and the strip and the supply pin miss by name. The spare
+tie cell passes the strip's rule and the NAND2 does not. Its utilization miss shows as open, because
 ``signoff/pending`` lists the same item for the real top.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a logic fix after a release can be
+made in the metal layers alone. The spares stand in islands, each with the
+same mix of gates and flip-flops and the tie cells of their inputs, and the
+islands lie on a grid over the rows that logic uses, so that every unit has
+spares within reach. ``flow/common/spare_cells.tcl`` builds them at both
+levels, with the mix in ``flow/common/cells.tcl`` and the island count
+(``spare_islands``) in each level's ``config.tcl``.
+
+Mix
+~~~
+
+The mix follows what a small fix of this block's logic needs. The first known
+use is a link restart fix in the partition, which adds about 35 cells in the
+beat router, the lane control and the memory sequencer: about 18 two-input
+ANDs that gate the D inputs of sequencer and lane registers with a reload
+signal, a few NAND2, NOR2, OR2 and AND3 gates, two inverters, one 4-to-1 mux
+and one flip-flop with its clock. Beyond that, a fix of this logic mostly
+needs two-input gates of either polarity, an and-or term for a set or clear
+beside a load, a compare, a select and now and then a register. One island
+holds:
+
+=================== ====== ==============================================================
+Cell                Count  Use
+=================== ====== ==============================================================
+``sg13g2_nand2_1``  4      any logic, with the NOR2s
+``sg13g2_nor2_1``   4
+``sg13g2_and2_1``   4      gating a register's D input with an enable or a reload
+``sg13g2_or2_1``    2      setting terms
+``sg13g2_and3_1``   1      a three-input condition
+``sg13g2_a21oi_1``  1      and-or and or-and terms
+``sg13g2_o21ai_1``  1
+``sg13g2_xor2_1``   1      a compare, toggle or parity bit
+``sg13g2_mux2_1``   1      a select, or the hold path of a spare flip-flop
+``sg13g2_mux4_1``   1      a four-way select, as the link restart fix needs
+``sg13g2_inv_1``    2      polarity
+``sg13g2_inv_4``    1      polarity on a heavier load
+``sg13g2_buf_2``    1      a repeater on a rerouted net
+``sg13g2_buf_8``    1      a repeater on a long or heavily loaded net
+``sg13g2_dfrbp_1``  2      a new register
+``sg13g2_tielo``    8      the inputs, tied low
+``sg13g2_tiehi``    1      the flip-flops' ``RESET_B``, tied high
+=================== ====== ==============================================================
+
+That is 27 gates and flip-flops with 9 tie cells, 439 um2 in six rows, 19.68
+um wide and 22.68 um tall. We added the AND3 to a mix of two-input gates for
+the link restart fix. The ANDs stay at four an island, because the fix's 18
+come from several islands near the sequencer and the lanes (see Islands).
+None of the cells is on the dont-use list of ``flow/common/cells.tcl``.
+
+The flip-flop is ``sg13g2_dfrbp_1``, the plain reset flip-flop of the family
+that synthesis maps the design's registers to (``sg13g2_dfrbpq_1``), but with
+``Q_N`` as well, so that a fix gets either polarity without an inverter. It
+is no scan flip-flop, so no spare is ever on a scan chain, and the chains keep
+their lengths (1,522 flip-flops in each of the partition's four, and the
+top's eight as before).
+
+Every input is tied low except the flip-flops' ``RESET_B``. The registers
+here reset synchronously through logic, and every flip-flop has ``RESET_B``
+tied high (in the partition's synthesized netlist all 6,088 share one tie-high
+net), so the spares have it tied high too. The library's fanout limit is 8,
+so a tie cell drives at most eight inputs, and an island's 57 low inputs take
+eight tie-low cells. One tie pair for each island would break the limit on
+every island. Outputs are left open.
+
+Islands
+~~~~~~~
+
+The islands lie on a square grid over the free rows. These are the rows that
+the floorplan leaves, which are already cut back from the SRAMs and
+partitions by their halos, less the placement blockages (the SRAM pin bands
+in the partition, the mouth of Ch at the top), less every fence, and less
+40 um around every SRAM, since its pin wiring needs the rows in front of it.
+The pitch starts at 1.5 times the square root of the free area per island
+and shrinks by 2% a step, until enough grid points find room for a whole
+island within an eighth of the pitch. Points beyond the count are dropped,
+those whose island lies farthest from them first. The islands are numbered
+row by row from the south-west, and each cell is named
+``spare_ISLAND_KIND_N`` after its master (``spare_12_and2_1_3`` is the fourth
+AND2 of island 12), with the tie nets ``spare_ISLAND_low_N`` and
+``spare_ISLAND_high_N``.
+
+=================================== ============================ ============================
+Figure                              ``clutter_partition``        ``presence_engine``
+=================================== ============================ ============================
+Islands                             40                           8 in T, 1 in the port strip
+Grid pitch                          194.5 um                     253.6 um
+Spare cells, tie cells among them   1,440, 360                   294, 73
+Spare area                          17,563 um2                   3,573 um2
+Share of the cell area              2.24% of 783,004 um2         1.92% of 186,248 um2
+Utilization at global placement     62.0% without, 62.9% with    32.9% without, 33.3% with
+=================================== ============================ ============================
+
+The figures are those of run record 020. In the partition the islands form
+four lines in the band between the SRAM strips and five in the logic east of
+the strips. Of the link restart fix's units, 11 islands lie within 100 um
+(Manhattan) of a sequencer register and 17 within 150 um, and 6 and 9 of a
+lane control register. The beat router sits in the pin corner of the east
+edge with ten registers, and one island lies within 150 um of them. The fix
+thus takes its ANDs from about five islands near the sequencer and the
+lanes, and the router's gates and the flip-flop from the router's island.
+
+At the top, the grid covers T's rows and Tf's station strip, and the eight
+islands fall in T above the zone table, where the distributor, the stations
+of P0 and P1, the zone accumulator and the bus slave are. The port strip is
+the fence of the west pins' repeaters, so it gets an island of its own, made
+only of what may stand there (two ``sg13g2_buf_2``, one ``sg13g2_buf_8`` and
+two ``sg13g2_inv_1`` with one tie-low cell), and the island joins the fence.
+
+The outline does not change. The partition's die stays 2,040,365 um2 against
+the goal of at most 2,100,000 um2, and the L's bounding box 14,611,726 um2
+against 14,820,000 um2.
+
+Placement
+~~~~~~~~~
+
+The place step of each level sources the script before global placement. The
+grid needs no placed logic, so the islands go in first as fixed cells
+(placement status FIRM), and global placement spreads the logic around them.
+Placed after global placement, as is common, they made legalization push the
+logic aside, and one such partition ended 0.408 ns short of setup on the
+normalizer's paths around the middle SRAM (run record 020).
+
+The script checks that every input is tied and every output open, and marks
+the cells and their tie nets dont_touch, because the repairs otherwise remove
+or resize cells that drive nothing. The marks and the FIRM status are kept in
+the database, so every later step sees them. The spare flip-flops are marked
+as well: their clock pins are on tie nets, so the clock tree never reaches
+them, and the tree builder does not stop on them. In run record 020 every
+spare stands in the final layout with the master and place that placement
+gave it, at both levels, after clock tree, repair, routing, the ECO stage,
+fill cells and metal fill.
+
+Using a spare
+~~~~~~~~~~~~~
+
+An ECO that uses spares lifts the dont_touch mark from the cells it takes,
+disconnects their inputs from the tie nets and wires them into the logic, and
+reroutes the nets whose pins changed. A tie cell left without a load may stay.
+
+A spare flip-flop takes its clock from a leaf net of the free-running ``clk``
+tree near it, that is a net driven by a tree buffer with no clock gate
+between it and the clock port. The ECO moves ``CLK`` from the tie net onto
+that leaf. The tree fills its leaves up to the library's fanout limit of 8,
+so the leaf must have fewer than eight sinks. Most registers of the partition
+sit behind its 61 clock gates, so the free-running part of the tree is small:
+56 of 876 leaves in run record 020, 51 of them with room. A free-running leaf
+with room lies within 119 um of the median island there, and within 382 um of
+the farthest.
+``check_floorplan.py --spares`` prints these distances for each clock of a
+final layout. A register that must hold its value takes the island's mux2 in
+front of D, since the plain flip-flop has no enable, and a register with a
+reset takes an AND2 of its D input with the unit's reset, since
+``RESET_B`` stays tied high.
+
+A register made from a spare is on no scan chain, so the scan test does not
+cover it, and the fix's record must say so.
+
+Checking
+~~~~~~~~
+
+``scripts/check_floorplan.py`` holds each level's spares to this plan: every
+island with the whole mix, every spare fixed and outside the placement
+blockages, every input on a tie net of its own island within the fanout
+limit, and every output open. ``make ci-floorplan`` runs it on both placed
+layouts and, with ``--spares``, on both final layouts. The bad partition
+case ``tests/cases/floorplan_bad_partition.def`` holds an island of two cells,
+one of them placed but not fixed, standing in an SRAM pin band, with a
+floating input and its output wired to a register, and the check fails all
+five spare items on it.
+
+``scripts/outline_figures.py`` and ``scripts/repair_report.py`` count the
+spares with their tie cells as a group of their own, so that they show
+neither as logic nor as repair buffers, and ``make spare-picture`` draws the
+islands of each level's final layout.
 
 Outlines at RTL freeze
 ----------------------
