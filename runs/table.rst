@@ -35,3 +35,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "018", "presence_engine", "layouts of commit 949ba4a in a worktree, whole run SIGNOFF PASS, figures recorded; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "018-signoff-release-1.2-layouts"
    "019", "clutter_partition", "release 1.2 from a clean checkout of commit 3d01b59, whole run and release run SIGNOFF PASS", "+0.109", "0", "+0.025", "", "0", "2.01", "019-release-1.2"
    "019", "presence_engine", "release 1.2 from a clean checkout of commit 3d01b59, whole run and release run SIGNOFF PASS; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "019-release-1.2"
+   "020", "clutter_partition", "spare cells: 40 islands placed before global placement, routed and filled, flow figures; design and logic groups and early run pass", "+0.202 (flow)", "0", "+0.033 (flow)", "", "0", "2.01", "020-spare-cells"
+   "020", "presence_engine", "spare cells: 8 islands in T and one in the port strip, routed and filled, flow figures; design and logic groups and early run pass", "+0.411 (flow)", "0", "+0.072 (flow)", "none", "0", "own area 0.93", "020-spare-cells"
