@@ -144,8 +144,9 @@ on the final layouts:
 The 2,245 um is the port strip's island, which holds no flip-flop.
 ``make ci-flow-results``, ``make eco-test`` (the broken partition repaired
 from -1.521 to +0.060 ns, no spare among its changes), ``make
-own-checks-test`` and ``make equivalence`` (both levels EQUIVALENT) pass on
-this build.
+own-checks-test``, ``make equivalence`` (both levels EQUIVALENT) and ``make
+scan`` (SCAN PASS at both levels, the top's chains 3,332 and 3,333 long) pass
+on this build.
 
 Sign-off's design and logic groups and its early run pass at both levels on
 this build, with no entry for the spares. The structure check finds no
