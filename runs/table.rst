@@ -38,3 +38,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "020", "both levels", "hand-off views of the release 1.2 layouts with each corner's SPEF; view-check passes", "", "", "", "", "", "", "020-spef-views"
    "021", "clutter_partition", "release 1.2's layout finished again with fill clear of the 255 nets under 0.15 ns; filled layout timed by the flow's extraction (-0.007 / +0.027 before)", "+0.041 (flow, filled)", "0", "+0.036 (flow, filled)", "", "", "2.01", "021-fill-timing"
    "021", "presence_engine", "release 1.2's layout finished again, no net under 0.15 ns; filled layout timed by the flow's extraction", "+0.274 (flow, filled)", "0", "+0.071 (flow, filled)", "", "", "own area 0.93", "021-fill-timing"
+   "022", "clutter_partition", "spare cells: 40 islands placed before global placement, routed and filled, flow figures; design and logic groups and early run pass", "+0.202 (flow)", "0", "+0.033 (flow)", "", "0", "2.01", "022-spare-cells"
+   "022", "presence_engine", "spare cells: 8 islands in T and one in the port strip, routed and filled, flow figures; design and logic groups and early run pass", "+0.411 (flow)", "0", "+0.072 (flow)", "none", "0", "own area 0.93", "022-spare-cells"
