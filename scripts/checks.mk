@@ -7,7 +7,7 @@ THREADS ?= 4
 CHECKS_BUILD ?= build/own-checks
 
 .PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures \
-  congestion-map repair-report
+  congestion-map repair-report clock-groups
 
 own-checks: flat-timing clock-report check-tm2-spacing check-ir-total congestion-map
 
@@ -172,6 +172,24 @@ $(addprefix repair-report-,$(REPAIR_LEVELS)): repair-report-%:
 	  --signoff $(subst LEVEL,$*,$(SIGNOFF_BUILD)) --sessions $(REPAIR_REPORT)/$*/sessions \
 	  --lef $(repair_platform)/lef/sg13g2_stdcell.lef $(foreach m,$(call repair_macros,$*),$(repair_kit)/sg13g2_sram/lef/$(m).lef) \
 	  --liberty $(repair_kit)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --out $(REPAIR_REPORT)/$*
+
+# Partition clock arrival by clock gate
+# The final DEF with sign-off's parasitics, at the slow corner for setup and
+# the fast one for the hold buffers, which come from the repair report's
+# sessions on the same layout.
+CLOCK_GROUPS ?= build/clock_groups
+clock_groups_session = CLOCK_GROUPS_OUT=$(CLOCK_GROUPS) CLOCK_GROUPS_TAG=$(1) \
+  CLOCK_GROUPS_LIBERTY="$(call repair_signoff_liberty,clutter_partition,$(2),$(1))" \
+  CLOCK_GROUPS_LEFS="$(call repair_lefs,clutter_partition)" CLOCK_GROUPS_DEF=$(FLOW_BUILD)/clutter_partition/5_final.def \
+  CLOCK_GROUPS_SPEF=$(subst LEVEL,clutter_partition,$(SIGNOFF_BUILD))/parasitics/$(2).spef \
+  CLOCK_GROUPS_SDC=flow/clutter_partition/clutter_partition.sdc CLOCK_GROUPS_HOLD_CHAINS=$(3) \
+  $(REPAIR_TIMER) -exit -threads $(THREADS) scripts/clock_groups.tcl > $(CLOCK_GROUPS)/$(1).log 2>&1 \
+  || { tail -5 $(CLOCK_GROUPS)/$(1).log; exit 1; }
+
+clock-groups:
+	@mkdir -p $(CLOCK_GROUPS)
+	$(call clock_groups_session,slow,slow_1p08V_125C,)
+	$(call clock_groups_session,fast,fast_1p32V_m40C,$(REPAIR_REPORT)/clutter_partition/sessions/signoff_fast_func.hold_chains.tsv)
 
 # Good and bad inputs
 # Every check must pass its good case and fail its bad one for the reason
