@@ -126,6 +126,16 @@ chains are ordered again by clock leaf, so that more shift paths start and
 end on one leaf (3,109 of 6,084 on record 017, against 1,603 in placement
 order).
 
+Only Metal5 crosses an SRAM, and it runs east-west, so a clock net between the
+rows north and south of the middle SRAM is routed round the SRAM's east end,
+which the tree builder does not see. Before the tree is built, each clock
+net's pins west of that end and on the side away from its driver are moved
+onto a buffer just past the end, the SRAM clock pins onto one of their own,
+and the clock gates stay where placement put them until the tree stands. On
+the layout of run record 021 this takes five buffers, and the registers'
+clock arrival spreads over 0.27 ns at the slow corner, where release 1.2 had
+0.51 ns with five nets routed round the SRAM.
+
 Hold is repaired twice, each time to 0.03 ns and only at the ends that miss
 it. The tree step works on estimated wires and took 140 hold buffers on record
 017. After routing, the ECO stage times the extracted wires and repairs what
