@@ -7,8 +7,7 @@ pins of the five SRAMs. 5,901 of the flip-flops sit behind one of the RTL's
 bound of 0.15 ns and clocks the SRAMs 0.45 ns early at the slow corner, so
 that their read data has that much more time to its registers. On release
 1.2 the sinks' arrival spread over 0.98 ns at the slow corner and 0.55 ns at
-the fast one. This record splits that spread, finds its cause and gives the
-change to the tree script that removes most of it.
+the fast one.
 
 Every arrival below is the late rising edge at the partition alone, with its
 ``clk`` port at time 0, on the final DEF with sign-off's parasitics, as
@@ -24,10 +23,10 @@ The intended part is the SRAMs' advance. It came out uneven, from 0.13 ns
 (``u_power_sram_0``) to 0.54 ns early against the mean register. The
 registers themselves spread over 0.51 ns, where the tree had aimed at 0.15,
 and four groups made nearly all of it: twelve sequencer registers on the free
-clock (among them the basis SRAMs' address and enables) at up to 2.10 ns, the 86 registers
-behind the normalizer's first multiplier gate at 1.87 to 1.91 ns, and the read
-registers of ``u_basis_sram_0`` and ``u_basis_sram_2`` at 1.77 to 1.88 ns,
-against a mean of 1.66 ns.
+clock (among them the basis SRAMs' address and enables) at up to 2.10 ns, the
+86 registers behind the normalizer's first multiplier gate at 1.87 to 1.91 ns,
+and the read registers of ``u_basis_sram_0`` and ``u_basis_sram_2`` at 1.77
+to 1.88 ns, against a mean of 1.66 ns.
 
 All four hang on clock nets that cross the middle SRAM. Only Metal5 is free
 over an SRAM, and it runs east-west, so a clock wire between the rows north
@@ -87,9 +86,9 @@ clock nets still have pins on both sides:
 The one net left has its southern pin 2 um west of the end. The same count on
 release 1.2's tree is 5.
 
-The ideas were judged on the placement estimate and the global routes of a
-scratch session before the flow was run. Running ``repair_clock_tree`` on
-the global routes changed no cell. Copying a crossing net's driver to the far
+We judged the ideas on the placement estimate and the global routes of a
+scratch session before running the flow. ``repair_clock_tree`` on the global
+routes changed no cell. Copying a crossing net's driver to the far
 side after the tree removed the crossings but moved whole branches by up to
 0.2 ns, because the builder's balance was lost (1.17 ns at the estimate).
 Buffering both sides of every net, and moving the gates to their sinks,
