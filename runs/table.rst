@@ -40,3 +40,4 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "021", "presence_engine", "release 1.2's layout finished again, no net under 0.15 ns; filled layout timed by the flow's extraction", "+0.274 (flow, filled)", "0", "+0.071 (flow, filled)", "", "", "own area 0.93", "021-fill-timing"
    "022", "clutter_partition", "spare cells: 40 islands placed before global placement, routed and filled, flow figures; design and logic groups and early run pass", "+0.202 (flow)", "0", "+0.033 (flow)", "", "0", "2.01", "022-spare-cells"
    "022", "presence_engine", "spare cells: 8 islands in T and one in the port strip, routed and filled, flow figures; design and logic groups and early run pass", "+0.411 (flow)", "0", "+0.072 (flow)", "none", "0", "own area 0.93", "022-spare-cells"
+   "023", "clutter_partition", "clock nets kept off the middle SRAM: registers' clock arrival over 0.27 ns (0.51 before), 149 hold buffers (264); slack and electrical checks pass", "+0.141", "0", "+0.024", "", "0", "2.01", "023-partition-clock-spread"
