@@ -15,7 +15,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_LEVEL := clutter_partition
 ECO_SCRIPT := flow/clutter_partition/eco_link_restart.tcl
 ECO_READS := $(ECO_SCRIPT) flow/common/spare_eco.tcl flow/common/eco_procs.tcl flow/common/extraction.tcl \
-  flow/common/metal_fill.json flow/common/kit.tcl flow/common/cells.tcl flow/common/rc.tcl \
+  flow/common/metal_fill.tcl flow/common/metal_fill.json flow/common/kit.tcl flow/common/cells.tcl flow/common/rc.tcl \
   flow/clutter_partition/config.tcl flow/clutter_partition/routing_layers.tcl flow/clutter_partition/clutter_partition.sdc \
   tools/wiring_check.tcl
 

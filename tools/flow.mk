@@ -49,7 +49,7 @@ eco_SCRIPT := flow/common/eco.tcl
 stage_script = $(or $($(2)_SCRIPT),flow/$(1)/$(2).tcl)
 
 # Files that a stage reads beyond the common ones
-eco_READS = flow/$(1)/routing_layers.tcl flow/common/extraction.tcl
+eco_READS = flow/$(1)/routing_layers.tcl flow/common/extraction.tcl flow/common/eco_procs.tcl
 route_READS = flow/$(1)/routing_layers.tcl
 cts_READS = flow/common/scan_order.tcl
 finish_READS := flow/common/metal_fill.tcl flow/common/metal_fill.json flow/common/extraction.tcl tools/wiring_check.tcl
@@ -78,7 +78,7 @@ block_views = $(foreach b,$($(1)_BLOCKS),$(FLOW_BUILD)/$(b)/$(b).lef $(foreach c
 
 # Helper scripts of a level, such as the top's scan stitching, count for every stage.
 level_helpers = $(filter-out $(foreach s,config floorplan pdn place cts route finish routing_layers,flow/$(1)/$(s).tcl),$(sort $(wildcard flow/$(1)/*.tcl)))
-flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/eco.tcl flow/common/extraction.tcl flow/common/metal_fill.tcl flow/common/picture.tcl flow/common/scan_order.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
+flow_common = $(filter-out flow/common/abstract.tcl flow/common/cdl.tcl flow/common/eco.tcl flow/common/eco_procs.tcl flow/common/extraction.tcl flow/common/metal_fill.tcl flow/common/picture.tcl flow/common/scan_order.tcl flow/common/spare_eco.tcl flow/common/views.tcl,$(sort $(wildcard flow/common/*.tcl))) flow/$(1)/config.tcl $(sort $(wildcard flow/$(1)/*.sdc)) $(call level_helpers,$(1))
 
 define level_rules
 
