@@ -101,7 +101,7 @@ Results
 Release 1.2 is record 019's build, which the flow reproduced exactly in this
 worktree. The new layout is the flow from the tree step on, with sign-off run
 as ``signoff run signoff/clutter_partition.toml --only slack,electrical``
-(both checks pass). The repair sessions of ``make repair-report-clutter_partition``
+and again with ``--only clocks`` (all three checks pass). The repair sessions of ``make repair-report-clutter_partition``
 ran, and its summary stopped for want of the power check, so the buffer
 counts below come from the same functions on the stage DEFs.
 
@@ -145,6 +145,9 @@ of which setup repair (rebuffer)       1,568             1,750
 of which fanout                        868               763
 Clock tree cells                       1,203             1,234
 Cell area (um2)                        842,353           848,751
+Sign-off clock skew / port skew (ns)   0.485 / 0.422     0.255 / 0.191
+Sign-off clock latency (ns)            1.577             1.651
+Sign-off clock slew (ps)               77                61
 Hold buffers into SRAM inputs          181               93
 Hold buffers between registers         32                2
 Slow view, clock insertion             1.94 ns           1.79 ns
@@ -168,7 +171,6 @@ Open points
   +0.351 ns) and left 182 more buffers and 0.8% more cell area. The extracted
   layout then started the ECO stage at -0.173 ns (76 endpoints), which the ECO
   closed by sizing 171 cells. Release 1.2 had started it at -0.263 ns of hold.
-- Not run on the new layout: sign-off's power and clocks checks (port skew),
-  the whole sign-off, the top's sign-off and the flat timing across both
+- Not run on the new layout: sign-off's power check, the whole sign-off, the top's sign-off and the flat timing across both
   levels. The change adds only clock buffers, so equivalence was not run
   either.

@@ -35,4 +35,4 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "018", "presence_engine", "layouts of commit 949ba4a in a worktree, whole run SIGNOFF PASS, figures recorded; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "018-signoff-release-1.2-layouts"
    "019", "clutter_partition", "release 1.2 from a clean checkout of commit 3d01b59, whole run and release run SIGNOFF PASS", "+0.109", "0", "+0.025", "", "0", "2.01", "019-release-1.2"
    "019", "presence_engine", "release 1.2 from a clean checkout of commit 3d01b59, whole run and release run SIGNOFF PASS; flat timing passes", "+0.422", "0", "+0.070", "none", "0", "own area 0.93", "019-release-1.2"
-   "021", "clutter_partition", "clock nets kept off the middle SRAM: registers' clock arrival over 0.27 ns (0.51 before), 149 hold buffers (264); slack and electrical checks pass", "+0.141", "0", "+0.024", "", "0", "2.01", "021-partition-clock-spread"
+   "021", "clutter_partition", "clock nets kept off the middle SRAM: registers' clock arrival over 0.27 ns (0.51 before), 149 hold buffers (264); slack, electrical and clocks checks pass", "+0.141", "0", "+0.024", "", "0", "2.01", "021-partition-clock-spread"
