@@ -165,12 +165,13 @@ Open points
 - The normalizer's first multiplier gate is still 0.18 ns late at the slow
   corner. Its gate stands east of the SRAM's end and its sinks north of the
   SRAM, and its first clock net (0.38 mm straight) was routed 0.74 mm round a
-  crowded patch east of that end. It bounds the multiplier to normalizer paths at +0.150 ns,
-  now second to a free-clock path at +0.141 ns that has no skew in it.
+  crowded patch east of that end. It bounds the multiplier to normalizer
+  paths at +0.150 ns, now second to a free-clock path at +0.141 ns that has
+  no skew in it.
 - Setup repair at the tree step went further than before (+0.608 against
   +0.351 ns) and left 182 more buffers and 0.8% more cell area. The extracted
   layout then started the ECO stage at -0.173 ns (76 endpoints), which the ECO
   closed by sizing 171 cells. Release 1.2 had started it at -0.263 ns of hold.
-- Not run on the new layout: sign-off's power check, the whole sign-off, the top's sign-off and the flat timing across both
-  levels. The change adds only clock buffers, so equivalence was not run
-  either.
+- Not run on the new layout: sign-off's power check, the whole sign-off,
+  the top's sign-off and the flat timing across both levels. The change adds
+  only clock buffers, so equivalence was not run either.
