@@ -32,25 +32,26 @@ set scan_flop_map {
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # Spare cells
-# One island's mix, sized for a fix of a few dozen gates near it. Inputs are
-# tied low but for the flops' reset, which is tied high as on every flop, and
-# a tie cell drives at most the library's fanout limit.
+# One island's mix. A fix of a few dozen gates in one unit's control logic
+# gates the D inputs of its registers, so ANDs come four to an island and the
+# other kinds one or two. Inputs are tied low but for the flops' reset, which
+# is tied high as on every flop, and a tie cell drives at most the library's
+# fanout limit.
 set spare_island_cells {
-  sg13g2_nand2_1  4
-  sg13g2_nor2_1   4
+  sg13g2_nand2_1  2
+  sg13g2_nor2_1   2
   sg13g2_and2_1   4
-  sg13g2_or2_1    2
+  sg13g2_or2_1    1
   sg13g2_and3_1   1
   sg13g2_a21oi_1  1
   sg13g2_o21ai_1  1
   sg13g2_xor2_1   1
   sg13g2_mux2_1   1
   sg13g2_mux4_1   1
-  sg13g2_inv_1    2
-  sg13g2_inv_4    1
+  sg13g2_inv_1    1
   sg13g2_buf_2    1
   sg13g2_buf_8    1
-  sg13g2_dfrbp_1  2
+  sg13g2_dfrbp_1  1
 }
 set spare_high_pins {RESET_B}
 set spare_tie_fanout 8
