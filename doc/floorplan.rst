@@ -689,43 +689,48 @@ levels, with the mix in ``flow/common/cells.tcl`` and the island count
 Mix
 ~~~
 
-The mix follows what a small fix of this block's logic needs. The first known
-use is a link restart fix in the partition, which adds about 35 cells in the
-beat router, the lane control and the memory sequencer: about 18 two-input
-ANDs that gate the D inputs of sequencer and lane registers with a reload
-signal, a few NAND2, NOR2, OR2 and AND3 gates, two inverters, one 4-to-1 mux
-and one flip-flop with its clock. Beyond that, a fix of this logic mostly
+The mix follows what a small fix of this block's logic needs. The first use
+is the link restart fix in the partition (run record 024), which adds about 57
+cells in the beat router, the lane control and the memory sequencer: 22 gates
+in front of the D inputs of sequencer and lane registers that a reload
+clears, and a few NAND2, NOR2, OR2 and AND gates, one 4-to-1 mux, buffers and
+two flip-flops with their clock. Beyond that, a fix of this logic mostly
 needs two-input gates of either polarity, an and-or term for a set or clear
-beside a load, a compare, a select and now and then a register. One island
+beside a load, a compare, a select and now and then a register. A gate in
+front of a register's D input should stand near that register, because its
+wire runs there and back, so the ANDs come four to an island. One island
 holds:
 
 =================== ====== ==============================================================
 Cell                Count  Use
 =================== ====== ==============================================================
-``sg13g2_nand2_1``  4      any logic, with the NOR2s
-``sg13g2_nor2_1``   4
+``sg13g2_nand2_1``  2      any logic, with the NOR2s
+``sg13g2_nor2_1``   2
 ``sg13g2_and2_1``   4      gating a register's D input with an enable or a reload
-``sg13g2_or2_1``    2      setting terms
-``sg13g2_and3_1``   1      a three-input condition
+``sg13g2_or2_1``    1      setting terms
+``sg13g2_and3_1``   1      a three-input condition, or a D gate with one input high
 ``sg13g2_a21oi_1``  1      and-or and or-and terms
 ``sg13g2_o21ai_1``  1
 ``sg13g2_xor2_1``   1      a compare, toggle or parity bit
-``sg13g2_mux2_1``   1      a select, or the hold path of a spare flip-flop
+``sg13g2_mux2_1``   1      a select, a D input forced low, or the hold path of a spare
+                           flip-flop
 ``sg13g2_mux4_1``   1      a four-way select, as the link restart fix needs
-``sg13g2_inv_1``    2      polarity
-``sg13g2_inv_4``    1      polarity on a heavier load
+``sg13g2_inv_1``    1      polarity
 ``sg13g2_buf_2``    1      a repeater on a rerouted net
 ``sg13g2_buf_8``    1      a repeater on a long or heavily loaded net
-``sg13g2_dfrbp_1``  2      a new register
-``sg13g2_tielo``    8      the inputs, tied low
+``sg13g2_dfrbp_1``  1      a new register
+``sg13g2_tielo``    6      the inputs, tied low
 ``sg13g2_tiehi``    1      the flip-flops' ``RESET_B``, tied high
 =================== ====== ==============================================================
 
-That is 27 gates and flip-flops with 9 tie cells, 439 um2 in six rows, 19.68
-um wide and 22.68 um tall. We added the AND3 to a mix of two-input gates for
-the link restart fix. The ANDs stay at four an island, because the fix's 18
-come from several islands near the sequencer and the lanes (see Islands).
-None of the cells is on the dont-use list of ``flow/common/cells.tcl``.
+That is 19 gates and a flip-flop with 7 tie cells. The first plan had 40
+islands of 27 gates and two flip-flops, with four AND2s each at a pitch of
+195 um. On that layout the link restart fix took the gates of its 22
+registers from islands up to 250 um away, and each cost about 1.4 ns of wire
+there and back, which no register could give (run record 024). Twice the
+islands with half the other kinds keep four AND2s, an AND3 and a mux2 within
+about 90 um of any register. None of the cells is on the dont-use list of
+``flow/common/cells.tcl``.
 
 The flip-flop is ``sg13g2_dfrbp_1``, the plain reset flip-flop of the family
 that synthesis maps the design's registers to (``sg13g2_dfrbpq_1``), but with
@@ -738,8 +743,8 @@ Every input is tied low except the flip-flops' ``RESET_B``. The registers
 here reset synchronously through logic, and every flip-flop has ``RESET_B``
 tied high (in the partition's synthesized netlist all 6,088 share one tie-high
 net), so the spares have it tied high too. The library's fanout limit is 8,
-so a tie cell drives at most eight inputs, and an island's 57 low inputs take
-eight tie-low cells. One tie pair for each island would break the limit on
+so a tie cell drives at most eight inputs, and an island's low inputs take
+six tie-low cells. One tie pair for each island would break the limit on
 every island. Outputs are left open.
 
 Islands
@@ -762,22 +767,18 @@ AND2 of island 12), with the tie nets ``spare_ISLAND_low_N`` and
 =================================== ============================ ============================
 Figure                              ``clutter_partition``        ``presence_engine``
 =================================== ============================ ============================
-Islands                             40                           8 in T, 1 in the port strip
-Grid pitch                          194.5 um                     253.6 um
-Spare cells, tie cells among them   1,440, 360                   294, 73
-Spare area                          17,563 um2                   3,573 um2
-Share of the cell area              2.24% of 783,004 um2         1.92% of 186,248 um2
-Utilization at global placement     62.0% without, 62.9% with    32.9% without, 33.3% with
+Islands                             80                           8 in T, 1 in the port strip
+Grid pitch                          124.3 um                     253.6 um
+Spare cells, tie cells among them   2,080, 560                   214, 57
+Spare area                          25,402 um2                   2,600 um2
+Share of the cell area              3.24% of 783,004 um2         1.40% of 186,112 um2
+Utilization at global placement     62.0% without, 63.3% with    32.9% without, 33.2% with
 =================================== ============================ ============================
 
-The figures are those of run record 022. In the partition the islands form
-four lines in the band between the SRAM strips and five in the logic east of
-the strips. Of the link restart fix's units, 11 islands lie within 100 um
-(Manhattan) of a sequencer register and 17 within 150 um, and 6 and 9 of a
-lane control register. The beat router sits in the pin corner of the east
-edge with ten registers, and one island lies within 150 um of them. The fix
-thus takes its ANDs from about five islands near the sequencer and the
-lanes, and the router's gates and the flip-flop from the router's island.
+The figures are those of the base layouts of run record 024 (the first plan's
+40 islands are in run record 022). The islands cover the band between the SRAM
+strips and the logic east of the strips, and the beat router, the lane
+control and the memory sequencer each have several islands within 150 um.
 
 At the top, the grid covers T's rows and Tf's station strip, and the eight
 islands fall in T above the zone table, where the distributor, the stations

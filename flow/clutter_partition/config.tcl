@@ -37,7 +37,7 @@ set place_density 0.70
 
 # Spare cells
 # Islands on a grid over the logic rows, which comes to a pitch of about
-# 138 um
+# 124 um
 set spare_islands 80
 set spare_fence {}
 set spare_fence_cells {}
