@@ -401,6 +401,62 @@ first beat of a frame that each partition receives (beats 0 to 3 of the
 frame), and it travels with that beat, so each partition sees its frame start
 in its input register with the beat latency.
 
+A partition sends its four initial credits in four cycles in a row. A beat
+sent to it in the cycle in which the first of them shows at its port leaves
+the buffer together with the fourth, the two pulses merge, and the link has
+one credit less for good. The top's round trip of 6 cycles never comes near
+this, and a testbench at the partition's port must wait for the four credits
+before its first beat.
+
+Link restart at a partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top never cuts a frame at a partition. At a partition's own port a beat
+with ``link_first`` can still arrive before the open frame has been dealt in
+full, and the partition then starts the new frame without a reset (Presence
+engine specification, Link restart). Its ports show the following, in the
+released build with one lane.
+
+Every beat, cut or not, returns one credit when it leaves the buffer, and the
+restart sends none of its own. No beat is lost.
+
+The cut frame sends, in the usual order, the results of every group dealt in
+full and, from a group cut in its last chirp pair, those of the cells whose
+last update ran. With ``n`` beats of the cut frame sent, ``g = floor(n / 2C)``
+groups are whole, and the count of results depends on ``n mod 2C``.
+
+====================================== ===========================
+Beats sent of the cut group            Results of the cut frame
+====================================== ===========================
+none (a cut at a group boundary)       ``4g``
+up to ``2C - 4`` (a pair before the    ``4g``
+last), or ``2C - 3``
+``2C - 2`` (two of the last pair)      ``4g`` to ``4g + 2``
+``2C - 1`` (three of the last pair)    ``4g + 2``
+====================================== ===========================
+
+With two beats of the last pair sent, the lane runs the last updates of slots
+0 and 1 about 16 and 32 cycles after it takes slot 1's beat, each only if the
+first beat has not reached it by then. For example, at 16 chirps (32 beats a
+group) a frame cut after 382 beats has 11 whole groups and two beats of group
+11's last pair, and it sends 44 results when the first beat follows at once,
+45 when the first beat is sent 36 cycles after the credit of the cut frame's
+last beat, and 46 when it is sent 100 cycles after.
+
+The last result of the cut frame leaves the partition at most 64 cycles
+after the credit of the new frame's first beat, and at least 64 cycles before
+the credit of the new frame's fifth beat, which is its first of chirp pair 1.
+Every result before that credit therefore belongs to the cut frame, and every
+result after it to the new frame. The new frame's first result leaves at the
+end of its round 0, as in any frame, 962 to 1,008 cycles after the credit of
+its first beat at 16 chirps. These figures come from the 16 cuts of the
+restart test (``make restart-test``). The two bounds on the last result
+don't depend on ``C``, since they come from the lane's 16-cycle steps around
+the restart.
+
+The cut frame's power stays in the history only until the new frame writes
+the same frame slot, so the new frame's means hold none of it.
+
 Resets
 ------
 

@@ -387,11 +387,11 @@ start at zero, so no beat leaves the top before its partition is ready.
 The beat router hands the oldest buffered beat to its lane when that lane has
 room, counting lane, slot, chirp pair and round in the order above. A beat
 with ``link_first`` restarts the count at lane 0, slot 0, pair 0, round 0.
-The partition relies on whole frames at its link. The top guarantees them,
-because it deals a ``cube_first`` inside an open frame as an ordinary beat and
-resets all four partitions with the core. A frame cut in the middle of a chirp
-pair at the partition's own port leaves the lane's update position behind,
-and the results stay wrong until the partition is reset.
+The top always sends whole frames, because it deals a ``cube_first`` inside
+an open frame as an ordinary beat and resets all four partitions with the
+core. At the partition's own port the next ``link_first`` can still cut a
+frame anywhere, and the partition then restarts as described under Link
+restart below, without a reset.
 
 Memory sequencer and SRAMs
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -424,6 +424,13 @@ window fill of chirps 0 to 6 leaves the visits several hundred cycles before
 the new group's first update needs its basis, so the SRAMs never stall an
 update.
 
+When the first beat of a frame's chirp pair 1 leaves the buffer, the router
+asks the sequencer to reload. The sequencer then reads round 0's bases into
+the lanes once more, as after initialization but without credits, and starts
+the frame's result order again at round 0. In a whole frame these are the
+bases that the lanes already hold, so the reload changes nothing. After a cut
+frame they replace what the cut left in the lanes.
+
 Every SRAM is behind a wrapper, with the BIST inputs tied off and ``A_DLY``
 tied to 1. Its read data goes to a 64-bit register at the SRAM's pin edge,
 loaded through a clock gate rather than a multiplexer (see Sizes and margins).
@@ -450,6 +457,85 @@ result of cell ``4(rL + l) + s``. At two lanes partition 0 thus sends cells 0,
 4, 1, 5, 2, 6, 3, 7 after round 0. A result that is ready early is held until
 all results before it have gone, so a pause of the cube stream never changes
 the order. Results leave at most one every 4 cycles, from a register.
+
+Link restart
+~~~~~~~~~~~~
+
+A beat with ``link_first`` that reaches the partition before the open frame
+has been dealt in full starts a new frame, and we call the open frame the cut
+frame. The partition realigns its lane when the first beat leaves the buffer,
+and its memory sequencer with the reload at the new frame's chirp pair 1.
+This section describes the released build, which has one lane. What the
+ports show (credits, which results still leave and when) is given in the
+Presence engine interface document, under Partition links.
+
+Beats of the cut frame that are already in the buffer leave it ahead of the
+first beat and are dealt as usual. A lane takes a chirp pair in eight steps,
+one every 16 cycles: the beats of slots 0 and 1 with their earlier chirps,
+the later chirps of slots 0 and 1 from the pending registers, and the same
+for slots 2 and 3. When the first beat reaches the lane, the lane drops every
+step of the cut pair that has not run and starts the new frame at step 0. A
+step due in that very cycle still runs. The last two steps of a pair whose
+four beats were all taken don't wait for a beat, so they run before the new
+frame's first step, as they do at every frame start.
+
+=========================== =============================== ==================================
+Beats of the cut pair taken Steps of the cut pair that run  Steps dropped
+=========================== =============================== ==================================
+0 (cut at a pair boundary)  the previous pair's last two,   none
+                            for slots 2 and 3
+1                           slot 0's earlier chirp          the rest of the pair
+2                           slots 0 and 1, with the later   the later chirps not yet stepped,
+                            chirps stepped before the first and slots 2 and 3
+                            beat arrived
+3                           slots 0 and 1, slot 2's earlier slot 2's later chirp and slot 3
+                            chirp
+=========================== =============================== ==================================
+
+An update already started finishes into its cell's basis register, and a
+cell whose last update of the frame ran is finished and visited as usual.
+The new frame fills each window again with its own chirps 0 to 6, and its
+power starts at chirp 7, so no sample of the cut frame reaches its results.
+
+The reload comes before the new frame's first update at chirp 7. A visit
+already issued finishes first, with its write-back, result and basis load.
+The sequencer then clears the finished flag of each slot, so a finished cell
+not yet visited is dropped with its result, and loads round 0's bases from
+the basis SRAMs. At one lane this drops nothing, since a lane finishes its
+slots in result order and each finished cell is visited within a few cycles,
+long before the reload.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kept
+     - Dropped
+   * - every cell visited before the reload, with its result, its basis
+       written back and its power history slot
+     - the steps of the cut pair that had not run
+   * - the bases of the groups before the cut group, written back when they
+       were visited
+     - the basis updates of the cut group's cells that were not visited,
+       whose SRAM bases stay those from before the cut frame
+   * - cut-frame beats ahead of the first beat in the buffer
+     - the bases in the lanes' registers, which the reload loads again from
+       the SRAMs
+
+So a cut frame sends, in the usual order, the results of every group dealt in
+full and, from a group cut in its last chirp pair, those of the cells whose
+last update ran. A frame cut in any other pair sends nothing of the cut group.
+
+The frame slot counts the frames whose last cell was visited, so a cut frame
+does not move it. The cells that the cut frame visited wrote its power into
+the current slot, and the new frame writes the same slot again. For example,
+with frames 0 to 2 whole and frame 3 cut after its first three groups, cells
+0 to 11 carry frame 3's power in slot 3, their results include it, and the
+next frame replaces it in slot 3 for every cell. The result that follows a
+cut therefore has the cut frame's power in no cell's mean.
+
+The restart needs the frame start at every lane. With two or three lanes the
+first beat goes to lane 0 alone, so the other lanes would keep their place,
+and such a build needs a frame-start flag for each lane.
 
 Top
 ---
@@ -764,9 +850,18 @@ clears all of it as after both resets, and must be called first.
 ``presence(c)``, ``presence_word(w)``                       presence map
 ``zone_sum(z)``, ``zone_word(z)``, ``frame_number()``       zone sums and stream words of the last frame
 ``frame_rounds(lanes)``, ``frame_cycles(lanes, chirps)``    frame length
+``cut_result_bounds(beats, least, most)``                   fewest and most results of a frame cut after
+                                                            ``beats`` beats at a partition's link
+``run_cut_frame(p, results)``                               runs a cut frame: partition ``p``'s first
+                                                            ``results`` cells in result order take the whole
+                                                            frame, and the frame slot stays
 =========================================================== ===================================================
 
-The model handles whole frames only. A cut frame is modelled by
-``engine_core_reset()`` and ``engine_frame_lost()`` before the next frame.
+The model runs whole frames. A frame cut by a core reset is modelled by
+``engine_core_reset()`` and ``engine_frame_lost()`` before the next frame, and
+a frame cut by a first beat at one partition's link, at one lane, by
+``run_cut_frame()``. The partition's timing decides how many results such a
+frame sends within the bounds of ``cut_result_bounds()``, so a testbench
+counts them and hands the count to the model.
 Builds with ``--unroll-count 1`` and ``-CFLAGS -O2`` compile in about a minute
 and run a frame in well under a second.
