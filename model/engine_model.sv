@@ -210,19 +210,24 @@ package engine_model;
     model_frame_power[cell_index] = total;
   endfunction
 
+  // Power history and result of a cell whose frame has run
+  function automatic void close_cell(int cell_index, int slot);
+    int sum;
+    model_power16[cell_index] = power_scale(model_frame_power[cell_index], model_power_shift);
+    model_history[cell_index][slot] = model_power16[cell_index];
+    sum = 0;
+    for (int index = 0; index < 8; index++) sum += int'(model_history[cell_index][index]);
+    model_mean[cell_index] = 16'(sum / 8);
+    model_presence[cell_index] = model_mean[cell_index];
+  endfunction
+
   function automatic void run_frame();
     int slot;
-    int sum;
     slot = model_core_frames % 8;
     for (int zone = 0; zone < ZONES; zone++) model_zone_sums[zone] = 26'd0;
     for (int cell_index = 0; cell_index < CELLS; cell_index++) begin
       run_cell(cell_index);
-      model_power16[cell_index] = power_scale(model_frame_power[cell_index], model_power_shift);
-      model_history[cell_index][slot] = model_power16[cell_index];
-      sum = 0;
-      for (int index = 0; index < 8; index++) sum += int'(model_history[cell_index][index]);
-      model_mean[cell_index] = 16'(sum / 8);
-      model_presence[cell_index] = model_mean[cell_index];
+      close_cell(cell_index, slot);
       model_zone_sums[model_zone_table[cell_index]] += 26'(model_mean[cell_index]);
     end
     model_last_slot = slot;
@@ -301,6 +306,42 @@ package engine_model;
 
   function automatic logic [31:0] zone_word(int zone);
     return {4'(zone), 2'(model_last_frame % 4), model_zone_sums[zone]};
+  endfunction
+
+  // Link restart at one partition
+
+  // A frame cut short by a first beat at one lane: the groups dealt whole
+  // give their results, and so do the cells of a group cut in its last chirp
+  // pair whose last update ran. With two beats of that pair taken, slots 0
+  // and 1 have run theirs only if the first beat came late enough.
+  function automatic void cut_result_bounds(int beats, output int least, output int most);
+    int group_beats;
+    int rest;
+    if (model_lanes != 1) $fatal(1, "engine_model: restarts are specified for one lane");
+    group_beats = 2 * model_chirps;
+    least = 4 * (beats / group_beats);
+    most = least;
+    rest = beats % group_beats;
+    if (rest == group_beats - 2) most += 2;
+    if (rest == group_beats - 1) begin
+      least += 2;
+      most += 2;
+    end
+  endfunction
+
+  // The partition's first `results` cells in result order ran the whole frame
+  // and were written back. The frame slot stays, so the next frame writes the
+  // same slot again.
+  function automatic void run_cut_frame(int partition, int results);
+    int slot;
+    int cell_index;
+    slot = model_core_frames % 8;
+    for (int index = 0; index < results; index++) begin
+      cell_index = result_cell(partition, index);
+      run_cell(cell_index);
+      close_cell(cell_index, slot);
+    end
+    model_last_slot = slot;
   endfunction
 
   /* verilator lint_on UNUSEDSIGNAL */

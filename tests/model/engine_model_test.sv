@@ -5,6 +5,10 @@ module engine_model_test;
 
   int errors = 0;
 
+  // Beats of a cut frame and the fewest and most results it can send
+  localparam int CUT_CASES [6][3] = '{'{17, 0, 0}, '{30, 0, 2}, '{31, 2, 2}, '{32, 4, 4}, '{414, 48, 50},
+                                      '{2047, 254, 254}};
+
   function automatic void check(string name, longint actual, longint expected);
     if (actual != expected) begin
       $display("FAIL %s: got %0d, expected %0d", name, actual, expected);
@@ -44,6 +48,10 @@ module engine_model_test;
     int sum;
     logic [15:0] p16_log [CELLS][10];
     int zone_check [ZONES];
+    int least;
+    int most;
+    sram_basis_t kept_basis;
+    sram_basis_t written_basis;
 
     engine_reset();
 
@@ -153,6 +161,33 @@ module engine_model_test;
     check("slot after core reset", longint'(history_slot()), 0);
     check("zone after core reset", longint'(zone_word(0) >> 26), longint'({4'd0, 2'd3}));
     check("mean after core reset", longint'(presence(49)), longint'(power_scale(cell_frame_power(49), 5'd4) / 8));
+
+    // results of a frame cut at one partition's link, 32 beats a group at C = 16
+    engine_configure(1, 16, 4'd2, 5'd4);
+    foreach (CUT_CASES[index]) begin
+      cut_result_bounds(CUT_CASES[index][0], least, most);
+      check($sformatf("cut after %0d beats, least", CUT_CASES[index][0]), least, CUT_CASES[index][1]);
+      check($sformatf("cut after %0d beats, most", CUT_CASES[index][0]), most, CUT_CASES[index][2]);
+    end
+
+    // a cut frame writes back only the cells it sent, and keeps its slot
+    engine_reset();
+    engine_configure(1, 16, 4'd2, 5'd4);
+    for (int index = 0; index < CELLS; index++) begin
+      for (int chirp = 0; chirp < 16; chirp++) set_sample(index, chirp, pack_sample(300 + chirp * (index % 13), 200 - 7 * chirp));
+    end
+    run_frame();
+    kept_basis = cell_stored_basis(6);
+    written_basis = cell_stored_basis(5);
+    run_cut_frame(0, 6);
+    check("cut frame slot", longint'(history_slot()), 1);
+    check("cut frame cell 5 written", longint'(cell_stored_basis(5) != written_basis), 1);
+    check("cut frame cell 6 kept", longint'(cell_stored_basis(6) == kept_basis), 1);
+    check("cut frame cell 5 history", longint'(cell_history(5, 1)), longint'(power_scale(cell_frame_power(5), 5'd4)));
+    check("cut frame cell 6 history", longint'(cell_history(6, 1)), 0);
+    run_frame();
+    check("frame after a cut, slot", longint'(history_slot()), 1);
+    check("frame after a cut, number", longint'(frame_number()), 1);
 
     if (errors != 0) $fatal(1, "%0d checks failed", errors);
     $display("PASS");
