@@ -67,6 +67,34 @@ router-test:
 router-test-bad:
 	$(MAKE) -C tests/router bad
 
+# ECO RTL: a copy of rtl/ with every patch in eco/ applied in name order. A
+# patch that needs fuzz or an offset stops it.
+ECO_BUILD ?= build/eco
+ECO_RTL_DIR := $(ECO_BUILD)/src/rtl
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: eco-rtl restart-test restart-test-bad
+
+eco-rtl: $(ECO_BUILD)/src/patched
+
+$(ECO_BUILD)/src/patched: $(wildcard rtl/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_BUILD)/src
+	mkdir -p $(ECO_RTL_DIR)
+	cp rtl/*.sv $(ECO_RTL_DIR)/
+	for patch in $(ECO_PATCHES); do \
+	  out=$$(patch -d $(ECO_BUILD)/src -p1 -F 0 --no-backup-if-mismatch < $$patch) || { echo "$$out"; exit 1; }; \
+	  echo "$$out"; \
+	  if echo "$$out" | grep -q "offset\|fuzz"; then echo "$$patch does not apply cleanly"; exit 1; fi; \
+	done
+	touch $@
+
+# Link restart test on the ECO RTL, and on release 1.2's, where it must fail
+restart-test: eco-rtl
+	$(MAKE) -C tests/restart RTL_DIR=$(abspath $(ECO_RTL_DIR)) BUILD=$(abspath $(ECO_BUILD))/restart
+
+restart-test-bad:
+	$(MAKE) -C tests/restart bad
+
 # Sign-off function checks of each level
 # Coverage joined at RTL freeze
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage

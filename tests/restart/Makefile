@@ -1,0 +1,38 @@
+# Link restart test on the ECO's copy of the RTL, and the same test on the released RTL, which must fail
+ROOT := $(abspath ../..)
+BUILD ?= $(ROOT)/build/restart
+RTL_DIR ?= $(ROOT)/build/eco/src/rtl
+VERILATOR ?= verilator
+PERIOD_NS ?= 6.667
+
+SRAM_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+MACROS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+          $(ROOT)/tb/cells/sg13g2_slgcp_1.v
+PARTITION := presence_pkg clock_gate sram_256x64 lane_multiplier lane_projector lane_normalizer lane_isqrt \
+             lane_datapath clutter_lane partition_beat_buffer partition_beat_router partition_memory_sequencer \
+             clutter_partition
+MODEL := $(ROOT)/model/lane_model.sv $(ROOT)/model/engine_model.sv
+VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY \
+          +define+FUNCTIONAL --timescale 1ns/1ps --top-module restart_tb -I$(ROOT)/tests/common
+
+.PHONY: all bad
+
+all:
+	@test -f $(RTL_DIR)/clutter_partition.sv || { echo "no RTL in $(RTL_DIR) (make eco-rtl writes it)"; exit 1; }
+	mkdir -p $(BUILD)/test
+	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/test $(MACROS) $(PARTITION:%=$(RTL_DIR)/%.sv) $(MODEL) restart_tb.sv \
+	  > $(BUILD)/test/build.log 2>&1 || { tail -40 $(BUILD)/test/build.log; exit 1; }
+	$(BUILD)/test/Vrestart_tb +period_ns=$(PERIOD_NS) | tee $(BUILD)/test/run.log
+	test "$$(grep -v '^- ' $(BUILD)/test/run.log | tail -1)" = "BENCH PASS"
+
+# Release 1.2 leaves the lane a step out after the first cut inside a chirp
+# pair, and the sequencer in its own place, so the first frame cut in a last
+# pair sends a wrong result 0
+bad:
+	mkdir -p $(BUILD)/bad
+	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/bad $(MACROS) $(PARTITION:%=$(ROOT)/rtl/%.sv) $(MODEL) restart_tb.sv \
+	  > $(BUILD)/bad/build.log 2>&1 || { tail -40 $(BUILD)/bad/build.log; exit 1; }
+	$(BUILD)/bad/Vrestart_tb +period_ns=$(PERIOD_NS) > $(BUILD)/bad/run.log 2>&1 || true
+	grep -m 3 "FAIL\|Error" $(BUILD)/bad/run.log
+	test "$$(grep -v '^- ' $(BUILD)/bad/run.log | tail -1)" != "BENCH PASS"
+	grep -q "^RESTART FAIL cycle [0-9]*: frame 5 result 0 is " $(BUILD)/bad/run.log
