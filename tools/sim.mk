@@ -6,9 +6,15 @@
 #
 # RUNS="..." (words separated by spaces, plusargs joined by commas) picks runs.
 # SIMULATOR=verilator builds with Verilator itself, as sign-off does.
+# SIM_RTL_DIR=DIR reads the RTL from DIR instead of rtl/, for example the ECO's
+# patched copy in build/eco/src/rtl.
 
 SIMULATOR ?= poppy verilate
-SIM_BUILD ?= build/sim
+SIM_RTL_DIR ?= rtl
+
+# Another copy of the RTL builds in a folder of its own. Make judges a binary by
+# time alone, so a shared folder could keep a binary of the other copy.
+SIM_BUILD ?= $(if $(filter rtl,$(SIM_RTL_DIR)),build/sim,$(SIM_RTL_DIR)/../sim)
 SIM_THREADS ?= 4
 PERIOD_NS ?= 6.667
 
@@ -17,7 +23,7 @@ SIM_MACROS := $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
               $(SRAM_MODELS)/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
               $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
               tb/cells/sg13g2_slgcp_1.v
-SIM_RTL := rtl/presence_pkg.sv $(filter-out rtl/presence_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SIM_RTL := $(SIM_RTL_DIR)/presence_pkg.sv $(filter-out $(SIM_RTL_DIR)/presence_pkg.sv,$(sort $(wildcard $(SIM_RTL_DIR)/*.sv)))
 SIM_MODEL := model/lane_model.sv model/engine_model.sv
 
 SIM_FLAGS := --binary --timing --build-jobs $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
