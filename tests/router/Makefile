@@ -1,6 +1,7 @@
 # Beat router test, and the same test on a router whose slot misses the frame restart
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/router
+RTL_DIR ?= $(ROOT)/rtl
 VERILATOR ?= verilator
 CYCLES ?= 400000
 VFLAGS := --binary --timing -j 4 -Wno-fatal --top-module router_test
@@ -9,7 +10,7 @@ VFLAGS := --binary --timing -j 4 -Wno-fatal --top-module router_test
 
 all:
 	mkdir -p $(BUILD)/test
-	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/test $(ROOT)/rtl/presence_pkg.sv $(ROOT)/rtl/partition_beat_router.sv \
+	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/test $(RTL_DIR)/presence_pkg.sv $(RTL_DIR)/partition_beat_router.sv \
 	  router_test.sv > $(BUILD)/test/build.log 2>&1 || { tail -40 $(BUILD)/test/build.log; exit 1; }
 	$(BUILD)/test/Vrouter_test +cycles=$(CYCLES)
 
@@ -17,8 +18,8 @@ all:
 bad:
 	rm -rf $(BUILD)/bad
 	mkdir -p $(BUILD)/bad
-	patch -s -F 0 -o $(BUILD)/bad/partition_beat_router.sv $(ROOT)/rtl/partition_beat_router.sv slot_first.patch
-	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/bad $(ROOT)/rtl/presence_pkg.sv $(BUILD)/bad/partition_beat_router.sv \
+	patch -s -F 0 -o $(BUILD)/bad/partition_beat_router.sv $(RTL_DIR)/partition_beat_router.sv slot_first.patch
+	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/bad $(RTL_DIR)/presence_pkg.sv $(BUILD)/bad/partition_beat_router.sv \
 	  router_test.sv > $(BUILD)/bad/build.log 2>&1 || { tail -40 $(BUILD)/bad/build.log; exit 1; }
 	! $(BUILD)/bad/Vrouter_test +cycles=$(CYCLES) > $(BUILD)/bad/run.log 2>&1 || { cat $(BUILD)/bad/run.log; exit 1; }
 	grep -q "router test FAIL" $(BUILD)/bad/run.log
