@@ -77,6 +77,21 @@ restart-test: eco-rtl
 restart-test-bad:
 	$(MAKE) -C tests/restart bad
 
+# The tests above on the ECO's patched copy of the RTL, built under build/eco.
+# The model test reads no RTL and runs as it is.
+ECO_TEST_RTL = $(abspath $(ECO_BUILD)/src/rtl)
+ECO_TEST_BUILD = $(abspath $(ECO_BUILD))
+
+.PHONY: eco-tests
+eco-tests: eco-rtl
+	$(MAKE) model-test
+	$(MAKE) -C tests/lane all gating RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/lane
+	$(MAKE) -C tests/router RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/router
+	$(MAKE) -C tests/frames RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/frames
+	$(MAKE) -C tests/formal all pending-update-restart RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/formal
+	$(MAKE) latency bench bench-partition SIM_RTL_DIR=$(ECO_BUILD)/src/rtl PARTITION_RUNS="$(PARTITION_RUNS) test=restart,lanes=1"
+	$(MAKE) restart-test
+
 # Sign-off function checks of each level
 # Coverage joined at RTL freeze
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage

@@ -375,6 +375,21 @@ draw by its description in ``mutants.csv``. Partition 20 was 7 in
 release 1.1's draw, and partition 107 was 106 there and 104 in the draw on
 commit df2cda6. Top 97 and 98 were 99 and 100 in release 1.1's draw.
 
+The link restart ECO has its own draw. Sign-off's function checks on the
+ECO's configuration (``--only lock,design,bench,mutants,coverage`` on commit
+8712b00, with the RTL patched by ``make eco-rtl`` and the bench's
+``test=restart`` run added) caught 27 of 30 mutants in the whole draw and 18
+of 20 in control logic, and covered 98.7% of lines and 94.0% of branches.
+Its survivors are partition 18, 19, 20, 92 and 103, with the same changes as
+in the table, so the same proofs and the lane gating test answer them.
+``make eco-tests`` runs those on the patched copy. Mutant 107 of that draw is
+another change (``head_first`` stuck at 0 as the select of the router's
+pair), and the ``test=restart`` run catches it, as it catches mutant 99
+(``context_run_q`` stuck at 0 in the sequencer's basis write). On the ECO,
+mutant 20 is answered for cut frames too: ``pending-update-restart`` proves
+the lane's two pending flags equal with first beats anywhere (Formal checks
+of the partition, Later-chirp flag).
+
 Partition mutants 92 and 103 hold the clock gates of the projector's or the
 normalizer's four multipliers open. The operands are masked to zero outside
 the issue cycles, so the rows take a zero product in the first idle cycle,

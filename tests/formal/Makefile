@@ -1,6 +1,7 @@
 # Formal checks of the partition, run with SymbiYosys
 ROOT := $(abspath ../..)
 BUILD ?= $(ROOT)/build/formal
+RTL_DIR ?= $(ROOT)/rtl
 SBY ?= sby
 
 PYTHON ?= python3
@@ -11,13 +12,13 @@ PENDING := $(BUILD)/pending_update
 NORM := $(BUILD)/norm_flip
 SQUARE := $(BUILD)/square_operand
 
-LANE_RTL := $(addprefix $(ROOT)/rtl/,presence_pkg.sv clock_gate.sv lane_multiplier.sv lane_projector.sv \
+LANE_RTL := $(addprefix $(RTL_DIR)/,presence_pkg.sv clock_gate.sv lane_multiplier.sv lane_projector.sv \
               lane_normalizer.sv lane_isqrt.sv lane_datapath.sv) $(ROOT)/tb/cells/sg13g2_slgcp_1.v
-PARTITION_RTL := $(LANE_RTL) $(addprefix $(ROOT)/rtl/,clutter_lane.sv partition_beat_buffer.sv \
+PARTITION_RTL := $(LANE_RTL) $(addprefix $(RTL_DIR)/,clutter_lane.sv partition_beat_buffer.sv \
                    partition_beat_router.sv partition_memory_sequencer.sv sram_256x64.sv clutter_partition.sv)
 
 .PHONY: all bad credit-count credit-count-bad residual-operand residual-operand-bad \
-        pending-update pending-update-bad pending-update-reach norm-flip norm-flip-bad \
+        pending-update pending-update-bad pending-update-reach pending-update-restart norm-flip norm-flip-bad \
         square-operand square-operand-bad moved-bound moved-bound-bad
 
 all: credit-count residual-operand pending-update norm-flip square-operand moved-bound
@@ -27,19 +28,19 @@ bad: credit-count-bad residual-operand-bad pending-update-bad norm-flip-bad squa
 
 # Inputs of each proof, copied beside its .sby file
 $(CREDIT)/inputs: credit_count.sby credit_count_bit1.patch credit_count_bit0.patch \
-                  $(ROOT)/rtl/presence_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/partition_memory_sequencer.sv \
+                  $(RTL_DIR)/presence_pkg.sv $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/partition_memory_sequencer.sv \
                   $(ROOT)/tb/cells/sg13g2_slgcp_1.v
 	rm -rf $(CREDIT)
 	mkdir -p $(CREDIT)/bit1 $(CREDIT)/bit0
 	for task in bit1 bit0; do \
-	  cp credit_count.sby $(ROOT)/rtl/presence_pkg.sv $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/partition_memory_sequencer.sv \
+	  cp credit_count.sby $(RTL_DIR)/presence_pkg.sv $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/partition_memory_sequencer.sv \
 	    $(ROOT)/tb/cells/sg13g2_slgcp_1.v $(CREDIT)/$$task/ && \
-	  patch -s -F 0 -o $(CREDIT)/$$task/altered.sv $(ROOT)/rtl/partition_memory_sequencer.sv credit_count_$$task.patch || exit 1; \
+	  patch -s -F 0 -o $(CREDIT)/$$task/altered.sv $(RTL_DIR)/partition_memory_sequencer.sv credit_count_$$task.patch || exit 1; \
 	done
 	touch $@
 
-$(OPERAND)/inputs: residual_operand.sby residual_operand_check.sv $(ROOT)/rtl/presence_pkg.sv \
-                   $(ROOT)/rtl/clock_gate.sv $(ROOT)/rtl/lane_multiplier.sv $(ROOT)/rtl/lane_projector.sv \
+$(OPERAND)/inputs: residual_operand.sby residual_operand_check.sv $(RTL_DIR)/presence_pkg.sv \
+                   $(RTL_DIR)/clock_gate.sv $(RTL_DIR)/lane_multiplier.sv $(RTL_DIR)/lane_projector.sv \
                    $(ROOT)/tb/cells/sg13g2_slgcp_1.v
 	rm -rf $(OPERAND)
 	mkdir -p $(OPERAND)
@@ -88,6 +89,12 @@ pending-update-bad: $(PENDING)/inputs
 # six to eight minutes to find, so CI leaves it out
 pending-update-reach: $(PENDING)/inputs
 	cd $(PENDING) && $(SBY) -f pending_update.sby cut_reach
+
+# The ECO's lane restarts on a first beat, so with RTL_DIR on its patched copy
+# the claim holds with frames cut anywhere. Release 1.2's lane fails it, as
+# pending-update-bad shows.
+pending-update-restart: $(PENDING)/inputs
+	cd $(PENDING) && $(SBY) -f pending_update.sby restart
 
 norm-flip: $(NORM)/inputs
 	cd $(NORM) && $(SBY) -f norm_flip.sby value count
