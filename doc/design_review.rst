@@ -297,3 +297,93 @@ gate and scan shift gave no failing case.
        the README lists the disagreement as a known weakness.
      - Run record 016.
      - closed
+
+Review of the link restart
+--------------------------
+
+The link restart changes the partition's function after release 1.2, as a
+patch on release 1.2's RTL (``eco/link_restart.patch``) that a metal-only
+ECO wires from spare cells. The patch was worked through against the RTL
+for a first beat in every phase of a chirp pair, in every state of the
+buffer, the lane and the memory sequencer, for whole frames, and for the
+credits around a reload. Rows 23 and 24 are the faults of release 1.2 that
+the change mends, row 25 holds the cases that gave no fault, and row 26 is a
+credit fault found on the way that the change leaves as it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 18 6
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+     - State
+   * - 23
+     - A first beat at a partition's own port in the middle of a chirp pair
+       leaves the lane's step position where the cut left it, while the
+       router starts again at slot 0. The lane then steps the new frame's
+       beats into the wrong cells until the partition is reset. At 16
+       chirps, after cuts at 17, 22, 11 and 24 beats, a frame cut after 31
+       beats (three beats of group 0's last pair) sends one result instead
+       of two, and that result is wrong (``0031009c`` against the model's
+       ``0027004d``). The top never cuts a frame, so only a partition driven
+       at its own port sees this.
+     - medium
+     - When a first beat reaches the lane, the lane goes back to step 0 and
+       drops the steps of the cut pair that have not run. The last two
+       steps of a pair whose four beats were all taken still run, as at
+       every frame start.
+     - ``make restart-test`` (cuts with 0, 1, 2 and 3 beats of a pair taken,
+       in round 0 and in later rounds), and the partition bench's
+       ``test=restart`` run in the ECO's sign-off configuration.
+       ``make restart-test-bad`` fails on release 1.2's RTL with the
+       result above.
+     - closed
+   * - 24
+     - At one lane the memory sequencer counts groups and slots on its own
+       and never sees ``link_first``. After a cut in a later round it stays
+       in the cut frame's round, so it visits the new frame's cells under
+       the wrong group, and a cut inside a group's last pair, where only
+       some slots finish, rotates the result order for good. The lanes also
+       keep the bases that the cut frame's updates left in their registers,
+       so even a cut in round 0 starts the new frame from the wrong bases.
+       Realigning the lane alone mends neither.
+     - medium
+     - The router raises ``reload_bases`` with the first beat of the new
+       frame's chirp pair 1. The sequencer returns to ``LOAD`` with its item
+       and round counts at zero, loads round 0's bases from the SRAMs
+       again, and goes on to ``RUN`` without sending credits. The lanes drop
+       any finished flag on the same signal. The frame slot stays, so the
+       new frame writes the cut frame's slot again.
+     - ``make restart-test``: cuts in rounds 3 to 13, at a group boundary
+       and in group 63's last pair, two whole frames after them, every
+       result checked against the model. The partition bench's
+       ``test=restart`` run does the same in short.
+     - closed
+   * - 25
+     - No fault found for whole frames, whose reload loads the bases that
+       the lanes already hold (every test of the project passes unchanged on
+       the patched RTL), a step due in the cycle of the first beat, an
+       update or a visit in flight at the cut or at the reload, the first
+       frame after reset, frames cut within their first four beats, and
+       the credits, which the reload never sends again.
+     - none
+     - none
+     - ``make eco-tests`` on the patched RTL.
+     - closed
+   * - 26
+     - A partition sends its four initial credits in four cycles in a row.
+       A beat sent to it in the cycle of the first of them leaves the buffer
+       in the cycle of the fourth, the two pulses merge, and the link holds
+       one credit less for good.
+     - low
+     - None in hardware. The top's round trip of 6 cycles brings its first
+       beat to a partition after the fourth credit, and the interface
+       document (Partition links) asks anything else that drives a
+       partition's port to wait for all four.
+     - The latency simulation sees four credits at every partition before
+       its first beat. The partition bench and the restart test wait for
+       all four before their first beat.
+     - closed
