@@ -77,6 +77,22 @@ restart-test: eco-rtl
 restart-test-bad:
 	$(MAKE) -C tests/restart bad
 
+# The restart test on a gate-level netlist of the partition, by default the
+# ECO's final layout, and on release 1.2's synthesized netlist, where it must
+# fail. The cell models are those of the four-state reset check.
+RESTART_NETLIST ?= $(ECO_BUILD)/clutter_partition/5_final.v
+RESTART_NETLIST_BAD ?= $(FLOW_BUILD)/clutter_partition/synth.v
+
+.PHONY: restart-test-netlist restart-test-netlist-bad
+
+restart-test-netlist: $(XCHECK_BUILD)/cells.v
+	$(MAKE) -C tests/restart netlist NETLIST=$(abspath $(or $(NETLIST),$(RESTART_NETLIST))) \
+	  CELLS=$(abspath $(XCHECK_BUILD)/cells.v) BUILD=$(abspath $(ECO_BUILD))/restart
+
+restart-test-netlist-bad: $(XCHECK_BUILD)/cells.v
+	$(MAKE) -C tests/restart netlist-bad NETLIST=$(abspath $(or $(NETLIST),$(RESTART_NETLIST_BAD))) \
+	  CELLS=$(abspath $(XCHECK_BUILD)/cells.v)
+
 # The tests above on the ECO's patched copy of the RTL, built under build/eco.
 # The model test reads no RTL and runs as it is.
 ECO_TEST_RTL = $(abspath $(ECO_BUILD)/src/rtl)

@@ -15,7 +15,7 @@ MODEL := $(ROOT)/model/lane_model.sv $(ROOT)/model/engine_model.sv
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY \
           +define+FUNCTIONAL --timescale 1ns/1ps --top-module restart_tb -I$(ROOT)/tests/common
 
-.PHONY: all bad
+.PHONY: all bad netlist netlist-bad
 
 all:
 	@test -f $(RTL_DIR)/clutter_partition.sv || { echo "no RTL in $(RTL_DIR) (make eco-rtl writes it)"; exit 1; }
@@ -36,3 +36,30 @@ bad:
 	grep -m 3 "FAIL\|Error" $(BUILD)/bad/run.log
 	test "$$(grep -v '^- ' $(BUILD)/bad/run.log | tail -1)" != "BENCH PASS"
 	grep -q "^RESTART FAIL cycle [0-9]*: frame 5 result 0 is " $(BUILD)/bad/run.log
+
+# The same test on a gate-level netlist of the partition (NETLIST=), with
+# cell models made from the kit's Liberty (CELLS=). Every register starts
+# from a random value, so nothing rests on a start of zeros.
+NETLIST_FLAGS := --x-assign unique --x-initial unique
+
+define netlist_build
+	@test -f "$(NETLIST)" || { echo "no netlist $(NETLIST)"; exit 1; }
+	@test -f "$(CELLS)" || { echo "no cell models $(CELLS)"; exit 1; }
+	mkdir -p $(1)
+	$(VERILATOR) $(VFLAGS) $(NETLIST_FLAGS) -Mdir $(1) $(MACROS) $(CELLS) $(ROOT)/rtl/presence_pkg.sv $(NETLIST) \
+	  $(MODEL) restart_tb.sv > $(1)/build.log 2>&1 || { tail -40 $(1)/build.log; exit 1; }
+endef
+
+netlist:
+	$(call netlist_build,$(BUILD)/netlist)
+	$(BUILD)/netlist/Vrestart_tb +period_ns=$(PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+1 | tee $(BUILD)/netlist/run.log
+	test "$$(grep -v '^- ' $(BUILD)/netlist/run.log | tail -1)" = "BENCH PASS"
+
+# Release 1.2's netlist must fail where its RTL fails
+netlist-bad:
+	$(call netlist_build,$(BUILD)/netlist-bad)
+	$(BUILD)/netlist-bad/Vrestart_tb +period_ns=$(PERIOD_NS) +verilator+rand+reset+2 +verilator+seed+1 \
+	  > $(BUILD)/netlist-bad/run.log 2>&1 || true
+	grep -m 3 "FAIL\|Error" $(BUILD)/netlist-bad/run.log
+	test "$$(grep -v '^- ' $(BUILD)/netlist-bad/run.log | tail -1)" != "BENCH PASS"
+	grep -q "^RESTART FAIL cycle [0-9]*: frame 5 result 0 is " $(BUILD)/netlist-bad/run.log
