@@ -364,8 +364,8 @@ credit fault found on the way that the change leaves as it is.
      - closed
    * - 25
      - No fault found for whole frames, whose reload loads the bases that
-       the lanes already hold (every test of the project passes unchanged on
-       the patched RTL), a step due in the cycle of the first beat, an
+       the lanes already hold (the tests that ``make eco-tests`` runs pass
+       unchanged on the patched RTL), a step due in the cycle of the first beat, an
        update or a visit in flight at the cut or at the reload, the first
        frame after reset, frames cut within their first four beats, and
        the credits, which the reload never sends again.
