@@ -306,9 +306,8 @@ patch on release 1.2's RTL (``eco/link_restart.patch``) that a metal-only
 ECO wires from spare cells. The patch was worked through against the RTL
 for a first beat in every phase of a chirp pair, in every state of the
 buffer, the lane and the memory sequencer, for whole frames, and for the
-credits around a reload. Rows 23 and 24 are the faults of release 1.2 that
-the change mends, row 25 holds the cases that gave no fault, and row 26 is a
-credit fault found on the way that the change leaves as it is.
+credits around a reload. The merged credit of row 26 lies outside the
+change, which leaves it as it is.
 
 .. list-table::
    :header-rows: 1
