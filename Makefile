@@ -68,6 +68,46 @@ router-test:
 router-test-bad:
 	$(MAKE) -C tests/router bad
 
+.PHONY: restart-test restart-test-bad
+
+# Link restart test on the ECO RTL, and on release 1.2's, where it must fail
+restart-test: eco-rtl
+	$(MAKE) -C tests/restart RTL_DIR=$(abspath $(ECO_BUILD)/src/rtl) BUILD=$(abspath $(ECO_BUILD))/restart
+
+restart-test-bad:
+	$(MAKE) -C tests/restart bad
+
+# The restart test on a gate-level netlist of the partition, by default the
+# ECO's final layout, and on release 1.2's synthesized netlist, where it must
+# fail. The cell models are those of the four-state reset check.
+RESTART_NETLIST ?= $(ECO_BUILD)/clutter_partition/5_final.v
+RESTART_NETLIST_BAD ?= $(FLOW_BUILD)/clutter_partition/synth.v
+
+.PHONY: restart-test-netlist restart-test-netlist-bad
+
+restart-test-netlist: $(XCHECK_BUILD)/cells.v
+	$(MAKE) -C tests/restart netlist NETLIST=$(abspath $(or $(NETLIST),$(RESTART_NETLIST))) \
+	  CELLS=$(abspath $(XCHECK_BUILD)/cells.v) BUILD=$(abspath $(ECO_BUILD))/restart
+
+restart-test-netlist-bad: $(XCHECK_BUILD)/cells.v
+	$(MAKE) -C tests/restart netlist-bad NETLIST=$(abspath $(or $(NETLIST),$(RESTART_NETLIST_BAD))) \
+	  CELLS=$(abspath $(XCHECK_BUILD)/cells.v)
+
+# The tests above on the ECO's patched copy of the RTL, built under build/eco.
+# The model test reads no RTL and runs as it is.
+ECO_TEST_RTL = $(abspath $(ECO_BUILD)/src/rtl)
+ECO_TEST_BUILD = $(abspath $(ECO_BUILD))
+
+.PHONY: eco-tests
+eco-tests: eco-rtl
+	$(MAKE) model-test
+	$(MAKE) -C tests/lane all gating RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/lane
+	$(MAKE) -C tests/router RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/router
+	$(MAKE) -C tests/frames RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/frames
+	$(MAKE) -C tests/formal all pending-update-restart RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/formal
+	$(MAKE) latency bench bench-partition SIM_RTL_DIR=$(ECO_BUILD)/src/rtl PARTITION_RUNS="$(PARTITION_RUNS) test=restart,lanes=1"
+	$(MAKE) restart-test
+
 # Sign-off function checks of each level
 # Coverage joined at RTL freeze
 CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
