@@ -424,8 +424,9 @@ window fill of chirps 0 to 6 leaves the visits several hundred cycles before
 the new group's first update needs its basis, so the SRAMs never stall an
 update.
 
-When the first beat of a frame's chirp pair 1 leaves the buffer, the router
-asks the sequencer to reload. The sequencer then reads round 0's bases into
+In the cycle after the first beat of a frame's chirp pair 1 leaves the
+buffer, the router asks the sequencer to reload. The sequencer then reads
+round 0's bases into
 the lanes once more, as after initialization but without credits, and starts
 the frame's result order again at round 0. In a whole frame these are the
 bases that the lanes already hold, so the reload changes nothing. After a cut
@@ -499,9 +500,9 @@ power starts at chirp 7, so no sample of the cut frame reaches its results.
 
 The reload comes before the new frame's first update at chirp 7. A visit
 already issued finishes first, with its write-back, result and basis load.
-The sequencer then clears the finished flag of each slot, so a finished cell
-not yet visited is dropped with its result, and loads round 0's bases from
-the basis SRAMs. At one lane this drops nothing, since a lane finishes its
+The lanes clear their finished flags on the reload, so a finished cell not
+yet visited is dropped with its result, and the sequencer loads round 0's
+bases from the basis SRAMs. At one lane this drops nothing, since a lane finishes its
 slots in result order and each finished cell is visited within a few cycles,
 long before the reload.
 
