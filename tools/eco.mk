@@ -53,7 +53,7 @@ $(ECO_BUILD)/$(ECO_LEVEL)/5_final.odb: $(ECO_BUILD)/$(ECO_LEVEL)/stamps/eco.sha
 # The top's own layout is the base's, copied so that its GDS merges the
 # partition of the ECO.
 $(ECO_BUILD)/presence_engine/5_final.odb: $(FLOW_BUILD)/presence_engine/5_final.odb
-	@mkdir -p $(ECO_BUILD)/presence_engine
+	@mkdir -p $(ECO_BUILD)/presence_engine/logs $(ECO_BUILD)/presence_engine/reports
 	for file in 5_final.odb 5_final.def 5_final.v 5_final.spef synth.v; do \
 	  cp $(FLOW_BUILD)/presence_engine/$$file $(ECO_BUILD)/presence_engine/$$file.part || exit 1; \
 	  mv $(ECO_BUILD)/presence_engine/$$file.part $(ECO_BUILD)/presence_engine/$$file; \
