@@ -40,6 +40,8 @@ step router-test make router-test
 step router-test-bad make router-test-bad
 step latency make latency
 step latency-bad make latency-bad
+step restart-test make restart-test
+step restart-test-bad make restart-test-bad
 step own-checks-test make own-checks-test
 step function-clutter_partition make ci-function-clutter_partition
 step function-presence_engine make ci-function-presence_engine
@@ -67,6 +69,8 @@ step eco-test make eco-test
 step congestion make congestion-map
 step equivalence make equivalence
 step equivalence-bad make equivalence-bad
+step eco-layout make eco-layout
+step equivalence-eco make equivalence-clutter_partition FLOW_BUILD=build/eco EQUIVALENCE_DESIGN_SUFFIX=_eco EQUIVALENCE_BUILD=build/equivalence-eco
 
 echo "failed:${failures:- none}"
 echo "$passed passed, $failed failed"
