@@ -182,7 +182,8 @@ signoff-partition: signoff-flow
 signoff-top: signoff-partition
 	$(SIGNOFF) run signoff/presence_engine_eco.toml -j 8
 
-# The project's own checks on the ECO's layouts
+# The project's own checks on the ECO's layouts, the filled timing on the
+# base layouts too
 ECO_CHECKS := FLAT_TOP=build/signoff/presence_engine_eco FLAT_PARTITION=build/signoff/clutter_partition_eco \
   TM2_GDS=$(ECO_BUILD)/presence_engine/presence_engine.gds \
   IR_REPORTS="build/signoff/clutter_partition_eco/report.json build/signoff/presence_engine_eco/report.json" \
@@ -190,7 +191,9 @@ ECO_CHECKS := FLAT_TOP=build/signoff/presence_engine_eco FLAT_PARTITION=build/si
 
 signoff: signoff-top
 	$(MAKE) own-checks outline-figures scan xcheck $(ECO_CHECKS)
+	$(MAKE) filled-timing FLOW_BUILD=$(ECO_BUILD) FILLED_RESULTS=build/own-checks/filled-eco
 	$(MAKE) equivalence FLOW_BUILD=$(ECO_BUILD) EQUIVALENCE_DESIGN_SUFFIX=_eco
+	$(MAKE) restart-test restart-test-bad restart-test-netlist restart-test-netlist-bad
 
 # The base layouts alone, as the ECO found them
 signoff-base: signoff-flow

@@ -441,6 +441,21 @@ partitions' 20 SRAMs and the top's two have their BIST inputs tied off. The
 zone table and the presence map can be written and read over AXI4-Lite, but
 the partitions' SRAMs are reachable only through the engine.
 
+Spare cells and ECOs
+--------------------
+
+Each partition holds 80 islands of spare gates and flip-flops and the top
+nine, with their inputs tied and their outputs open (Floorplan, Spare cells),
+so that a logic fix after tape-out needs new metal masks only. A fix is made
+as an ECO on the released layout: the base layers, the pins, their order and
+the outline stay as they are, which sign-off's ``[frozen]`` check holds at
+both levels. The first such fix, the partition's link restart for the next
+release, changes only the partition's metal and via layers. Its LEF equals
+the base's byte for byte, so the SoC's placement and its wiring to the block
+do not change, and only the GDS and the partition's timing inside the block
+are new. The hand-off views of that release come from the ECO's layouts
+(``make views VIEWS_FROM=build/eco``).
+
 What was not checked
 --------------------
 

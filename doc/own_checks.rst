@@ -395,6 +395,27 @@ kept three ``scan_en`` paths into the partitions at up to -0.579 ns, which
 the repair had set apart as lying far behind the rest, so the stage repairs
 setup twice.
 
+Link restart ECO
+----------------
+
+The ECO is held to its RTL and to its test in four ways, all in ``make
+signoff`` and the first three in CI:
+
+* ``make restart-test`` runs the link restart test (``tests/restart``) on the
+  patched RTL and must pass. ``make restart-test-bad`` runs it on release
+  1.2's RTL and must fail with a wrong result of frame 5.
+* ``make eco-layout`` fails unless the partition's LEF from the ECO's layout
+  equals the base's byte for byte.
+* The equivalence proof of the ECO's final layout against the patched RTL
+  (``make equivalence-clutter_partition FLOW_BUILD=build/eco
+  EQUIVALENCE_DESIGN_SUFFIX=_eco``) must end EQUIVALENT.
+* ``make restart-test-netlist`` runs the restart test on the ECO's final
+  netlist with the kit's cell models and random start values, and ``make
+  restart-test-netlist-bad`` on release 1.2's synthesized netlist, where it
+  must fail.
+
+On the layout of run record 024 all four passed, the netlist run in 274 s.
+
 Mutant survivors
 ----------------
 
