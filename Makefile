@@ -146,7 +146,7 @@ ci-floorplan:
 	! $(PYTHON) scripts/check_floorplan.py clutter_partition tests/cases/floorplan_bad_partition.def $(FLOORPLAN_LEFS) \
 	  > build/ci/floorplan_bad_partition.log
 	grep -q "^MISS  supply pins on TopMetal1 only: 2 shapes on TopMetal1 (VDD, VSS), 1 of 3 elsewhere \['VDD Metal5 0.00,108.00 to 0.20,110.00'\]" build/ci/floorplan_bad_partition.log
-	grep -q "^MISS  spare islands: 1 of 40 planned, 2 cells \['island 0 holds 2 cells, 2 of the 36 planned'" build/ci/floorplan_bad_partition.log
+	grep -q "^MISS  spare islands: 1 of 80 planned, 2 cells \['island 0 holds 2 cells, 2 of the 26 planned'" build/ci/floorplan_bad_partition.log
 	grep -q "^MISS  spare cells fixed: 1 of 2 \['spare_0_nand2_1_0'\]" build/ci/floorplan_bad_partition.log
 	grep -q "^MISS  spare cells outside placement blockages: 1 inside \['spare_0_nand2_1_0'\]" build/ci/floorplan_bad_partition.log
 	grep -q "^MISS  spare inputs on their island's tie cells: 1 of 2 \['spare_0_nand2_1_0/A'\]" build/ci/floorplan_bad_partition.log
