@@ -429,27 +429,11 @@ proc gate_register_input {register function other {select NULL}} {
 
 # The tie-high of the spare island nearest the point
 proc spare_tie_high {point} {
-  set best NULL
-  set best_distance {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string first $::spare_prefix [$inst getName]] != 0 || [[$inst getMaster] getName] ne "sg13g2_tiehi"} {
-      continue
-    }
-    set net [[$inst findITerm L_HI] getNet]
-    if {$net eq "NULL"} {
-      continue
-    }
-    lassign [inst_center $inst] x y
-    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
-    if {$best eq "NULL" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq "NULL"} {
+  set tie [lindex [spare_nearest sg13g2_tiehi $point] 0]
+  if {$tie eq "NULL"} {
     error "no spare tie-high cell"
   }
-  return $best
+  return [[$tie findITerm L_HI] getNet]
 }
 
 # Spares taken by the change keep dont_touch, as those left do
