@@ -7,7 +7,7 @@ THREADS ?= 4
 CHECKS_BUILD ?= build/own-checks
 
 .PHONY: own-checks own-checks-test flat-timing clock-report check-tm2-spacing check-ir-total dry-views flat-timing-dry outline-figures \
-  congestion-map repair-report filled-timing filled-timing-test spare-picture clock-groups
+  congestion-map repair-report filled-timing filled-timing-test spare-picture clock-groups clock-power
 
 own-checks: flat-timing clock-report check-tm2-spacing check-ir-total congestion-map filled-timing
 
@@ -242,6 +242,16 @@ clock-groups:
 	@mkdir -p $(CLOCK_GROUPS)
 	$(call clock_groups_session,slow,slow_1p08V_125C,)
 	$(call clock_groups_session,fast,fast_1p32V_m40C,$(REPAIR_REPORT)/clutter_partition/sessions/signoff_fast_func.hold_chains.tsv)
+
+# Top clock tree by cell size, role and layer
+# The final DEF and sign-off's per-instance power of the workload run, the
+# same table that the repair report splits.
+CLOCK_POWER ?= build/clock_power
+clock-power:
+	$(CHECK_PYTHON) scripts/clock_power.py --def $(FLOW_BUILD)/presence_engine/5_final.def \
+	  --power $(subst LEVEL,presence_engine,$(SIGNOFF_BUILD))/power/instances.tsv \
+	  --lef $(repair_platform)/lef/sg13g2_stdcell.lef $(foreach m,$(call repair_macros,presence_engine),$(repair_kit)/sg13g2_sram/lef/$(m).lef) \
+	  --out $(CLOCK_POWER)
 
 # Good and bad inputs
 # Every check must pass its good case and fail its bad one for the reason
