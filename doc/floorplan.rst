@@ -559,6 +559,14 @@ at the top's ``clk`` port registers, 2.754 ns at the ``axi_clk`` registers and
 fast corner. The flat clock report has not been run on the layout of record
 017.
 
+The ``clk`` tree's power moves with small changes in what the builder reads.
+With the same sinks, latency and slew, release 1.1's tree took 2.31 mW of the
+workload power and release 1.2's took 2.71 mW. Thirteen builds of the tree at
+the tree step gave 2.25 to 2.71 mW (record 025). ``make clock-power`` splits a
+build's trees by cell size and role, with their power from sign-off's
+per-instance table, so a change in the top's power can be followed to the
+tree.
+
 Scan chains
 ~~~~~~~~~~~
 

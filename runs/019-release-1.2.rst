@@ -145,7 +145,7 @@ The partition's power fell by 17.2%, past the goal of 10% (at most
 016). The clock tree grew by 153 buffers, since the 61 clock gates each
 drive a branch of their own. The top's own power rose by 0.40 mW, about
 all of it in its clock tree (2.49 mW with 531 buffers in record 015, 2.90 mW
-with 500 here); the cause was not traced.
+with 500 here); the cause was not traced here (record 025 traces it).
 
 Views
 -----

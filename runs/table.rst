@@ -41,3 +41,4 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "022", "clutter_partition", "spare cells: 40 islands placed before global placement, routed and filled, flow figures; design and logic groups and early run pass", "+0.202 (flow)", "0", "+0.033 (flow)", "", "0", "2.01", "022-spare-cells"
    "022", "presence_engine", "spare cells: 8 islands in T and one in the port strip, routed and filled, flow figures; design and logic groups and early run pass", "+0.411 (flow)", "0", "+0.072 (flow)", "none", "0", "own area 0.93", "022-spare-cells"
    "023", "clutter_partition", "clock nets kept off the middle SRAM: registers' clock arrival over 0.27 ns (0.51 before), 149 hold buffers (264); slack, electrical and clocks checks pass", "+0.141", "0", "+0.024", "", "0", "2.01", "023-partition-clock-spread"
+   "025", "presence_engine", "clock tree power of releases 1.1 and 1.2 split by tree, size and role; 13 tree builds with one input swapped; this branch's top 10.294 mW, its clk tree 2.381 mW; no change to the tree script", "+0.522 (flow)", "0", "+0.071 (flow)", "", "", "own area 0.93", "025-top-clock-power"
