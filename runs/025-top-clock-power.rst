@@ -20,8 +20,10 @@ workload at the typical corner, summed over the top's own cells from its
 per-instance table (``power/instances.tsv``). ``make clock-power``
 (``scripts/clock_power.py``) splits the tree cells of the final DEF by tree,
 size and role and adds up their internal and switching power from that table.
-It also gives the routed clock wire per layer. Latency, skew and slew are those
-of sign-off's clocks check. Three layouts were measured:
+It also gives the routed clock wire per layer. The clock tree row of the
+repair report (2.49 and 2.90 mW in records 015 and 019) holds all three trees,
+of which the free ``clk`` tree takes 2.31 and 2.71 mW. Latency, skew and slew
+are those of sign-off's clocks check. Three layouts were measured:
 
 - Release 1.1, built again from commit d68402b in a worktree of its own. Its
   top GDS equals release 1.1's byte for byte (md5 0dd0a17c, record 014), and
