@@ -63,6 +63,16 @@ Try Base layout (flow setup before)    Setup after  Failing   Cause and next ste
 The final ECO
 -------------
 
+.. image:: 024-clutter_partition-eco.png
+   :width: 640
+
+The picture shows the nets that the ECO made, with the SRAMs and the
+partition's outline (``SPARES_USED=1 make spare-picture-clutter_partition
+FLOW_BUILD=build/eco``). The router's logic and the lane's position gates sit
+in the east by the pins, the sequencer's gates in the middle band, and the
+reload register's input runs about 1.8 mm between them on its buf_8.
+
+
 On the base layout of this record (commit 34b109f with the 80 islands), from
 ``build/eco/clutter_partition/reports/6_eco.rpt``::
 

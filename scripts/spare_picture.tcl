@@ -25,9 +25,25 @@ if {![llength $blocks]} {
   set die [$block getDieArea]
   set frame [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 }
+set used_only [expr {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED)}]
+proc spare_used {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# With SPARES_USED=1 only the spares that an ECO took are drawn, with the
+# wires of the nets it made.
 set spare_count 0
 foreach inst [$block getInsts] {
   set spare [string match spare_* [$inst getName]]
+  if {$spare && $used_only && [string match sg13g2_tie* [[$inst getMaster] getName]] || $spare && $used_only && ![spare_used $inst]} {
+    odb::dbInst_destroy $inst
+    continue
+  }
   incr spare_count $spare
   if {$spare || [[$inst getMaster] isBlock] && [[$inst getMaster] getName] ni $blocks} {
     set box [$inst getBBox]
@@ -51,8 +67,15 @@ set area [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {
   expr {$value / double($dbu)}
 }]
 puts "$spare_count spare cells framed in $area"
+if {$used_only} {
+  foreach net [$block getNets] {
+    if {![string match eco_* [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 save_image -width 1280 -area $area \
-  -display_option {Nets/Signal false} \
+  -display_option [list Nets/Signal $used_only] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Nets/Clock false} \
