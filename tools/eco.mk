@@ -65,3 +65,21 @@ eco-layout: eco-synth $(ECO_BUILD)/$(ECO_LEVEL)/5_final.odb $(ECO_BUILD)/presenc
 	$(MAKE) FLOW_BUILD=$(ECO_BUILD) -o $(ECO_BUILD)/$(ECO_LEVEL)/5_final.odb -o $(ECO_BUILD)/presence_engine/5_final.odb \
 	  abstract-$(ECO_LEVEL) gds-$(ECO_LEVEL) gds-presence_engine
 	cmp $(FLOW_BUILD)/$(ECO_LEVEL)/$(ECO_LEVEL).lef $(ECO_BUILD)/$(ECO_LEVEL)/$(ECO_LEVEL).lef
+	$(MAKE) eco-top-check
+
+# The top's own layout is the base's: its netlist, placement, pins, outline
+# and wiring, byte for byte. Sign-off's frozen check refuses a start equal
+# to the final layout, so this comparison stands in for it.
+.PHONY: eco-top-check eco-top-check-bad
+eco-top-check:
+	cmp $(FLOW_BUILD)/presence_engine/5_final.def $(ECO_BUILD)/presence_engine/5_final.def
+	@echo "presence_engine: the ECO's top layout equals the base's"
+
+# One cell of the top moved by a site must fail the comparison.
+eco-top-check-bad:
+	@mkdir -p $(ECO_BUILD)/bad
+	awk '!done && match($$0, / PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 10, RLENGTH - 11); \
+	  $$0 = substr($$0, 1, RSTART + 9) (x + 480) substr($$0, RSTART + RLENGTH - 1); done = 1 } { print }' \
+	  $(ECO_BUILD)/presence_engine/5_final.def > $(ECO_BUILD)/bad/5_final.def
+	! cmp -s $(FLOW_BUILD)/presence_engine/5_final.def $(ECO_BUILD)/bad/5_final.def
+	@echo "eco-top-check-bad: the moved cell was found"
