@@ -70,6 +70,7 @@ step congestion make congestion-map
 step equivalence make equivalence
 step equivalence-bad make equivalence-bad
 step eco-layout make eco-layout
+step eco-top-check-bad make eco-top-check-bad
 step equivalence-eco make equivalence-clutter_partition FLOW_BUILD=build/eco EQUIVALENCE_DESIGN_SUFFIX=_eco EQUIVALENCE_BUILD=build/equivalence-eco
 
 echo "failed:${failures:- none}"
