@@ -42,3 +42,6 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "022", "presence_engine", "spare cells: 8 islands in T and one in the port strip, routed and filled, flow figures; design and logic groups and early run pass", "+0.411 (flow)", "0", "+0.072 (flow)", "none", "0", "own area 0.93", "022-spare-cells"
    "023", "clutter_partition", "clock nets kept off the middle SRAM: registers' clock arrival over 0.27 ns (0.51 before), 149 hold buffers (264); slack, electrical and clocks checks pass", "+0.141", "0", "+0.024", "", "0", "2.01", "023-partition-clock-spread"
    "025", "presence_engine", "clock tree power of releases 1.1 and 1.2 split by tree, size and role; 13 tree builds with one input swapped; this branch's top 10.294 mW, its clk tree 2.381 mW; no change to the tree script", "+0.522 (flow)", "0", "+0.071 (flow)", "", "", "own area 0.93", "025-top-clock-power"
+   "024", "clutter_partition", "link restart ECO on the 80-island base: 59 spares, 156 nets, no cell added, resized or moved; proved equal to the patched RTL; restart test passes on its netlist (seven trials)", "+0.309 (flow)", "0", "+0.030 (flow)", "", "0", "2.01", "024-link-restart-eco"
+   "026", "clutter_partition", "base layout, whole run SIGNOFF PASS; ECO's layout, whole run SIGNOFF PASS with frozen 0 changes; 3,565 repair buffers", "+0.396", "0", "+0.029", "", "0", "2.01", "026-signoff-base-and-eco"
+   "026", "presence_engine", "base layout, whole run SIGNOFF PASS; with the ECO's partition every check passes but frozen (tool row); flat timing passes", "+0.261", "0", "+0.072", "", "0", "own area 0.93", "026-signoff-base-and-eco"

@@ -23,9 +23,19 @@ proc register_instance {pin} {
 }
 
 # Clock pin of every register, by instance
+# Spare flip-flops left unused have their clock pin on a tie cell and are no
+# registers of the design.
 set clock_pins {}
 foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [register_instance $pin] $pin
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+    if {[string match sg13g2_tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    dict set clock_pins [register_instance $pin] $pin
+  }
 }
 
 # Port registers
