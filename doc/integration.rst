@@ -487,9 +487,10 @@ models or was not checked:
   were timed with.
 * The SPEF views are the flow's extraction, not sign-off's, and leave out
   the metal fill (see Views). Wire resistance is not scaled by corner.
-* The pending list holds the top's utilization (32.9% at global placement
-  against 62%) and the partition's repair buffers (3,911 against the goal of
-  3,600), both the project's own targets. Neither changes the boundary.
+* The pending list holds the top's utilization (33.2% at global placement
+  against 62%), the project's own target, and the frozen check of the top
+  with the ECO's partition, which the sign-off command refuses because the
+  top's layout equals its start. Neither changes the boundary.
 
 Views
 -----
