@@ -100,6 +100,14 @@ the ECO's runs::
     shift  slow   setup     17.630       0.000        0        0
     shift  fast   hold       0.029       0.000        0        0
 
+The rest of ``make signoff``'s own checks pass on the ECO's layouts too:
+the IR drop of both levels added (``check-ir-total``: VDD 0.23 + 1.84 =
+2.07 mV, VSS 0.20 + 1.37 = 1.57 mV against 36 mV), TopMetal2 spacing on the
+ECO's top GDS, the congestion map, the outline figures, the scan shift of
+both levels on the ECO's netlists (3,333 shift cycles) and the four-state
+reset check. The clock report counts the two spare flip-flops that the ECO
+took among the partition's 6,095 clock sinks and leaves the unused ones out.
+
 The filled layouts time at +0.239 / +0.026 ns (partition) and +0.111 /
 +0.083 ns (top) with the flow's extraction, and the base's at +0.242 /
 +0.026 and +0.111 / +0.083 ns. The ECO's layout is proved equal to the
