@@ -183,7 +183,7 @@ set router_violations [drt::detailed_route_num_drvs]
 set antenna_violations [check_antennas -report_file $build/reports/6_eco_antenna.rpt]
 
 # Timing after
-read_extracted_wires $build/6_eco.spef
+read_extracted_wires $build/5_final.spef
 set after [timing_figures after]
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 3 > $build/reports/6_eco_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 3 > $build/reports/6_eco_hold.rpt
