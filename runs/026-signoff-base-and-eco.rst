@@ -108,6 +108,10 @@ both levels on the ECO's netlists (3,333 shift cycles) and the four-state
 reset check. The clock report counts the two spare flip-flops that the ECO
 took among the partition's 6,095 clock sinks and leaves the unused ones out.
 
+``make view-files view-check view-table VIEWS_FROM=build/eco`` wrote the 26
+hand-off views of the ECO's layouts and read every one back (LEF, Liberty,
+each SPEF at its corner, SDC), all passing.
+
 The filled layouts time at +0.239 / +0.026 ns (partition) and +0.111 /
 +0.083 ns (top) with the flow's extraction, and the base's at +0.242 /
 +0.026 and +0.111 / +0.083 ns. The ECO's layout is proved equal to the
