@@ -53,10 +53,19 @@ At the top every check passed but the frozen check, which stopped::
 The top's layout after the ECO is the base top's final DEF byte for byte,
 which is the point of an ECO confined to the partition, so the check refuses
 to compare the file with itself, and the goals on its cell figures have
-nothing to read. Both stand in ``signoff/pending`` as tool rows, which turns
-the verdict to SIGNOFF OPEN, and ``make eco-top-check`` (in ``make
-eco-layout``) compares the two DEFs byte for byte in their place. Its bad
-case moves one cell by a site and must fail.
+nothing to read. Both stand in ``signoff/pending`` as tool rows, and ``make eco-top-check``
+(in ``make eco-layout``) compares the two DEFs byte for byte in their place.
+Its bad case moves one cell by a site and must fail. A second whole run of
+the top's ECO configuration with the rows listed (record check against this
+record's figures) ended::
+
+    OPEN  frozen       0 of 1 items passed, 10 s
+    OPEN  goals        2 of 6 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF OPEN presence_engine_eco (not signed off): 30 passed; open: frozen, goals; not applicable: rebuilt, faults
+
+A release run of that configuration allows nothing open, so it will fail on
+these rows as long as the command refuses the comparison.
 
 Figures
 -------
