@@ -68,7 +68,7 @@ router-test:
 router-test-bad:
 	$(MAKE) -C tests/router bad
 
-.PHONY: restart-test restart-test-bad
+.PHONY: restart-test restart-test-bad restart-test-mutant
 
 # Link restart test on the ECO RTL, and on release 1.2's, where it must fail
 restart-test: eco-rtl
@@ -76,6 +76,10 @@ restart-test: eco-rtl
 
 restart-test-bad:
 	$(MAKE) -C tests/restart bad
+
+# The top's mutant survivor of the ECO's draw that the restart test answers
+restart-test-mutant: eco-rtl
+	$(MAKE) -C tests/restart mutant RTL_DIR=$(abspath $(ECO_BUILD)/src/rtl) BUILD=$(abspath $(ECO_BUILD))/restart
 
 # The restart test on a gate-level netlist of the partition, by default the
 # ECO's final layout, and on release 1.2's synthesized netlist, where it must
@@ -106,7 +110,7 @@ eco-tests: eco-rtl
 	$(MAKE) -C tests/frames RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/frames
 	$(MAKE) -C tests/formal all pending-update-restart RTL_DIR=$(ECO_TEST_RTL) BUILD=$(ECO_TEST_BUILD)/formal
 	$(MAKE) latency bench bench-partition SIM_RTL_DIR=$(ECO_BUILD)/src/rtl PARTITION_RUNS="$(PARTITION_RUNS) test=restart,lanes=1"
-	$(MAKE) restart-test
+	$(MAKE) restart-test restart-test-mutant
 
 # Sign-off function checks of each level
 # Coverage joined at RTL freeze

@@ -42,6 +42,7 @@ step latency make latency
 step latency-bad make latency-bad
 step restart-test make restart-test
 step restart-test-bad make restart-test-bad
+step restart-test-mutant make restart-test-mutant
 step own-checks-test make own-checks-test
 step function-clutter_partition make ci-function-clutter_partition
 step function-presence_engine make ci-function-presence_engine

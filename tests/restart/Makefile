@@ -15,7 +15,7 @@ MODEL := $(ROOT)/model/lane_model.sv $(ROOT)/model/engine_model.sv
 VFLAGS := --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-INITIALDLY \
           +define+FUNCTIONAL --timescale 1ns/1ps --top-module restart_tb -I$(ROOT)/tests/common
 
-.PHONY: all bad netlist netlist-bad
+.PHONY: all bad mutant netlist netlist-bad
 
 all:
 	@test -f $(RTL_DIR)/clutter_partition.sv || { echo "no RTL in $(RTL_DIR) (make eco-rtl writes it)"; exit 1; }
@@ -36,6 +36,23 @@ bad:
 	grep -m 3 "FAIL\|Error" $(BUILD)/bad/run.log
 	test "$$(grep -v '^- ' $(BUILD)/bad/run.log | tail -1)" != "BENCH PASS"
 	grep -q "^RESTART FAIL cycle [0-9]*: frame 5 result 0 is " $(BUILD)/bad/run.log
+
+# The top's mutant check on the ECO's RTL keeps a mutant that never sets the
+# router's reload_pending_q, since the top never cuts a frame. The test must
+# fail with it at the first cut in a group's last pair, as on release 1.2.
+# A patch that no longer applies stops the target.
+mutant:
+	@test -f $(RTL_DIR)/clutter_partition.sv || { echo "no RTL in $(RTL_DIR) (make eco-rtl writes it)"; exit 1; }
+	rm -rf $(BUILD)/mutant
+	mkdir -p $(BUILD)/mutant/rtl
+	cp $(PARTITION:%=$(RTL_DIR)/%.sv) $(BUILD)/mutant/rtl/
+	patch -s -F 0 $(BUILD)/mutant/rtl/partition_beat_router.sv reload_never_set.patch
+	$(VERILATOR) $(VFLAGS) -Mdir $(BUILD)/mutant $(MACROS) $(PARTITION:%=$(BUILD)/mutant/rtl/%.sv) $(MODEL) restart_tb.sv \
+	  > $(BUILD)/mutant/build.log 2>&1 || { tail -40 $(BUILD)/mutant/build.log; exit 1; }
+	$(BUILD)/mutant/Vrestart_tb +period_ns=$(PERIOD_NS) > $(BUILD)/mutant/run.log 2>&1 || true
+	grep -m 3 "FAIL\|Error" $(BUILD)/mutant/run.log
+	test "$$(grep -v '^- ' $(BUILD)/mutant/run.log | tail -1)" != "BENCH PASS"
+	grep -q "^RESTART FAIL cycle [0-9]*: frame 5 result 0 is " $(BUILD)/mutant/run.log
 
 # The same test on a gate-level netlist of the partition (NETLIST=), with
 # cell models made from the kit's Liberty (CELLS=). Every register starts
