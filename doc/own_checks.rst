@@ -479,6 +479,31 @@ mutant 20 is answered for cut frames too: ``pending-update-restart`` proves
 the lane's two pending flags equal with first beats anywhere (Formal checks
 of the partition, Later-chirp flag).
 
+The top's draw on the ECO's RTL (the whole and release runs of release 1.3,
+run record 027) caught 26 of 30 mutants in the whole draw and 17 of 20 in
+control logic, and kept seven survivors. Six are changes of the table under
+other numbers: 20 (station 3's ``link_first_q``), 26 (the normalizer
+multiplier's Booth digit), 33 (was 32), 97, 100 (was 98) and 107. The new
+one, 13, never sets the router's ``reload_pending_q``, so a partition does not
+load round 0's bases again after a first beat. With whole frames that
+changes no output of the top's bench, and the top never cuts a frame (see
+top mutant 107). ``make restart-test-mutant`` applies it to a copy of the
+ECO's RTL as ``tests/restart/reload_never_set.patch``, and the restart test
+fails at frame 5, the first cut in a group's last pair (``frame 5 result 0
+is 0025003c, expected 0027004d``). The others were seen to fail their tests
+on the ECO's RTL: ``make -C tests/router bad`` and ``make -C tests/frames
+bad`` with the patched copy as ``RTL_DIR`` (107 and 33), and the latency
+simulation with 20, 97 and 100 written into copies by hand (partition 3
+beat 0 without ``link_first``; the zone table enabled with nothing to serve;
+partition 3 with three first credits). Mutant 100 changes only the
+credit counter's enable in partition 3, so its copy gives partition 3 a
+sequencer module of its own. Written as the whole ``if`` stuck at 1 in every
+partition, which is another change, it sends no first credit at all, and the
+latency simulation ran on without end: it was stopped past 40,000 cycles,
+twice its main loop's limit, in one of the bus accesses before that loop.
+The simulation now fails any run that has not ended after 60,000 cycles, and
+fails that copy so (Latency simulation).
+
 Partition mutants 92 and 103 hold the clock gates of the projector's or the
 normalizer's four multipliers open. The operands are masked to zero outside
 the issue cycles, so the rows take a zero product in the first idle cycle,

@@ -166,6 +166,16 @@ module latency_tb;
     return samples[0];
   endfunction
 
+  // An engine or bus that stalls fails the run instead of holding it forever
+  localparam longint CYCLE_LIMIT = 60000;
+
+  initial begin
+    wait (cycle >= CYCLE_LIMIT);
+    $display("LATENCY FAIL: no end after %0d cycles", cycle);
+    $display("BENCH FAIL: %0d errors", errors + 1);
+    $finish;
+  end
+
   initial begin
     int link_latency [4];
     int result_latency [4];
