@@ -12,9 +12,11 @@ is given in the Presence engine interface document, and the arithmetic and
 the order of beats in the Presence engine specification.
 
 Figures that depend on the layout stand in tables, each with the run that
-made it. They are those of release 1.2 (run record 019), built from a clean
-checkout and signed off at both levels. The outline and the pins were laid
-out in run record 017, and the release keeps them unchanged.
+made it. They are those of release 1.3 (run record 027), built from a clean
+checkout, with the partition of the link restart ECO signed off and the top
+passing every check but the frozen check (see What was not checked). The
+outline and the pins were laid out in run record 017, and the releases since
+keep them unchanged.
 
 Outline
 -------
@@ -141,8 +143,8 @@ release 1.0 had 180 and 203.
 ==== ========= ===================== ===== ========= =======
 Net  West edge Bottom arm's east end All   Layer     Run
 ==== ========= ===================== ===== ========= =======
-VDD  68        22                    90    TopMetal2 019
-VSS  68        23                    91    TopMetal2 019
+VDD  68        22                    90    TopMetal2 027
+VSS  68        23                    91    TopMetal2 027
 ==== ========= ===================== ===== ========= =======
 
 The SoC's ring or grid meets the block at both edges and lands on all of its
@@ -163,19 +165,20 @@ one lane update every 16 cycles.
 Rail Partition (mV) Top grid (mV) Both levels  Left to the SoC    Run
                                   (mV)         (mV)
 ==== ============== ============= ============ ================== ============
-VDD  0.22           1.76          1.98         34.02              019
-VSS  0.24           1.23          1.47         34.53              019
+VDD  0.23           1.84          2.07         33.93              027
+VSS  0.20           1.37          1.57         34.43              027
 ==== ============== ============= ============ ================== ============
 
 The partition's figure comes from its whole sign-off run, and the top
 grid's from the top's whole sign-off run, fed at exactly the pins above,
-both in the release build of run 019. The sum comes from the check of both
+both in the release build of run 027. The sum comes from the check of both
 levels on the same two reports (Checks beyond sign-off, IR drop of both
-levels). Release 1.1 read 2.14 mV on VDD and 1.60 mV on VSS (run 014), with
-36.5 mW in each partition where release 1.2 draws 30.2 mW. The drop is taken
+levels). Release 1.2 read 1.98 mV on VDD and 1.47 mV on VSS (run 019), and
+release 1.1 2.14 and 1.60 mV (run 014), with 36.5 mW in each partition where
+release 1.3 draws 29.9 mW. The drop is taken
 at the typical corner on the workload's activity and is an estimate (see What
 was not checked). On the same workload the block draws 131.4 mW with its
-partitions (run 019), about 110 mA at 1.2 V.
+partitions (run 027), about 108 mA at 1.2 V.
 
 Clocks
 ------
@@ -208,7 +211,8 @@ the data that it takes from the block. Clocked later, it loses it from the
 setup margin into the block and from the hold margin out of it.
 
 The insertion is the mean late arrival of the rising edge from the pin, in
-the flat timing of both levels (run F in Checks beyond sign-off, Last runs).
+the flat timing of both levels (the clock report of ``make signoff`` in run
+027; for the top's registers the mean over its input and output registers).
 
 .. list-table::
    :header-rows: 1
@@ -221,19 +225,19 @@ the flat timing of both levels (run F in Checks beyond sign-off, Last runs).
      - Run
    * - Top registers at the cube and zone ports
      - ``clk``
-     - 2.615
-     - 1.083
-     - 019
+     - 2.661
+     - 1.086
+     - 027
    * - Top registers at the AXI4-Lite ports
      - ``axi_clk``
-     - 2.877
-     - 1.153
-     - 019
+     - 2.919
+     - 1.171
+     - 027
    * - Registers of all four partitions
      - ``clk``
-     - 2.111
-     - 0.932
-     - 019
+     - 2.446
+     - 1.049
+     - 027
 
 The figures assume an ``sg13g2_buf_2`` driving each clock pin, as the
 constraints assume for each input. A weaker driver adds to them.
@@ -332,12 +336,12 @@ The table gives the worst slack over all of them, in the release build.
 ============================= ======================================= ====
 Check                         Worst slack                             Run
 ============================= ======================================= ====
-Top sign-off, setup           +0.422 ns (``scan_en`` into             019
+Top sign-off, setup           +0.261 ns (``scan_en`` into             027
                               ``u_partition_2``, ``func``, slow)
-Top sign-off, hold            +0.070 ns (into the presence map's      019
-                              SRAM address, fast)
-Flat, both levels, setup      +0.108 ns (``func``, slow)              019
-Flat, both levels, hold       +0.025 ns (fast)                        019
+Top sign-off, hold            +0.072 ns (into the presence map's      027
+                              SRAM byte mask, fast)
+Flat, both levels, setup      +0.266 ns (``func``, slow)              027
+Flat, both levels, hold       +0.029 ns (fast)                        027
 ============================= ======================================= ====
 
 The partitions' own port budgets (3.3 ns outside in the functional mode and
@@ -424,19 +428,21 @@ are given under Port budgets.
 ============================== ======================================== ====
 Figure                         Value                                    Run
 ============================== ======================================== ====
-Top chains                     8                                        019
-Partition chains               4 in each partition, 1,522 flip-flops    019
+Top chains                     8                                        027
+Partition chains               4 in each partition, 1,522 flip-flops    027
                                each (6,088 in all)
-Top segments                   288 or 289 flip-flops (2,307 in all)     019
-Chain length                   3,332 or 3,333 flip-flops                019
-Lockup latches                 3, in chains 2, 3 and 6, on ``clk``      019
-Shift cycles for one load      3,333 (133.3 us at 25 MHz)               019
+Top segments                   288 or 289 flip-flops (2,307 in all)     027
+Chain length                   3,332 or 3,333 flip-flops                027
+Lockup latches                 3, in chains 2, 3 and 6, on ``clk``      027
+Shift cycles for one load      3,333 (133.3 us at 25 MHz)               027
 ============================== ======================================== ====
 
 The chains are those that the scan shift simulation traced in the final
-netlists of the release build (run 019), which shifted through every chain
+netlists of the release build (run 027), which shifted through every chain
 of both levels. All chains passed, and the same simulation with two of the
-partition's scan inputs swapped fails (``make scan-bad``). The
+partition's scan inputs swapped fails (``make scan-bad``). The two
+flip-flops that the link restart ECO took from the spares are on no chain.
+The
 partitions' 20 SRAMs and the top's two have their BIST inputs tied off. The
 zone table and the presence map can be written and read over AXI4-Lite, but
 the partitions' SRAMs are reachable only through the engine.
@@ -448,19 +454,25 @@ Each partition holds 80 islands of spare gates and flip-flops and the top
 nine, with their inputs tied and their outputs open (Floorplan, Spare cells),
 so that a logic fix after tape-out needs new metal masks only. A fix is made
 as an ECO on the released layout: the base layers, the pins, their order and
-the outline stay as they are, which sign-off's ``[frozen]`` check holds at
-both levels. The first such fix, the partition's link restart for the next
-release, changes only the partition's metal and via layers. Its LEF equals
-the base's byte for byte, so the SoC's placement and its wiring to the block
-do not change, and only the GDS and the partition's timing inside the block
-are new. The hand-off views of that release come from the ECO's layouts
-(``make views VIEWS_FROM=build/eco``).
+the outline stay as they are, which sign-off's ``[frozen]`` check holds in the
+partition. The first such fix, the partition's link restart of release 1.3,
+changes only the partition's metal and via layers, from 59 of its 1,520 spare
+gates and flip-flops. Its LEF equals the base's byte for byte, so the SoC's
+placement and its wiring to the block do not change, and only the GDS and
+the partition's timing inside the block are new. The top's own layout is the
+base's byte for byte. The hand-off views of release 1.3 come from the ECO's
+layouts (``make views VIEWS_FROM=build/eco``).
 
 What was not checked
 --------------------
 
-Release 1.2 (run 019) is signed off at both levels. What follows rests on
-models or was not checked:
+Release 1.3's partition (run 027) is signed off. Its top passes every check
+of sign-off but the frozen check and the goals on that check's cell figures,
+which the sign-off command cannot judge when the top's layout equals its
+start, as it does after an ECO confined to the partition, so the top is not
+signed off; ``make eco-top-check`` compares the two layouts byte for byte in
+their place. Release 1.2 (run 019) is signed off at both levels. What follows
+rests on models or was not checked:
 
 * Sign-off's DRC and LVS take the partition as a black box that passed its
   own decks, and the kit's SRAMs as black boxes whose pins and metal are
@@ -480,8 +492,8 @@ models or was not checked:
 * No test patterns have been generated and no fault coverage has been
   measured. Only the shift through the chains was simulated.
 * The constraints set no slew limit on the clock paths. Sign-off reads the
-  slew at the registers' clock pins at the typical corner only (75 ps, run
-  019).
+  slew at the registers' clock pins at the typical corner only (62 ps, run
+  027).
 * How much skew between ``clk`` and ``axi_clk`` at the pins the transfers
   between them can take was not measured beyond the uncertainty that they
   were timed with.
@@ -495,17 +507,18 @@ models or was not checked:
 Views
 -----
 
-The views below were made from the release 1.2 layouts (run 019) at commit
-4081b4b (run record 020), with the partition 2,287.20 um wide and the L of
-run 017. ``doc/views_table.rst`` is generated by ``scripts/views_table.py`` in
+The views below were made from the release 1.3 layouts, the ECO's, at
+commit 6aa7525 (run record 027), with the partition 2,287.20 um wide and the
+L of run 017. ``doc/views_table.rst`` is generated by ``scripts/views_table.py`` in
 that build and copied here unchanged. The top's LEF carries the L on its
 OVERLAP layer and blocks every layer over the L only, so the SoC can route
 over the notch. Its supply pins are the 90 VDD and 91 VSS feed points given
 above. The LEF, the Liberty files and the SDC files of both levels were read
 back in the layout tool and the timer and held to the final layouts (run
-020): 238 pins of the top, 456 arcs at each corner, and constraints that time
-every port as the committed files do, within 4.7 ps. The partition's 131 pins
-and 222 arcs at each corner were read back in the same way, within 2.0 ps.
+027): 238 pins of the top, 456 arcs at each corner, and constraints that time
+every port as the committed files do, within 5.2 ps. The partition's 131 pins
+and 222 arcs at each corner were read back in the same way, with no
+difference.
 Each corner's timing view was written in a session that loaded that corner
 alone.
 

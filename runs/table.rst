@@ -45,3 +45,5 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "024", "clutter_partition", "link restart ECO on the 80-island base: 59 spares, 156 nets, no cell added, resized or moved; proved equal to the patched RTL; restart test passes on its netlist (seven trials)", "+0.309 (flow)", "0", "+0.030 (flow)", "", "0", "2.01", "024-link-restart-eco"
    "026", "clutter_partition", "base layout, whole run SIGNOFF PASS; ECO's layout, whole run SIGNOFF PASS with frozen 0 changes; 3,565 repair buffers", "+0.396", "0", "+0.029", "", "0", "2.01", "026-signoff-base-and-eco"
    "026", "presence_engine", "base layout, whole run SIGNOFF PASS; with the ECO's partition every check passes but frozen (tool row); flat timing passes", "+0.261", "0", "+0.072", "", "0", "own area 0.93", "026-signoff-base-and-eco"
+   "027", "clutter_partition", "release 1.3 from a clean checkout of commit 6aa7525: the ECO's layout, whole run SIGNOFF PASS and release run SIGNOFF PASS with frozen 0 changes; all four GDS equal record 026's", "+0.396", "0", "+0.029", "", "0", "2.01", "027-release-1.3"
+   "027", "presence_engine", "release 1.3 from a clean checkout of commit 6aa7525: with the ECO's partition, whole run SIGNOFF OPEN and release run SIGNOFF FAIL on the frozen check's tool rows alone; flat timing passes", "+0.261", "0", "+0.072", "", "0", "own area 0.93", "027-release-1.3"
