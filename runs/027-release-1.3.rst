@@ -104,6 +104,17 @@ case, one cell moved by a site, fails as it must. The frozen check was
 tried again alone (``--only frozen``) just before the release build, on the
 layouts of record 026, and stopped with the same message.
 
+After the release runs, the base layouts of the same build had whole runs of
+their own (``signoff/LEVEL.toml``, 12:08 to 13:41), with the record check
+against record 026's figures::
+
+    SIGNOFF PASS clutter_partition: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS presence_engine: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+So the base that the frozen check of the partition compares with is signed
+off in this build too (setup +0.400 / +0.262 ns, hold +0.029 / +0.072 ns,
+129.67 mW in all).
+
 Some figures of the whole runs::
 
     clutter_partition_eco: synth_cells=46948 cell_area_um2=8.6471e+05 wire_length_um=2.8094e+06
@@ -169,7 +180,10 @@ within 5.2 ps (top) and 0 ps (partition) of the committed ones.
 ``doc/views_table.rst`` is the generated table of this build.
 
 A clean clone of the same commit passed CI's 34 steps in 47 minutes
-(10:32 to 11:19), beside the release runs.
+(10:32 to 11:19), beside the release runs. A clean clone of commit cf99a7f,
+which adds this record and the two test commits after the release commit,
+passed all 35 steps, ``restart-test-mutant`` among them, in 46 minutes
+(12:08 to 12:54).
 
 Before and after
 ----------------
