@@ -387,17 +387,15 @@ and ``zone_irq`` go low, a zone stream in progress is cut short, and an open
 frame is lost. The partitions leave reset together, two ``clk`` cycles after
 the core. The core then clears the zone table and the presence map, each
 partition clears its memories and returns its credits, and
-``STATUS.INIT_DONE`` rises with ``cube_ready``. In simulation of the one-lane
-build that takes 284 ``clk`` cycles from the release of ``rst_n``, and the
-slave takes its first address 7 or 8 cycles later. The slave's ready outputs
-go low at the second ``axi_clk`` edge after ``rst_n`` falls. Software writes
-the zone table again after each core reset.
+``STATUS.INIT_DONE`` rises with ``cube_ready``. Software writes the zone table
+again after each core reset.
 
 An AXI4-Lite reset alone clears the slave at once and drops a response that
 had not been taken. A write that had been taken but not answered may or may
-not take effect. The core's registers, memories and streams are not touched,
-and the slave takes its first address about six ``axi_clk`` cycles after
-``axi_rst_n`` rises.
+not take effect. The core's registers, memories and streams are not touched.
+The interface document (Core reset, AXI4-Lite reset) gives the edges at which
+the slave's ready outputs fall and rise around each reset and at which
+``STATUS.INIT_DONE`` rises.
 
 The reset ports have no budget. The constraints only bound each from its pin
 into the block by one period of its domain (40 ns in ``shift``). In

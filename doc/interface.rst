@@ -247,7 +247,9 @@ Bits    Field               Access Reset   Meaning
 
 A frame is started when its first beat is taken, and it gets the number that
 ``FRAME_COUNT`` held just before. ``FRAME_COUNT`` is cleared by
-``axi_rst_n`` only, so it runs on across a core reset.
+``axi_rst_n`` only, so it runs on across a core reset. It stays 0 while
+``axi_rst_n`` is low and for two ``clk`` cycles after it rises, so a frame
+started then is not counted and carries frame number 0.
 
 ``CAPABILITY`` (0x008)
 
@@ -363,10 +365,12 @@ written value.
 
 The slave answers SLVERR, with read data 0, only when the core cannot serve
 an access (see Resets). Every other access ends with OKAY, unused addresses
-included. A register access raises ``s_axi_bvalid`` or ``s_axi_rvalid`` three
-``axi_clk`` cycles after the later of its address and data handshakes. A
-window access takes two cycles more and can wait for the engine, as described
-above.
+included. A register access raises ``s_axi_bvalid`` or ``s_axi_rvalid`` at
+the third ``axi_clk`` edge after the later of its own last handshake and the
+rise of the response to an access of the other direction that reached the
+core before it. A window access takes two edges more and can wait for the
+engine, as described above. For example, a write and a read
+taken at the same edge H answer at H+3 and H+6.
 
 The registers, the windows and the engine all run on ``clk``. An access is
 passed to ``clk`` at a shared edge, acted on exactly once, and its response
@@ -505,12 +509,14 @@ address. Its ready outputs go low at the second ``axi_clk`` edge after
 ``rst_n`` falls, so an address can still be taken at the first two edges.
 Such an access, like any access still waiting for the core when the reset
 comes, completes with SLVERR, and its write may or may not have taken effect
-before the reset, which cleared it in any case. Write data is still taken for a write whose address was
+before the reset, which cleared it in any case. While the core is in reset
+or initializing, write data is taken only for a write whose address was
 taken, and that write completes with SLVERR too. The slave takes addresses
 again only once ``STATUS.INIT_DONE`` is 1, so the first access reads
-``INIT_DONE`` as 1 and sees the reset values and the cleared memories. In
-simulation of the one-lane build ``INIT_DONE`` rises 284 ``clk`` cycles after
-``rst_n`` rises, and the first address is taken 7 or 8 cycles after that.
+``INIT_DONE`` as 1 and sees the reset values and the cleared memories. In the
+one-lane build ``STATUS.INIT_DONE`` and ``cube_ready`` rise at the 285th
+``clk`` edge after ``rst_n`` rises, and the first address is taken 7 or 8
+``clk`` edges after that.
 
 AXI4-Lite reset
 ~~~~~~~~~~~~~~~
@@ -519,9 +525,10 @@ An AXI4-Lite reset clears the slave at once. Its ready and valid outputs go
 low, and a response that had not been taken is dropped. The core keeps
 running, and its registers, memories and streams are not touched, apart from
 ``STATUS.FRAME_COUNT``, which restarts at 0. A write that had been taken but
-not answered may or may not take effect. A read has no side effect. The slave
-takes its first address about six ``axi_clk`` cycles after ``axi_rst_n``
-rises, and that access sees the core's registers as they are.
+not answered may or may not take effect. A read has no side effect. The
+slave's ready outputs rise at the fifth ``axi_clk`` edge after ``axi_rst_n``
+rises, so an address already offered is taken at the sixth, and that access
+sees the core's registers as they are.
 
 Test
 ----

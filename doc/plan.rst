@@ -287,15 +287,16 @@ the rounding of the samples limits the weakest cells to 35 dB. At step 0 the
 basis follows that rounding noise, and the weakest ramp cells reach 30 dB only
 after 86 updates.
 
-Through the engine, the ramp form at step 2 and power shift 0 gives these
-frame powers ``P`` against the sum of ``E`` over the frame's updates, for the
-worst of the 25 cells (which sit at cells ``41 n``).
+Through the engine, the ramp form at step 2 and power shift 0, started again
+at chirp 0 in every frame, gives these ratios of the sum of ``E`` over the
+frame's updates to ``P + 1``, for the worst of the 25 cells (which sit at
+cells ``41 n``).
 
 ================= ============== ==============
 Setting           First frame    Second frame
 ================= ============== ==============
-1 lane, C = 64    17.9 dB below  35.2 dB below
-2 lanes, C = 128  21.2 dB below  35.0 dB below
+1 lane, C = 64    17.9 dB        35.2 dB
+2 lanes, C = 128  21.2 dB        35.0 dB
 ================= ============== ==============
 
 At one lane with 64-chirp frames a setting above 2 needs more than one frame

@@ -46,11 +46,11 @@ names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[
 reason = "every register is a 32-bit word, so address bits 1:0 are ignored, and the protection bits are not used, as the interface document states"
 
 # Lockup latches that the scan stitching puts where a chain passes from
-# axi_clk to clk
+# clk to axi_clk
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "a chain that changes clock does so through a lockup latch, which holds the last axi_clk bit through that clock's high phase"
+reason = "a chain that changes clock does so through a lockup latch, which holds the last clk bit through the high phase of clk"
 
 # Ports that the locked limits leave to the implementation. The partitions
 # give their scan ports 3.3 ns outside, the top's buffer tree to all four
