@@ -120,6 +120,9 @@ SIGNOFF_CORES ?= 6
 ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) -j $(SIGNOFF_CORES) --out build/signoff/ci-function-$*
 
+# The ECO's configurations read the patched copy of the RTL
+ci-function-clutter_partition_eco ci-function-presence_engine_eco: eco-rtl
+
 # Layout of both levels at full size, as far as the flow goes
 CI_FLOW_TARGETS ?= finish-clutter_partition abstract-clutter_partition finish-presence_engine
 

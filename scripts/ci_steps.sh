@@ -46,6 +46,8 @@ step restart-test-mutant make restart-test-mutant
 step own-checks-test make own-checks-test
 step function-clutter_partition make ci-function-clutter_partition
 step function-presence_engine make ci-function-presence_engine
+step function-clutter_partition_eco make ci-function-clutter_partition_eco
+step function-presence_engine_eco make ci-function-presence_engine_eco
 
 wait $flow_job
 if [ "$(cat build/ci/flow.status 2>/dev/null)" = 0 ]; then
