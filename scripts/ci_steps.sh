@@ -44,10 +44,34 @@ step restart-test make restart-test
 step restart-test-bad make restart-test-bad
 step restart-test-mutant make restart-test-mutant
 step own-checks-test make own-checks-test
+
+# The function checks on the ECO's patched RTL run beside those on rtl/, each
+# at SIGNOFF_CORES threads, so the two chains keep 12 of the 15 cores busy.
+rm -f build/ci/eco-function.status
+(
+  passed=0
+  failed=0
+  failures=""
+  step function-clutter_partition_eco make ci-function-clutter_partition_eco
+  step function-presence_engine_eco make ci-function-presence_engine_eco
+  echo "$passed $failed $failures" > build/ci/eco-function.status
+) > build/ci/eco-function.out 2>&1 &
+eco_function_job=$!
+
 step function-clutter_partition make ci-function-clutter_partition
 step function-presence_engine make ci-function-presence_engine
-step function-clutter_partition_eco make ci-function-clutter_partition_eco
-step function-presence_engine_eco make ci-function-presence_engine_eco
+
+wait $eco_function_job
+cat build/ci/eco-function.out
+if read -r eco_passed eco_failed eco_failures < build/ci/eco-function.status; then
+  passed=$((passed + eco_passed))
+  failed=$((failed + eco_failed))
+  failures="$failures${eco_failures:+ $eco_failures}"
+else
+  failed=$((failed + 1))
+  failures="$failures eco-function"
+  echo "FAIL  eco-function  (no status)"
+fi
 
 wait $flow_job
 if [ "$(cat build/ci/flow.status 2>/dev/null)" = 0 ]; then
