@@ -464,13 +464,16 @@ draw by its description in ``mutants.csv``. Partition 20 was 7 in
 release 1.1's draw, and partition 107 was 106 there and 104 in the draw on
 commit df2cda6. Top 97 and 98 were 99 and 100 in release 1.1's draw.
 
-The link restart ECO has its own draw. Sign-off's function checks on the
-ECO's configuration (``--only lock,design,bench,mutants,coverage`` on commit
-8712b00, with the RTL patched by ``make eco-rtl`` and the bench's
-``test=restart`` run added) caught 27 of 30 mutants in the whole draw and 18
-of 20 in control logic, and covered 98.7% of lines and 94.0% of branches.
-Its survivors are partition 18, 19, 20, 92 and 103, with the same changes as
-in the table, so the same proofs and the lane gating test answer them.
+The link restart ECO has its own draw. CI runs sign-off's function checks
+on the ECO's configuration (``--only lock,design,bench,mutants,coverage``,
+with the RTL patched by ``make eco-rtl`` and the bench's ``test=restart`` run
+added). There they caught 27 of 30 mutants in the whole draw and 20 of 20 in
+control logic, and covered 98.7% of lines and 94.1% of branches (run record
+028). The whole runs of release 1.3 drew 92 and 103 among the control
+mutants, where CI's runs set them aside by the command's rule, and caught 18
+of 20 (run record 027). The survivors are partition 18, 19, 20, 92 and 103,
+with the same changes as in the table, so the same proofs and the lane gating
+test answer them.
 ``make eco-tests`` runs those on the patched copy. Mutant 107 of that draw is
 another change (``head_first`` stuck at 0 as the select of the router's
 pair), and the ``test=restart`` run catches it, as it catches mutant 99

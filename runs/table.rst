@@ -47,3 +47,4 @@ DRC the detailed router's violation count, and area the core area in mm2.
    "026", "presence_engine", "base layout, whole run SIGNOFF PASS; with the ECO's partition every check passes but frozen (tool row); flat timing passes", "+0.261", "0", "+0.072", "", "0", "own area 0.93", "026-signoff-base-and-eco"
    "027", "clutter_partition", "release 1.3 from a clean checkout of commit 6aa7525: the ECO's layout, whole run SIGNOFF PASS and release run SIGNOFF PASS with frozen 0 changes; all four GDS equal record 026's", "+0.396", "0", "+0.029", "", "0", "2.01", "027-release-1.3"
    "027", "presence_engine", "release 1.3 from a clean checkout of commit 6aa7525: with the ECO's partition, whole run SIGNOFF OPEN and release run SIGNOFF FAIL on the frozen check's tool rows alone; flat timing passes", "+0.261", "0", "+0.072", "", "0", "own area 0.93", "027-release-1.3"
+   "028", "both", "CI: sign-off's function checks on the ECO's patched RTL as two more steps beside the base's; 37 steps in 23.3 minutes from a clean clone; frozen check tried again, same tool row", "", "", "", "", "", "", "028-ci-eco-function"
