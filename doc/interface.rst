@@ -247,9 +247,9 @@ Bits    Field               Access Reset   Meaning
 
 A frame is started when its first beat is taken, and it gets the number that
 ``FRAME_COUNT`` held just before. ``FRAME_COUNT`` is cleared by
-``axi_rst_n`` only, so it runs on across a core reset. It stays 0 while
-``axi_rst_n`` is low and for two ``clk`` cycles after it rises, so a frame
-started then is not counted and carries frame number 0.
+``axi_rst_n`` only, so it runs on across a core reset. A frame whose first
+beat is taken while ``axi_rst_n`` is low, or at the first ``clk`` edge after it
+rises, is not counted and carries frame number 0.
 
 ``CAPABILITY`` (0x008)
 
